@@ -26,18 +26,22 @@ The chains are cut from the placement. The scan flops are sorted by height and d
 
 Registers of a gated ``core_clk`` branch belong to ``core_clk``. The ``cfg_clk`` flops of a band form the last segment of its chain, behind a lockup latch (DLLx1, open while its clock is low) clocked by the last ``core_clk`` flop of the chain. The latch holds the bit for the half cycle in which the two trees may differ.
 
-SDFHx1 has only an inverted output, so every flop inverts the shifted bit. ``scan_chains.txt`` lists each chain with its length and the parity of its output, then every flop in shift order with the number of inversions from ``scan_in`` to its stored bit, modulo 2. A bit shifted into a chain of length L appears at ``scan_out`` after L clocks, inverted when L is odd.
+Once the clock tree stands, each chain is reordered inside its clock domains, because a scan link between two leaf nets needs hold buffers whenever the capturing clock is the later one. A chain keeps its flops, its lockup latch and its ends. Its flops are taken leaf by leaf, each next leaf being the nearest one whose registers arrive at most 2 ps later, and a new descent starts from the latest leaf left when there is none. Inside a leaf the flops go in nearest-neighbour order. Buffers that only fed a scan input before the reorder are cut loose and removed at the start of the routing stage, before its timer sees them, and the new links are repaired for slew and capacitance.
+
+SDFHx1 has only an inverted output, so every flop inverts the shifted bit. ``scan_chains.txt`` lists each chain with its length and the parity of its output, then every flop in shift order with the number of inversions from ``scan_in`` to its stored bit, modulo 2. The stitching stage writes it and the clock-tree stage writes it again after the reorder. A bit shifted into a chain of length L appears at ``scan_out`` after L clocks, inverted when L is odd.
 
 Clock tree
 ----------
 
 The ``core_clk`` root feeds the 12 root-level gates (one per host slice and one per lane slice) and the always-on registers. Before the tree is built, each gate is placed at the centre of the registers and macros that it clocks, so the builder grows a balanced subtree below it and one trunk reaches it from the root. The tree uses BUFx4, BUFx8 and BUFx12 with a BUFx12 root. Its wires are estimated on M5 and routed on M5 to M7.
 
-The builder leaves about 90 ps between the earliest and the latest register of ``core_clk``. Every leaf net whose registers arrive more than 12 ps ahead of the clock's mean therefore gets a chain of BUFx4 in front of its registers, one buffer for each 18 ps of lead. The port budgets count from the mean arrival, and the port registers must lie within 47.2 ps of it (the larger of 5% of 943.4 ps and 30 ps), so the remaining spread must stay inside that.
+The builder leaves 60 to 100 ps between the earliest and the latest register of ``core_clk``. Every leaf net whose registers arrive more than 12 ps ahead of the clock's mean therefore gets a chain of BUFx4 in front of its registers, one buffer for each 18 ps of lead. The port budgets count from the mean arrival, and the port registers must lie within 47.2 ps of it (the larger of 5% of 943.4 ps and 30 ps), so the remaining spread must stay inside that.
+
+A register on a path from or to a data port (host, lane, AXI4-Lite, scan and BIST ports) that still lies more than 25 ps from its clock's mean is then moved to the leaf net of its own gate's subtree whose registers arrive nearest the mean, and among equals to the nearest one. The gate stays the same, so gating does not change.
 
 The SRAM clock pins are taken off their nets before the tree is built, since the builder would give the macros a tree of their own. Afterwards each pin gets a buffer beside it, fed from the net of its own subtree that makes the pin switch about 50 ps ahead of the subtree's mean register arrival. The choice is measured and corrected twice with estimated wires. The early clock adds that time to the page-table read cycle and removes most hold buffers on the macro inputs.
 
-``cfg_clk`` has its own tree of a few hundred registers, which arrives some 200 ps before ``core_clk``. Paths between the clocks are single-cycle, so the ``cfg_clk`` root is delayed by BUFx4 buffers until its mean arrival is within 10 ps of that of ``core_clk``.
+``cfg_clk`` has its own tree of a few hundred registers, which arrives 200 to 400 ps before ``core_clk``. Paths between the clocks are single-cycle, so the ``cfg_clk`` root is delayed by BUFx4 buffers until its mean arrival at SS is within 10 ps of that of ``core_clk``. The first buffer measures the step, and each later round adds four fifths of the remaining gap.
 
 Once the tree stands, the SDC is read again with ``clock_tree_built`` set, which moves the port budgets to the mean register arrival. Setup and then hold are repaired at SS and FF together, hold with a margin of 10 ps in two passes (one pass stops short on input paths), and the new cells are legalized. Setup repair works on every violating endpoint. With more than 2,000 of them the misses come from the logic rather than the layout, and setup repair is left out, because one pass on 17,000 endpoints ran for over an hour without a result. ``cts.rpt`` says whether it ran. The ECO stage follows the same rule.
 
@@ -46,7 +50,7 @@ Repair in every stage works on the paths of all three modes at once. The case an
 Routing
 -------
 
-Signals route on M2 to M7, and clocks on M5 to M7, where the resistance per micron is less than half of M2's. Global routing uses an adjustment of 0.25 on every layer and writes its congestion report, and ``route.rpt`` records the slack on global-route parasitics. The stage repairs no timing. What routing changes is measured on extracted parasitics and repaired in the ECO stage. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on 8 threads, and ``route.rpt`` records its violation count and the wire length.
+Signals route on M2 to M7, and clocks on M5 to M7, where the resistance per micron is less than half of M2's. The stage first removes the buffers that the scan reorder cut loose. Global routing uses an adjustment of 0.25 on every layer and up to 50 extra congestion iterations, writes its congestion report, and ``route.rpt`` records the slack on global-route parasitics and the number of congested places. A route that still overflows is written as ``11_route_congested.odb`` and stops the stage, since detailed routing cannot clear it. The stage repairs no timing. What routing changes is measured on extracted parasitics and repaired in the ECO stage. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on 8 threads. ``route.rpt`` records its violation count, and the router's own lines in the log give the wire length per layer.
 
 Finish and ECO
 --------------
@@ -79,6 +83,6 @@ utilization      cells, taps and macros over the core, in %           65      ut
 port_skew        port register offset from the mean arrival, in ps    47.2    port_skew_late
 ===============  ===================================================  ======  ===========================
 
-``chains`` traces the final netlist from each ``scan_in`` through buffers, inverters, scan flops and lockup latches to its ``scan_out``, and fails on a chain that branches, loops or ends elsewhere, and on a scan flop that no chain reaches. ``scan_shift_sim`` builds the final netlist under Verilator with cell models that Yosys makes from the kit's Liberty, its own clock-gate model and stub macros. It shifts a pseudo-random stream through all chains with ``test_mode`` and ``scan_en`` high and compares each ``scan_out`` with the stream delayed by the chain length of ``scan_chains.txt`` and inverted by its parity. ``xcheck`` runs the RTL in Icarus with ``tb/models`` for 400 cycles after reset, with idle inputs and one AXI4-Lite read, and counts the cycles in which any of ``host_req_ready``, ``host_cpl_valid``, ``lane_req_valid``, ``lane_cpl_ready``, the AXI4-Lite ready and valid outputs, ``mbist_done`` or ``mbist_fail`` is unknown.
+The utilization limit is ``max_utilization`` of flow/settings.tcl. ``chains`` traces the final netlist from each ``scan_in`` through buffers, inverters, scan flops and lockup latches to its ``scan_out``, and fails on a chain that branches, loops or ends elsewhere, and on a scan flop that no chain reaches. ``scan_shift_sim`` builds the final netlist under Verilator with cell models that Yosys makes from the kit's Liberty, its own clock-gate model and stub macros. It shifts a pseudo-random stream through all chains with ``test_mode`` and ``scan_en`` high and compares each ``scan_out`` with the stream delayed by the chain length of ``scan_chains.txt`` and inverted by its parity. ``xcheck`` runs the RTL in Icarus with ``tb/models`` for 400 cycles after reset, with idle inputs and one AXI4-Lite read, and counts the cycles in which any of ``host_req_ready``, ``host_cpl_valid``, ``lane_req_valid``, ``lane_cpl_ready``, the AXI4-Lite ready and valid outputs, ``mbist_done`` or ``mbist_fail`` is unknown.
 
-``idle_ratio`` runs the bench (``+test=idle`` and ``+test=workload``) on the final netlist under Verilator and records the SAIF activity of the window that each run reports (``idle_start_ns`` to ``idle_end_ns``, ``workload_start_ns`` to ``workload_end_ns``). OpenROAD then gives the power at TT with the extracted SPEF, and the sequential, combinational and clock groups make up the standard-cell power. ``port_skew`` takes every register on a path from or to a port of each interface (host, lane, AXI4-Lite and test) and measures its clock latency, midway between early and late arrival, against the mean of all registers of its clock, at SS and FF with the extracted SPEF.
+``idle_ratio`` runs the bench (``+test=idle`` and ``+test=workload``) on the final netlist under Verilator and records the SAIF activity of the window that each run reports (``idle_start_ns`` to ``idle_end_ns``, ``workload_start_ns`` to ``workload_end_ns``). Verilator counts toggles from the start of the window but gives the whole run as the duration, so the check sets the duration to the window. Verilator keeps instances of the registers only, so the combinational pins get activity propagated from them, and the check prints how many pins the simulation covered. OpenROAD then gives the power at TT with the extracted SPEF, and the sequential, combinational and clock groups make up the standard-cell power. ``port_skew`` takes every register on a path from or to a port of each interface (host, lane, AXI4-Lite and test) and measures its clock latency, midway between early and late arrival, against the mean of all registers of its clock, at SS and FF with the extracted SPEF.

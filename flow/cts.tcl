@@ -115,7 +115,7 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # leaf balance
-# The builder leaves about 90 ps between the earliest and the latest register of a clock, and
+# The builder leaves 60 to 100 ps between the earliest and the latest register of a clock, and
 # port budgets and hold both pay for it. Every leaf net whose registers are on average more
 # than 12 ps ahead of their clock's mean gets a chain of buffers in front of its registers.
 set balance_step 18.0
@@ -155,7 +155,7 @@ dict for {name leaf} $leaves {
   set location [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
   set upstream $net
   for {set step 0} {$step < $count} {incr step} {
-    set buffer [odb::dbInst_create $block $balance_master clock_balance_$added]
+    set buffer [odb::dbInst_create $block $balance_master clock_balance_buffer_$added]
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $upstream
@@ -491,19 +491,19 @@ puts $chain_file "# position instance parity, where parity is the number of inve
 set links_before 0
 set links_after 0
 for {set chain 0} {$chain < 12} {incr chain} {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  set input [$bterm getNet]
-  set sinks [chain_sink $input]
+  # A segment starts on the net that feeds its first scan input now, so that a port buffer or
+  # a repair buffer in front of it stays.
+  set sinks [chain_sink [[$block findBTerm "scan_in\[$chain\]"] getNet]]
   set segments {}
   set segment {}
-  set segment_input $input
+  set segment_input [[lindex $sinks 0] getNet]
   while {[llength $sinks] == 1} {
     set inst [[lindex $sinks 0] getInst]
     if {[string match DLL* [[$inst getMaster] getName]]} {
       lappend segments [list $segment_input $segment]
       set segment {}
-      set segment_input [[$inst findITerm Q] getNet]
-      set sinks [chain_sink $segment_input]
+      set sinks [chain_sink [[$inst findITerm Q] getNet]]
+      set segment_input [[lindex $sinks 0] getNet]
       continue
     }
     lappend segment $inst
@@ -598,6 +598,11 @@ for {set chain 0} {$chain < 12} {incr chain} {
   }
   $tail disconnect
   $tail connect $last_output
+
+  # The output buffer moves next to the new last flop, so that it drives the wire to the
+  # east edge and repair can buffer that wire.
+  lassign [center [[lindex $order end] getBBox]] x y
+  [$tail getInst] setLocation $x $y
   puts $chain_file "chain $chain length $length scan_in scan_in\[$chain\] scan_out scan_out\[$chain\] out_parity $parity"
   foreach line $lines {
     puts $chain_file $line
@@ -606,29 +611,36 @@ for {set chain 0} {$chain < 12} {incr chain} {
 close $chain_file
 
 # buffers that only fed a scan input before the reorder
-# A removed buffer puts its own driver up for the next round, so whole chains of them go.
-set candidates [lsort -unique [lmap inst $scan_buffers {$inst getName}]]
+# They are cut loose here and removed at the start of the routing stage, because destroying
+# cells in a session whose timer has seen them stopped the resizer later (ORD-2018), and
+# remove_buffers took the whole clock tree with them. A cut buffer puts its own driver up for
+# the next round, so whole chains of them go.
+set candidates [lsort -unique $scan_buffers]
+set cut 0
 while {[llength $candidates]} {
   set next {}
-  foreach name $candidates {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
+  foreach inst $candidates {
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {[$input getNet] eq "NULL"} {
       continue
     }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+    if {[$output getNet] ne "NULL" && ([llength [[$output getNet] getITerms]] > 1 || [llength [[$output getNet] getBTerms]])} {
       continue
     }
-    set driver [driver_of [[$inst findITerm A] getNet]]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    set driver [driver_of [$input getNet]]
+    $input disconnect
+    if {[$output getNet] ne "NULL"} {
+      $output disconnect
+    }
+    incr cut
     if {$driver ne "" && ![is_port $driver] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      lappend next [[$driver getInst] getName]
+      lappend next [$driver getInst]
     }
   }
   set candidates [lsort -unique $next]
 }
-puts $report "scan reorder: links between leaf nets $links_before before, $links_after after"
+puts $report "scan reorder: links between leaf nets $links_before before, $links_after after, $cut buffers cut loose"
 flush $report
 
 # timing repair
@@ -639,6 +651,9 @@ read_sdc $sdc_file
 free_test_pins
 estimate_parasitics -placement
 report_corner_slack $report "after tree"
+
+# The reordered scan links are new wires, some of them long.
+repair_design
 
 repair_setup $report
 # A second hold pass picks up the endpoints that the first one leaves at its pass limit.

@@ -40,6 +40,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
 
 # repair
 remove_fillers
@@ -65,8 +69,17 @@ foreach inst $unchanged {
 }
 
 # wires of touched nets
-# Any net with a pin on a new, resized or moved cell loses its wire and is routed again.
+# Any net with a pin on a new, resized or moved cell, or one that gained or lost pins when a
+# buffer went, loses its wire and is routed again.
 set touched [dict create]
+foreach net [$block getNets] {
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] != $pins} {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]

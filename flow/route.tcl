@@ -4,6 +4,28 @@ set_thread_count $thread_count
 
 read_corners {SS FF}
 read_db [stage_input BARV_CTS_ODB $build_dir/10_cts.odb]
+
+# buffers that the scan reorder cut loose, removed before the timer sees them
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set connected 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      incr connected [expr {[$iterm getNet] ne "NULL"}]
+    }
+  }
+  if {!$connected} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && [$net getSigType] ni {POWER GROUND}} {
+    odb::dbNet_destroy $net
+  }
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 free_test_pins
@@ -19,10 +41,26 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # global route
 # Timing was repaired on the tree. What routing moves is left to the ECO stage, which repairs
-# on extracted parasitics.
-global_route -congestion_report_file $build_dir/route_congestion.rpt -congestion_iterations 50 -verbose
+# on extracted parasitics. The trial netlist needed most of 50 extra congestion iterations to
+# clear (37 places were left after 10). A route that still overflows is written for inspection
+# and stops the stage, since detailed routing cannot clear it.
+file delete -force $build_dir/route_congestion.rpt
+global_route -congestion_report_file $build_dir/route_congestion.rpt -congestion_iterations 50 \
+  -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corner_slack $report "global route"
+set overflow 0
+if {[file exists $build_dir/route_congestion.rpt]} {
+  set channel [open $build_dir/route_congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts $report "global route overflow markers $overflow"
+flush $report
+if {$overflow} {
+  write_db $build_dir/11_route_congested.odb
+  error "route: global routing leaves $overflow congested places, see $build_dir/route_congestion.rpt"
+}
 
 # antennas
 # The kit's LEF states no antenna rules and no diode cell, so the check finds nothing today.
@@ -37,19 +75,11 @@ detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/rout
   -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $build_dir/antenna.rpt
 
+write_db $build_dir/11_route.odb
+
 # figures
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set wire_length [expr {$wire_length + [$wire getLength]}]
-  }
-}
+# The router prints the wire length per layer in route.log. The violation count is read back
+# from its report here.
 set drc_count 0
 if {[file exists $build_dir/route_drc.rpt]} {
   set channel [open $build_dir/route_drc.rpt]
@@ -57,7 +87,4 @@ if {[file exists $build_dir/route_drc.rpt]} {
   close $channel
 }
 puts $report [format "drc %d" $drc_count]
-puts $report [format "wire_length_um %.0f" [expr {double($wire_length) / $dbu}]]
 close $report
-
-write_db $build_dir/11_route.odb

@@ -96,18 +96,16 @@ puts $bench "module scan_shift_tb;"
 puts $bench "  reg core_clk = 0;"
 puts $bench "  reg \[11:0\] scan_in = 0;"
 puts $bench "  wire \[11:0\] scan_out;"
-puts $bench "  reg \[$pattern_length + 2047:0\] stream;"
+set longest [tcl::mathfunc::max {*}[lmap chain $chains {lindex $chain 1}]]
+set stream_length [expr {$longest + $pattern_length + 12 * 37}]
+puts $bench "  reg \[$stream_length - 1:0\] stream;"
 puts $bench "  integer cycle;"
 puts $bench "  integer errors = 0;"
 puts $bench "  barv dut (.core_clk(core_clk), .cfg_clk(core_clk), .core_rst_n(1'b1), .cfg_rst_n(1'b1),"
 puts $bench "    .scan_in(scan_in), .scan_out(scan_out), .scan_en(1'b1), .test_mode(1'b1), .mbist_mode(1'b0), .mbist_start(1'b0));"
 puts $bench "  always #5 core_clk = ~core_clk;"
-set longest [tcl::mathfunc::max {*}[lmap chain $chains {lindex $chain 1}]]
-if {$longest > 2048 - 12 * 37} {
-  fail "chains of $longest flops are longer than the bench allows"
-}
 puts $bench "  initial begin"
-puts $bench "    for (cycle = 0; cycle < $pattern_length + 2048; cycle = cycle + 1)"
+puts $bench "    for (cycle = 0; cycle < $stream_length; cycle = cycle + 1)"
 puts $bench "      stream\[cycle\] = ((cycle * 7919 + cycle / 13) % 29) < 14;"
 puts $bench "    for (cycle = 0; cycle < $longest + $pattern_length; cycle = cycle + 1) begin"
 puts $bench "      @(negedge core_clk);"

@@ -88,6 +88,12 @@ module barv #(
   // clock control and gates
   wire [7:0]   host_clk_en;
   wire [3:0]   lane_clk_en;
+  wire [7:0]   host_clk_en_next;
+  wire [3:0]   lane_clk_en_next;
+  wire [7:0]   host_awake_local;     // local copies of the enables, below
+  wire [3:0]   lane_awake_local;
+  wire [31:0]  arbiter_host_awake;
+  wire [3:0]   arbiter_lane_awake;
   wire [7:0]   host_clk;
   wire [3:0]   lane_clk;
   wire         host_block;
@@ -133,6 +139,8 @@ module barv #(
     .lane_clk_en       (lane_clk_en),
     .host_block        (host_block),
     .host_sleep        (host_sleep),
+    .host_clk_en_next  (host_clk_en_next),
+    .lane_clk_en_next  (lane_clk_en_next),
     .bist_start_toggle (bist_start_toggle),
     .bist_run          (bist_run),
     .march_go          (march_go),
@@ -289,7 +297,7 @@ module barv #(
 
   // A lane's credit register is frozen while its gate is closed, so the arbiter may grant only
   // while the gate is open. Otherwise a host would pop a record that R3 never captures.
-  wire [3:0]    lane_admit = admit & lane_clk_en;
+  wire [3:0]    lane_admit = admit & arbiter_lane_awake;
 
   genvar host;
   genvar lane;
@@ -345,7 +353,7 @@ module barv #(
   ) u_host0 (
     .clk        (host_clk[0]),
     .rst        (rst),
-    .awake      (host_clk_en[0]),
+    .awake      (host_awake_local[0]),
     .block      (host_hold[0]),
     .req_valid  (host_req_valid[0]),
     .req_ready  (host_req_ready[0]),
@@ -377,7 +385,7 @@ module barv #(
   ) u_host1 (
     .clk        (host_clk[1]),
     .rst        (rst),
-    .awake      (host_clk_en[1]),
+    .awake      (host_awake_local[1]),
     .block      (host_hold[1]),
     .req_valid  (host_req_valid[1]),
     .req_ready  (host_req_ready[1]),
@@ -409,7 +417,7 @@ module barv #(
   ) u_host2 (
     .clk        (host_clk[2]),
     .rst        (rst),
-    .awake      (host_clk_en[2]),
+    .awake      (host_awake_local[2]),
     .block      (host_hold[2]),
     .req_valid  (host_req_valid[2]),
     .req_ready  (host_req_ready[2]),
@@ -441,7 +449,7 @@ module barv #(
   ) u_host3 (
     .clk        (host_clk[3]),
     .rst        (rst),
-    .awake      (host_clk_en[3]),
+    .awake      (host_awake_local[3]),
     .block      (host_hold[3]),
     .req_valid  (host_req_valid[3]),
     .req_ready  (host_req_ready[3]),
@@ -473,7 +481,7 @@ module barv #(
   ) u_host4 (
     .clk        (host_clk[4]),
     .rst        (rst),
-    .awake      (host_clk_en[4]),
+    .awake      (host_awake_local[4]),
     .block      (host_hold[4]),
     .req_valid  (host_req_valid[4]),
     .req_ready  (host_req_ready[4]),
@@ -505,7 +513,7 @@ module barv #(
   ) u_host5 (
     .clk        (host_clk[5]),
     .rst        (rst),
-    .awake      (host_clk_en[5]),
+    .awake      (host_awake_local[5]),
     .block      (host_hold[5]),
     .req_valid  (host_req_valid[5]),
     .req_ready  (host_req_ready[5]),
@@ -537,7 +545,7 @@ module barv #(
   ) u_host6 (
     .clk        (host_clk[6]),
     .rst        (rst),
-    .awake      (host_clk_en[6]),
+    .awake      (host_awake_local[6]),
     .block      (host_hold[6]),
     .req_valid  (host_req_valid[6]),
     .req_ready  (host_req_ready[6]),
@@ -569,7 +577,7 @@ module barv #(
   ) u_host7 (
     .clk        (host_clk[7]),
     .rst        (rst),
-    .awake      (host_clk_en[7]),
+    .awake      (host_awake_local[7]),
     .block      (host_hold[7]),
     .req_valid  (host_req_valid[7]),
     .req_ready  (host_req_ready[7]),
@@ -596,6 +604,41 @@ module barv #(
     .test_mode  (test_mode)
   );
 
+  // Local copies of the gate enables. Each slice and each request arbiter keeps its own copy of
+  // the awake state, on the always-on clock, with the same next value and the same reset as the
+  // clock control's enable register, so that every copy equals that register in every cycle while
+  // the placer puts it beside the logic that reads it. The enable registers themselves drive only
+  // the root-level gates and the status register. keep stops synthesis from merging the copies.
+  generate
+    for (host = 0; host < 8; host = host + 1) begin : host_awake_copy
+      (* keep *) reg awake_q;
+      always @(posedge core_clk) begin
+        if (rst) awake_q <= 1'b1;
+        else     awake_q <= host_clk_en_next[host];
+      end
+      assign host_awake_local[host] = awake_q;
+    end
+    for (lane = 0; lane < 4; lane = lane + 1) begin : lane_awake_copy
+      (* keep *) reg       awake_q;
+      (* keep *) reg       arbiter_awake_q;
+      (* keep *) reg [7:0] arbiter_host_awake_q;
+      always @(posedge core_clk) begin
+        if (rst) begin
+          awake_q <= 1'b1;
+          arbiter_awake_q <= 1'b1;
+          arbiter_host_awake_q <= 8'hff;
+        end else begin
+          awake_q <= lane_clk_en_next[lane];
+          arbiter_awake_q <= lane_clk_en_next[lane];
+          arbiter_host_awake_q <= host_clk_en_next;
+        end
+      end
+      assign lane_awake_local[lane] = awake_q;
+      assign arbiter_lane_awake[lane] = arbiter_awake_q;
+      assign arbiter_host_awake[8*lane +: 8] = arbiter_host_awake_q;
+    end
+  endgenerate
+
   // lane slices
   barv_req_arbiter #(
     .LANE_ID (0)
@@ -604,7 +647,7 @@ module barv #(
     .rst             (rst),
     .slot_valid      (lane_slot_valid[7:0]),
     .slot_data       (lane_slot_data[927:0]),
-    .host_awake      (host_clk_en),
+    .host_awake      (arbiter_host_awake[7:0]),
     .slot_pop        (lane_slot_pop[7:0]),
     .r3_valid        (r3_valid[0]),
     .r3_data         (r3_data[118:0]),
@@ -621,7 +664,7 @@ module barv #(
     .rst             (rst),
     .slot_valid      (lane_slot_valid[15:8]),
     .slot_data       (lane_slot_data[1855:928]),
-    .host_awake      (host_clk_en),
+    .host_awake      (arbiter_host_awake[15:8]),
     .slot_pop        (lane_slot_pop[15:8]),
     .r3_valid        (r3_valid[1]),
     .r3_data         (r3_data[237:119]),
@@ -638,7 +681,7 @@ module barv #(
     .rst             (rst),
     .slot_valid      (lane_slot_valid[23:16]),
     .slot_data       (lane_slot_data[2783:1856]),
-    .host_awake      (host_clk_en),
+    .host_awake      (arbiter_host_awake[23:16]),
     .slot_pop        (lane_slot_pop[23:16]),
     .r3_valid        (r3_valid[2]),
     .r3_data         (r3_data[356:238]),
@@ -655,7 +698,7 @@ module barv #(
     .rst             (rst),
     .slot_valid      (lane_slot_valid[31:24]),
     .slot_data       (lane_slot_data[3711:2784]),
-    .host_awake      (host_clk_en),
+    .host_awake      (arbiter_host_awake[31:24]),
     .slot_pop        (lane_slot_pop[31:24]),
     .r3_valid        (r3_valid[3]),
     .r3_data         (r3_data[475:357]),
@@ -672,7 +715,7 @@ module barv #(
     .clk              (lane_clk[0]),
     .rst              (rst),
     .por              (por),
-    .awake            (lane_clk_en[0]),
+    .awake            (lane_awake_local[0]),
     .r3_valid         (r3_valid[0]),
     .r3_data          (r3_data[118:0]),
     .r3_waiting       (r3_waiting[0]),
@@ -721,7 +764,7 @@ module barv #(
     .clk              (lane_clk[1]),
     .rst              (rst),
     .por              (por),
-    .awake            (lane_clk_en[1]),
+    .awake            (lane_awake_local[1]),
     .r3_valid         (r3_valid[1]),
     .r3_data          (r3_data[237:119]),
     .r3_waiting       (r3_waiting[1]),
@@ -770,7 +813,7 @@ module barv #(
     .clk              (lane_clk[2]),
     .rst              (rst),
     .por              (por),
-    .awake            (lane_clk_en[2]),
+    .awake            (lane_awake_local[2]),
     .r3_valid         (r3_valid[2]),
     .r3_data          (r3_data[356:238]),
     .r3_waiting       (r3_waiting[2]),
@@ -819,7 +862,7 @@ module barv #(
     .clk              (lane_clk[3]),
     .rst              (rst),
     .por              (por),
-    .awake            (lane_clk_en[3]),
+    .awake            (lane_awake_local[3]),
     .r3_valid         (r3_valid[3]),
     .r3_data          (r3_data[475:357]),
     .r3_waiting       (r3_waiting[3]),

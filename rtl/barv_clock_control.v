@@ -23,6 +23,9 @@ module barv_clock_control (
   output wire [3:0]    lane_clk_en,
   output wire          host_block,       // every host_req_ready low
   output wire [7:0]    host_sleep,       // host_req_ready low ahead of the host gate closing
+  // next value of each gate enable outside reset, for the local copies that the slices keep
+  output wire [7:0]    host_clk_en_next,
+  output wire [3:0]    lane_clk_en_next,
 
   // bist sequencing
   input  wire          bist_start_toggle,  // from the configuration block (cfg_clk)
@@ -247,6 +250,7 @@ module barv_clock_control (
 
       wire [3:0] idle_next = host_activity[index] ? 4'd0 :
                              (idle_count == IDLE_CYCLES) ? IDLE_CYCLES : idle_count + 4'd1;
+      wire       enable_next = force_open || idle_next != IDLE_CYCLES;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -255,11 +259,12 @@ module barv_clock_control (
           sleep <= 1'b0;
         end else begin
           idle_count <= idle_next;
-          enable <= force_open || idle_next != IDLE_CYCLES;
+          enable <= enable_next;
           sleep <= idle_next >= SLEEP_FROM;
         end
       end
 
+      assign host_clk_en_next[index] = enable_next;
       assign host_clk_en[index] = enable;
       assign host_sleep[index] = sleep;
     end
@@ -270,6 +275,7 @@ module barv_clock_control (
 
       wire [3:0] idle_next = lane_activity[index] ? 4'd0 :
                              (idle_count == IDLE_CYCLES) ? IDLE_CYCLES : idle_count + 4'd1;
+      wire       enable_next = force_open || idle_next != IDLE_CYCLES;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -277,10 +283,11 @@ module barv_clock_control (
           enable <= 1'b1;
         end else begin
           idle_count <= idle_next;
-          enable <= force_open || idle_next != IDLE_CYCLES;
+          enable <= enable_next;
         end
       end
 
+      assign lane_clk_en_next[index] = enable_next;
       assign lane_clk_en[index] = enable;
     end
   endgenerate

@@ -3,7 +3,7 @@ Arouca-BARV physical plan
 
 The block is one flat ASAP7 level cut into the slices of its data flow. Eight host slices stand side by side along the south edge, with the host ports below them and the page tables between each pair of hosts. Four lane slices stand along the north edge, with the lane ports above them and each lane's replay queue and ownership table back to back. The middle band between them holds the crossbar arbiters, the tag tables under their lanes, and the sequencer, configuration and BIST logic near the east edge, where the AXI4-Lite, clock, reset and test pins enter.
 
-Every figure below is derived from the synthesized netlist by the flow scripts, which find the macros, ports and units by query. The figures quoted are those of run 003 (``FILTER_DEPTH`` = 16). Timing figures that include an SRAM path rest on the typical-only macro views and are estimates.
+Every figure below is derived from the synthesized netlist by the flow scripts, which find the macros, ports and units by query. The figures quoted are those of runs 006 and 008 (``FILTER_DEPTH`` = 16). Timing figures that include an SRAM path rest on the typical-only macro views and are estimates.
 
 Outline
 -------
@@ -13,12 +13,12 @@ The core area is the synthesized standard-cell area plus the macro area, divided
 ===========================  ==================  =======================================================
 quantity                     value               derivation
 ===========================  ==================  =======================================================
-standard-cell area           15,178 um2          synthesized netlist, before scan and repair
+standard-cell area           15,084 um2          synthesized netlist (106,704 cells), before scan
 macro area                   11,374 um2          12 x 8.36 x 42.0 + 4 x 33.25 x 46.8 + 4 x 8.36 x 28.0
-core area by the rule        50,098 um2          (15,178 + 11,374) / 0.53
-core height                  177.12 um           sqrt(50,098 / 1.6) = 176.95, rounded up to 82 x 2.16
+core area by the rule        49,920 um2          (15,084 + 11,374) / 0.53
+core height                  177.12 um           sqrt(49,920 / 1.6) = 176.64, rounded up to 82 x 2.16
 core width                   283.392 um          1.6 x 177.12, 5,248 sites
-utilization                  52.9%               cells and macros over the core, at the floorplan
+utilization                  52.7%               cells and macros over the core, at the floorplan
 core margin                  2.16 um             die to core on every side, eight rows
 die                          287.712 x 181.44    core plus margins
 ===========================  ==================  =======================================================
@@ -41,10 +41,15 @@ replay queue, lanes 0 and 1   2      R0      west part of the lane pair under th
 ownership table, lanes 0, 1   2      MY      against the replay queue's back, pins facing east
 ownership table, lanes 2, 3   2      R0      west part of the lane pair, pins facing west
 replay queue, lanes 2 and 3   2      MY      against the ownership table's back, pins facing east
-tag table, lane k             4      R0      middle band, pin edge 5 um east of the lane's centre line
+tag table, lanes 0 and 1      2      R0      middle band, 2 um inside the east end of the lane slice,
+                                             pins facing west into the lane
+tag table, lanes 2 and 3      2      MY      middle band, 2 um inside the west end of the lane slice,
+                                             pins facing east into the lane
 ============================  =====  ======  ===============================================================
 
-The lane pairs of the east half mirror those of the west half. Both replay queues at the ends face the die edges, where their collars and queue logic have the channel to themselves, and the two ownership tables in the middle face the centre lines of their own lanes. With every pair in the same order, the ownership table of lane 3 faced the die edge while its logic stood near the lane's centre (run 002).
+The lane macros of the east half mirror those of the west half. Both replay queues at the ends face the die edges, where their collars and queue logic have the channel to themselves, and the two ownership tables in the middle face the centre lines of their own lanes. With every pair in the same order, the ownership table of lane 3 faced the die edge while its logic stood near the lane's centre (run 002), and with every tag table at R0 the tag table of lane 3 faced away from its logic, which follows the replay queue towards the edge (run 004).
+
+The tag tables stand at the ends of their lane slices nearer the die centre, so those of lanes 1 and 2 are back to back at the centre. Standing under the lane pairs, above the page-table pairs, they closed two columns of the middle band to east-west wires, and global routing overflowed there (run 006). At the slice ends the columns above and below them are free of macros (run 008).
 
 The keep-out around a macro is 5 um on its pin edge and 2 um on the blank edges. The pin edge is the dense one (the 64x256 has 521 signal pins on 46.8 um), and the platform's default of 10 um would leave no room for logic in a host slice. The rows are cut around each keep-out by the macro script itself, since an instance halo in the database is symmetric in each direction, and the global placer diverges (GPL-0305) when it sees halos.
 
@@ -59,26 +64,33 @@ lane pair width                         41.62 um  33.25 + 8.36, centred in the l
 logic between two lane pairs            19.2 um   70.85 - 41.62 - 2 x 5
 logic between a lane pair and the edge  9.6 um    (70.85 - 41.62) / 2 - 5, at the west and east ends
 middle band                             62.0 um   page-table top + 2 (56.96) to replay-queue bottom - 2 (118.96)
-tag table in the middle band            28.0 um   y = 73.44, 16.5 um of rows below and 17.5 um above
+tag table in the middle band            28.0 um   y = 82.08, centred between the host regions and the lane pairs
 ======================================  ========  ============================================================
 
 Host regions
 ------------
 
-Without guidance the crossbar draws every host's logic towards the die centre, up to 110 um from its page table and its ports (run 001). Each host therefore has an inclusive placement region over its slice, from the core's south edge up to 85 um, which takes the lower part of the middle band where the host completion arbiters stand. The region holds the host's flops (every register whose name starts with ``u_host`` and the host's number) and every gate whose fanout reaches only those flops. Shared logic, the lanes and the arbiters are not members. The regions guide global placement only. The legalizer fails on them (DPL-0036), so they are removed before it.
+Without guidance the crossbar draws every host's logic towards the die centre, up to 110 um from its page table and its ports (run 001). Each host therefore has an inclusive placement region over its slice, from the core's south edge up to 73 um, which takes the lower part of the middle band where the host completion arbiters stand. The region holds the host's flops (every register whose name starts with ``u_host`` and the host's number) and every gate whose fanout reaches only those flops. Shared logic, the lanes and the arbiters are not members. The regions guide global placement only. The legalizer fails on them (DPL-0036), so they are removed before it.
 
 =====================================  ==========  =====================================================
 quantity                               value       derivation
 =====================================  ==========  =====================================================
-region                                 35.42 x 85  host slice, from the core's south edge
+region                                 35.42 x 73  host slice, from the core's south edge
 page table and its keep-out            615 um2     (8.36 + 5) x (42 + 4), half of a pair
-free area                              2,396 um2   35.42 x 85 - 615
-members                                1,146 um2   flops and their private gates, before scan
-members after the scan swap            1,276 um2   1,783 flops x 0.073 um2 more for SDFHx1
-region utilization                     53%         under the placement density of 60%
+free area                              1,971 um2   35.42 x 73 - 615
+members at the floorplan               1,082 um2   about 7,400 cells, flops and their private gates
+members after the scan swap            1,344 um2   SDFHx1 for every flop, as the placer counts them
+cells outside the regions              7,950 um2   47% of the core that the regions leave free
 =====================================  ==========  =====================================================
 
-The cost is wire. The eight host output queues stand in the south slices and feed the lane arbiters from there, which doubled the placed wirelength (run 002).
+The placer sees every region as blocked for the cells outside it, and does not count the page table inside a region. A region 85 um high left the cells outside at 83% of their room, and global placement diverged (run 003). At 73 um with a target density of 0.70, the placer reads 52% in each region and 47% outside, and the members fill 68% of the region's free area.
+
+The cost is wire. The host output queues stand in the south slices and feed the lane arbiters from there.
+
+Congestion
+----------
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the platform's layer adjustment of 0.25 and at most 15 overflow iterations. The crossbars make the block east-west heavy: the overflow is on the horizontal layers M2, M4 and M6, while M7 carries about a fifth of its capacity. With the tag tables at the slice ends (run 008) the total overflow is 2,290 gcell tracks, one or two tracks per congested gcell, against 5,974 with the tag tables under the lane pairs (run 006). What remains lies between the middle page-table pairs at the south centre. The keep-outs in front of the replay queues' pin edges, the densest of the block, hold no congested gcell.
 
 Pins
 ----

@@ -111,9 +111,9 @@ dict for {lane queue} $replay_queues {
 }
 
 # tag tables
-# A tag table stands in the middle band above the host regions and under its lane, 5 um off the
-# slice centre with its pins facing the centre, where the lane's completion path runs. The east
-# half mirrors the west half, as for the lane pairs.
+# A tag table stands in the middle band above the host regions, at the end of its lane slice
+# nearer the die centre, with its pins facing the lane. There it stands clear of the columns of
+# the page-table pairs and lane pairs, which otherwise close the middle band to east-west wires.
 set middle_y0 $core_y0
 dict for {host inst} $page_tables {
   set middle_y0 [expr {max($middle_y0, double([[$inst getBBox] yMax]) / $dbu + $halo_blank)}]
@@ -129,12 +129,13 @@ dict for {lane inst} $tag_tables {
   if {$middle_y1 - $middle_y0 < $height + 2 * $halo_blank} {
     error "macros: the middle band ([format %.2f [expr {$middle_y1 - $middle_y0}]] um) is too short for the tag tables"
   }
-  set centre [expr {$core_x0 + ($lane + 0.5) * $lane_width}]
   set y [snap_y [expr {($middle_y0 + $middle_y1 - $height) / 2}] down]
   if {$lane < 2} {
-    place_fixed $inst [snap_x [expr {$centre + $halo_pin}] up] $y R0
+    set slice_x1 [expr {$core_x0 + ($lane + 1) * $lane_width}]
+    place_fixed $inst [snap_x [expr {$slice_x1 - $halo_blank - $width}] down] $y R0
   } else {
-    place_fixed $inst [snap_x [expr {$centre - $halo_pin - $width}] down] $y MY
+    set slice_x0 [expr {$core_x0 + $lane * $lane_width}]
+    place_fixed $inst [snap_x [expr {$slice_x0 + $halo_blank}] up] $y MY
   }
 }
 

@@ -123,10 +123,10 @@ set scan_flop SDFHx1_ASAP7_75t_L
 set scan_stitched 0
 
 # placement
-# The host regions hold about 54% of their free area and the cells outside them about 45%, so
-# 0.70 leaves both room to spread. Scan, repair and the clock tree add to the 53% of the
-# floorplan. Past 65% legalization starts to cost slack, so that is the ceiling for the placed
-# design.
+# The placer reads about half of each host region and of the room outside the regions as
+# filled, so 0.70 leaves both room to spread. Scan, repair and the clock tree add to the 53%
+# of the floorplan. Past 65% legalization starts to cost slack, so that is the ceiling for the
+# placed design.
 set place_density 0.70
 set max_utilization 0.65
 

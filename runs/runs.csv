@@ -11,3 +11,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 006,2026-12-22,6257dad+,groute,-677.3,-2522749,,5974,,17754.2,new RTL (106704 cells); placement met the clock with ideal clocks; global route overflows on M2 M4 M6 around the tag tables of lanes 1 and 2
 105,2026-12-22,6257dad,cts,,,,,,,idle ratio 2.53% (limit 15) on the netlist after the tree with estimated wires; SAIF duration and second top instance fixed in the script
 007,2026-12-22,727cc99+,place,-304.9,-631207,,,,18109.3,completion-pair RTL with tag tables at the slice ends (uncommitted flow change); worst paths from the lane gate-enable register through the grant to the host queues
+106,2026-12-22,6257dad+,cts,-79.5,-128.1,9.5,,,,placement of run 006 that met the clock; setup repaired on 1162 endpoints; 6894 hold buffers; worst miss on scan_out[9] from a reordered chain end; not routed
+107,2026-12-22,6257dad,cts,,,,,,,idle ratio check on the netlist of 105 with every root-level gate held open: 69.62% FAIL as it must
+008,2026-12-22,73e5792+,groute,-1093.3,-3144937,,2290,,17784.9,tag tables moved to the centre ends of their lane slices; overflow 5974 to 2290; worst path the completion crossbar from lane 3 to host 0
+108,2026-12-22,312f5c0+,route,-349.3,-170593.3,-166.6,0,0,,trial netlist; 50 congestion iterations cleared 37 places; detailed route 0 violations in 64 min at 31.9 GB peak; database lost to a bug in the figures, now written first

@@ -8,7 +8,7 @@ The placed design of the CI run of commit 73e5792: lane slices with their replay
 
 ## Status
 
-The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the flow through placement and global routing are in place, and CI passes on them (dry run of commit 73e5792 on a clean copy). The trial netlist is placed on the designed floorplan at 943.4 ps but misses the SS corner, against the aim of about 47 ps (5% of the period). The RTL of 6257dad missed it by 120 ps on the completion crossbar, whose take for one lane depended on the other lanes' offers. Commit 727cc99 pairs the lanes on the completion side to remove that loop, and its placement (run 007, with the tag tables moved by a flow change that is not committed) then missed by 305 ps on the lane gate-enable register, which reaches the request grant from the clock control across the die. The clock tree, detailed routing, GDS and the full `signoff run` are not done yet; their stage scripts in `flow/` are trials and have not produced a routed database of the design.
+The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the flow through placement and global routing are in place, and CI passes on them (dry run of commit 73e5792 on a clean copy; the commits after it have not been through CI). The trial netlist is placed on the designed floorplan at 943.4 ps but misses the SS corner, against the aim of about 47 ps (5% of the period). The RTL of 6257dad missed it by 120 ps on the completion crossbar, whose take for one lane depended on the other lanes' offers. Commit 727cc99 pairs the lanes on the completion side to remove that loop, and its placement (run 007) then missed by 305 ps on the lane gate-enable register, which reached the request grant from the clock control across the die. Commit 0972129 gives every reader of a gate enable a local copy, and commit 95b4bfb moves the tag tables to the centre ends of their lane slices (run 008: global-route overflow 5,974 to 2,290). Their placement (run 009, commit 95b4bfb, not a CI run) misses by 83.8 ps (TNS -1.0 ns) on the completion crossbar from lane 0 to host 7; the floorplan check passes on it. The clock tree, detailed routing, GDS and the full `signoff run` are not done yet; their stage scripts in `flow/` are trials and have not produced a routed database of the design.
 
 Open items, each listed in `signoff/pending` where the sign-off command measures it:
 
@@ -16,7 +16,7 @@ Open items, each listed in `signoff/pending` where the sign-off command measures
 - Mutants. The bench catches 24 of the 30 mutants of the draw (commit 727cc99), where 26 are needed. The survivors are listed in `signoff/pending`.
 - Size. The design maps to about 107,600 cells at the smallest filter depth (commit 727cc99), against the 50,000 first estimated. The planned size is corrected in the plan.
 - Timing at placement, as above.
-- Global routing (run 006, on an intermediate RTL) overflowed by 5,974 gcell edges around the tag tables of lanes 1 and 2. The pin edges of the 64x256 macros were clear (DR10).
+- Global routing (run 006, on an intermediate RTL) overflowed by 5,974 gcell edges around the tag tables of lanes 1 and 2; with the tag tables at the slice ends (run 008) 2,290 remain, between the middle page-table pairs at the south centre. The pin edges of the 64x256 macros were clear (DR10).
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -35,7 +35,7 @@ Bench figures come from commit 727cc99 (`signoff run --only bench`); layout figu
 | mutants caught | 26 of 30 | 24 of 30 (open), commit 727cc99 | `signoff --only mutants` |
 | line and branch coverage | 90% | passed | `signoff --only coverage`, commit 64b5c05 |
 | cells | about 50,000 (corrected to about 110,000) | 109,577 synthesized, 123,231 placed | `flow/synth.tcl`, placement |
-| setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -120 ps, TNS -34.3 ns (open); -305 ps on 727cc99 (run 007) | `make place` |
+| setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -83.8 ps, TNS -1.0 ns (open), run 009 on 95b4bfb; -305 ps on 727cc99 (run 007); -120 ps in the CI dry run of 73e5792 | `make place` |
 | core utilization | 53% at the floorplan | 52.8% at the floorplan, 58.5% placed | floorplan check |
 | outline | 1.6:1, long edges south and north | 286.8 x 179.3 um core | floorplan check |
 | SLVT cells | at most 28% | 0% at placement | placement report |

@@ -32,7 +32,7 @@ Bench figures come from commit 727cc99 (`signoff run --only bench`); layout figu
 | request latency, worst | at most 8 cycles | 7 with a lane wake, 6 awake | bench `latency`, `timing` |
 | completion latency, worst | at most 6 cycles | 4 | bench `latency`, `timing` |
 | BIST run, all 20 macros | under 20,000 cycles | 7,686 | bench `mbist` |
-| mutants caught | 26 of 30 | 24 of 30 (open), commit 727cc99 | `signoff --only mutants` |
+| mutants caught | 26 of 30 | 23 of 30 (open), commit 0972129; 24 on 727cc99 | `signoff --only mutants` |
 | line and branch coverage | 90% | passed | `signoff --only coverage`, commit 64b5c05 |
 | cells | about 50,000 (corrected to about 110,000) | 109,577 synthesized, 123,231 placed | `flow/synth.tcl`, placement |
 | setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -83.8 ps, TNS -1.0 ns (open), run 009 on 95b4bfb; -305 ps on 727cc99 (run 007); -120 ps in the CI dry run of 73e5792 | `make place` |

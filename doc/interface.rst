@@ -161,7 +161,7 @@ R6     lane output register drives ``lane_req_valid``
 
 Cycle n below is the cycle in which valid and ready are both high. A request accepted in cycle n appears on ``lane_req_valid`` in cycle n+6 when the lane is awake and uncontended, and n+7 when the lane must first be woken. The limit is 8.
 
-A lane completion accepted in cycle n appears on ``host_cpl_valid`` in cycle n+4, or n+5 when the host must first be woken. The limit is 6. Without contention, a host error completion (codes 1 to 4) appears on ``host_cpl_valid`` 4 cycles after the request was accepted, and a lane error completion (codes 5 and 6) 7 cycles after.
+A lane completion accepted in cycle n appears on ``host_cpl_valid`` in cycle n+5, or n+6 when the host must first be woken. The limit is 6. Without contention, a host error completion (codes 1 to 4) appears on ``host_cpl_valid`` 5 cycles after the request was accepted, and a lane error completion (codes 5 and 6) 8 cycles after.
 
 Each host keeps an output queue of two entries for each lane. A host stops accepting (``host_req_ready`` low) when a request at R2 finds its lane's queue full. The lane arbiters grant round-robin among the hosts. Each lane forwards at most one request a cycle, and each host completion queue accepts up to two completions a cycle, at most one from lanes 0 and 1 and one from lanes 2 and 3. A host returns at most one completion a cycle.
 

@@ -57,7 +57,7 @@ The design takes a depth of two per lane. One entry caps the workload near 3,570
 Latency
 -------
 
-The request path takes six cycles from acceptance to ``lane_req_valid`` (R0 to R6), and seven when the lane must first be woken, against a limit of eight. The completion path takes four cycles from the lane's handshake to ``host_cpl_valid`` (C0 lane input register, C1 tag-table read, C2 lane completion queue, C3 host grant into the host completion queue, whose head drives the port), and five when the host must first be woken, against a limit of six.
+The request path takes six cycles from acceptance to ``lane_req_valid`` (R0 to R6), and seven when the lane must first be woken, against a limit of eight. The completion path takes five cycles from the lane's handshake to ``host_cpl_valid`` (C0 lane input register, C1 tag-table read, C2 lane completion queue, C3 host grant into the host completion stage, C4 host completion queue, whose head drives the port), and six when the host must first be woken, against a limit of six. The stage at C3 was added after run 009, where the crossbar from a west lane's offer to an east host's completion queue missed placement timing by 84 ps in one cycle; it leaves no spare cycle on the woken path.
 
 Reassignment
 ------------

@@ -42,7 +42,7 @@ The host's own error completion has priority. It is taken whenever there is room
 
 The two completions written into the queue are the error completion and the other pair's entry when the error is taken, and otherwise the lower pair's entry and the upper pair's entry. Completions from different lanes have no order between them, so this choice of write ports is free.
 
-The completion queue is an output register, which drives ``host_cpl_valid`` and ``host_cpl_data``, and three entries behind it. Every completion taken is written into the three entries, and one that finds them empty while the output register is free goes to the output register in the same cycle. The room is held in two registers, worked out from the next entry count (room for two while one or none is used, for one at two, none at three), so the arbiter sees it from flops and ``host_cpl_ready`` reaches only the output register, the pointers and the count. A lane completion taken in cycle n is on ``host_cpl_valid`` in n+1.
+The completions taken in a cycle, up to two, are first held in a stage of two registers with a count, so that the crossbar from the lane offers ends at registers that load in every cycle and not at the queue's write enables (the crossbar from the west lanes to the east hosts missed the clock in one cycle at placement, run 009). The completion queue is an output register, which drives ``host_cpl_valid`` and ``host_cpl_data``, and four entries behind it. Every staged completion is written into the four entries, and one that finds them empty while the output register is free goes to the output register in the same cycle. The room is held in two registers, worked out from the next entry count plus the completions taken in the cycle, which reach the entries one cycle later (room for two while the sum is two or less, for one at three, none at four), so the arbiter sees it from flops and ``host_cpl_ready`` reaches only the output register, the pointers and the count. The fourth entry makes up for the room that the stage holds back: with three entries the workload run fell from 3,710 to 3,619 completions per 1,000 cycles. A lane completion taken in cycle n is on ``host_cpl_valid`` in n+2.
 
 Each host returns one completion a cycle and receives about half a completion a cycle under the sustained workload, in bursts of up to two. Four entries in all keep the lanes from waiting on a host at that rate. Each further entry costs 96 flops in every host.
 

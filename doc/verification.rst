@@ -52,7 +52,7 @@ run                    stimulus and checks                                      
                        within n+7.
 ``timing``             The uncontended cycle counts of the interface document, with every       --
                        lane kept awake by a withheld read: requests at n+6, completions at
-                       n+4, host error completions at n+4 and lane error completions at n+7.
+                       n+5, host error completions at n+5 and lane error completions at n+8.
 ``mbist``              A run in the ``mbist`` mode started by ``mbist_start`` with every host   DR9
                        idle. No output moves, table accesses get ``SLVERR``, the run ends
                        within 20,000 cycles with no fail bit, and the tables read zero. A

@@ -42,7 +42,7 @@ module barv_host #(
 );
 
   // completion queue entries behind the output register
-  localparam CPL_ENTRIES = 3;
+  localparam CPL_ENTRIES = 4;
   localparam [2:0] CPL_LAST = CPL_ENTRIES - 1;
 
   // completion status codes
@@ -333,8 +333,28 @@ module barv_host #(
     .second_data     (second_completion)
   );
 
+  // Completion stage: the takes of a cycle are registered before they reach the queue, so the
+  // crossbar from the lane offers ends at these registers and not at the queue's write enables.
+  // The data registers load every cycle; the count says how many of them hold a completion.
+  reg  [1:0]  stage_count;
+  reg  [95:0] stage_first;
+  reg  [95:0] stage_second;
+
+  always @(posedge clk) begin
+    if (slice_reset) begin
+      stage_count <= 2'd0;
+    end else begin
+      stage_count <= take_count;
+    end
+  end
+
+  always @(posedge clk) begin
+    stage_first  <= first_completion;
+    stage_second <= second_completion;
+  end
+
   // Completion queue: an output register that drives the port, with a small queue behind it.
-  // Every taken completion is written into the queue, and one that finds the queue empty and
+  // Every staged completion is written into the queue, and one that finds the queue empty and
   // the output register free is passed to the output register in the same cycle.
   reg          output_valid;
   reg  [95:0]  output_completion;
@@ -353,8 +373,11 @@ module barv_host #(
   wire [2:0] second_pointer = following(write_pointer);
   wire       output_pop = output_valid && cpl_ready;
   wire       output_open = !output_valid || output_pop;
-  wire       refill = output_open && (fifo_count != 3'd0 || take_count != 2'd0);
-  wire [2:0] fifo_count_next = fifo_count + {1'b0, take_count} - {2'd0, refill};
+  wire       refill = output_open && (fifo_count != 3'd0 || stage_count != 2'd0);
+  wire [2:0] fifo_count_next = fifo_count + {1'b0, stage_count} - {2'd0, refill};
+  // Room for the takes of the next cycle counts the queue after this cycle and the completions
+  // taken in this cycle, which reach the queue a cycle later; it ignores that cycle's refill.
+  wire [3:0] fifo_claimed = {1'b0, fifo_count_next} + {2'd0, take_count};
 
   always @(posedge clk) begin
     if (slice_reset) begin
@@ -369,15 +392,15 @@ module barv_host #(
       if (refill) begin
         read_pointer <= following(read_pointer);
       end
-      if (take_count == 2'd1) begin
+      if (stage_count == 2'd1) begin
         write_pointer <= second_pointer;
       end
-      if (take_count == 2'd2) begin
+      if (stage_count == 2'd2) begin
         write_pointer <= following(second_pointer);
       end
       fifo_count <= fifo_count_next;
-      room_one <= fifo_count_next <= CPL_LAST;
-      room_two <= fifo_count_next <= CPL_LAST - 3'd1;
+      room_one <= fifo_claimed <= {1'b0, CPL_LAST};
+      room_two <= fifo_claimed <= {1'b0, CPL_LAST - 3'd1};
     end
   end
 
@@ -389,10 +412,10 @@ module barv_host #(
       reg [95:0] completion;
 
       always @(posedge clk) begin
-        if (take_count != 2'd0 && write_pointer == POSITION) begin
-          completion <= first_completion;
-        end else if (take_count == 2'd2 && second_pointer == POSITION) begin
-          completion <= second_completion;
+        if (stage_count != 2'd0 && write_pointer == POSITION) begin
+          completion <= stage_first;
+        end else if (stage_count == 2'd2 && second_pointer == POSITION) begin
+          completion <= stage_second;
         end
       end
 
@@ -413,7 +436,7 @@ module barv_host #(
 
   always @(posedge clk) begin
     if (refill) begin
-      output_completion <= (fifo_count != 3'd0) ? fifo_head : first_completion;
+      output_completion <= (fifo_count != 3'd0) ? fifo_head : stage_first;
     end
   end
 
@@ -453,7 +476,7 @@ module barv_host #(
       busy_register <= 1'b0;
     end else begin
       busy_register <= accept || input_valid || skid_valid || check_valid || slot_valid != 4'd0 ||
-                       error_valid || output_valid || fifo_count != 3'd0 || reads_outstanding != 10'd0 ||
+                       error_valid || output_valid || stage_count != 2'd0 || fifo_count != 3'd0 || reads_outstanding != 10'd0 ||
                        read_pops != 4'd0 || table_state != TABLE_IDLE;
     end
   end

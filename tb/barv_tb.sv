@@ -984,9 +984,9 @@ module barv_tb;
     $display("FIGURE host_error_latency_cycles %0d", worst_host_error_latency);
     $display("FIGURE lane_error_latency_cycles %0d", worst_lane_error_latency);
     check(worst_awake_request_latency <= 6, "request to an awake lane later than n+6");
-    check(worst_completion_latency <= 4, "completion to a host with a read outstanding later than n+4");
-    check(worst_host_error_latency <= 4, "host error completion later than n+4");
-    check(worst_lane_error_latency <= 7, "lane error completion later than n+7");
+    check(worst_completion_latency <= 5, "completion to a host with a read outstanding later than n+5");
+    check(worst_host_error_latency <= 5, "host error completion later than n+5");
+    check(worst_lane_error_latency <= 8, "lane error completion later than n+8");
   endtask
 
   task automatic run_mbist();

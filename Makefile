@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 8
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 include flow/flow.mk
+include flow/backend.mk
 
 .PHONY: all model lint bench-check early ci signoff
 
@@ -31,5 +32,10 @@ early: place
 ci:
 	bash .ci/run
 
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# The whole chain from a clean checkout: the hand-off set, the sign-off command, and the
+# project's own checks with their bad inputs. Every part runs, and any failure fails the target.
+signoff: handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k checks check-faults || status=1; \
+	exit $$status

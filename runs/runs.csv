@@ -16,3 +16,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 008,2026-12-22,73e5792+,groute,-1093.3,-3144937,,2290,,17784.9,tag tables moved to the centre ends of their lane slices; overflow 5974 to 2290; worst path the completion crossbar from lane 3 to host 0
 108,2026-12-22,312f5c0+,route,-349.3,-170593.3,-166.6,0,0,,trial netlist; 50 congestion iterations cleared 37 places; detailed route 0 violations in 64 min at 31.9 GB peak; database lost to a bug in the figures, now written first
 009,2026-12-22,95b4bfb,place,-83.8,-1014,,,,,local copies of the gate enables; 101630 cells; design area 29449 um2 with macros; worst path the completion crossbar from lane 0 to host 7; floorplan check and early sign-off passed
+010,2026-12-22,d22a8db,place,-46.1,-1305,,,,19295.1,host completion stage and four-entry queue; 114306 cells synthesized; worst paths from lane 0 ownership table to its offer registers; floorplan check and early sign-off passed

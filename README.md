@@ -8,7 +8,7 @@ The placed design of the CI run of commit 73e5792: lane slices with their replay
 
 ## Status
 
-The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the flow through placement and global routing are in place, and CI passes on them (dry run of commit 73e5792 on a clean copy; the commits after it have not been through CI). The trial netlist is placed on the designed floorplan at 943.4 ps but misses the SS corner, against the aim of about 47 ps (5% of the period). The RTL of 6257dad missed it by 120 ps on the completion crossbar, whose take for one lane depended on the other lanes' offers. Commit 727cc99 pairs the lanes on the completion side to remove that loop, and its placement (run 007) then missed by 305 ps on the lane gate-enable register, which reached the request grant from the clock control across the die. Commit 0972129 gives every reader of a gate enable a local copy, and commit 95b4bfb moves the tag tables to the centre ends of their lane slices (run 008: global-route overflow 5,974 to 2,290). Their placement (run 009, commit 95b4bfb, not a CI run) misses by 83.8 ps (TNS -1.0 ns) on the completion crossbar from lane 0 to host 7; the floorplan check passes on it. The clock tree, detailed routing, GDS and the full `signoff run` are not done yet; their stage scripts in `flow/` are trials and have not produced a routed database of the design.
+The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the flow through placement and global routing are in place, and CI passed on commit 73e5792 (dry run on a clean copy); the commits after it have not been through CI yet. The trial netlist is placed on the designed floorplan at 943.4 ps within the aim of about 47 ps (5% of the period) at the SS corner: run 010 on commit d22a8db misses by 46.1 ps (TNS -1.3 ns) on paths inside lane 0, from its ownership table to its completion-queue offer registers. The earlier misses and their fixes are in `runs/` (007 to 010): the lanes paired on the completion side, a local copy of each gate enable, the tag tables at the centre ends of the lane slices, and a register stage in each host between the completion crossbar and the completion queue. The clock tree, detailed routing, GDS and the full `signoff run` are not done yet on the design.
 
 Open items, each listed in `signoff/pending` where the sign-off command measures it:
 
@@ -22,7 +22,7 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-Bench figures come from commit 727cc99 (`signoff run --only bench`); layout figures from the CI dry run of commit 73e5792, whose RTL is that of 6257dad, unless a row says otherwise.
+Bench figures come from commit d22a8db (`signoff run --only bench`, the same workload and BIST figures as 727cc99); other figures name their run or commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -30,17 +30,17 @@ Bench figures come from commit 727cc99 (`signoff run --only bench`); layout figu
 | lane requests per 1,000 cycles | at least 3,990 | 3,710 (open) | bench `workload` |
 | host completions per 1,000 cycles | at least 3,990 | 3,714 (open) | bench `workload` |
 | request latency, worst | at most 8 cycles | 7 with a lane wake, 6 awake | bench `latency`, `timing` |
-| completion latency, worst | at most 6 cycles | 4 | bench `latency`, `timing` |
+| completion latency, worst | at most 6 cycles | 5, commit d22a8db | bench `latency`, `timing` |
 | BIST run, all 20 macros | under 20,000 cycles | 7,686 | bench `mbist` |
 | mutants caught | 26 of 30 | 23 of 30 (open), commit 0972129; 24 on 727cc99 | `signoff --only mutants` |
 | line and branch coverage | 90% | passed | `signoff --only coverage`, commit 64b5c05 |
-| cells | about 50,000 (corrected to about 110,000) | 109,577 synthesized, 123,231 placed | `flow/synth.tcl`, placement |
-| setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -83.8 ps, TNS -1.0 ns (open), run 009 on 95b4bfb; -305 ps on 727cc99 (run 007); -120 ps in the CI dry run of 73e5792 | `make place` |
-| core utilization | 53% at the floorplan | 52.8% at the floorplan, 58.5% placed | floorplan check |
-| outline | 1.6:1, long edges south and north | 286.8 x 179.3 um core | floorplan check |
+| cells | about 50,000 (corrected to about 110,000) | 114,306 synthesized, 126,293 placed, run 010 | `flow/synth.tcl`, placement |
+| setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -46.1 ps, TNS -1.3 ns, run 010 on d22a8db | `make place` |
+| core utilization | 53% at the floorplan | 58.6% placed, run 010 | floorplan check |
+| outline | 1.6:1, long edges south and north | 290.4 x 181.4 um core, run 010 | floorplan check |
 | SLVT cells | at most 28% | 0% at placement | placement report |
 | scan chains | 12, within 5% | ports present, not stitched | floorplan check |
-| constraints, taps (early sign-off) | pass | lock, placement, sdc, constrained, exceptions pass | `signoff --early` |
+| constraints, taps (early sign-off) | pass | lock, placement, sdc, constrained, exceptions pass, run 010 | `signoff --early` |
 | idle power ratio | at most 15% | 2.5%, trial: netlist after a trial clock tree, estimated wires (run 105, RTL 6257dad) | `scripts/idle_ratio.tcl` |
 | static IR drop | at most 3% per rail | not measured | |
 | full sign-off | SIGNOFF PASS | not run | |
@@ -68,7 +68,7 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan flop swap and placement into `build/barv/` |
 | `make groute` | global routing of the placed design |
 | `make model` | the Murphi protocol models (about three minutes) |
-| `make signoff` | meant to run the whole chain to GDS and a full `signoff run`; it stops today, because the back-end stages (`flow/backend.mk`) are trials and not yet part of the Makefile |
+| `make signoff` | the whole chain: placement, scan stitching, clock tree, routing, fill, ECO, timing views and GDS, then a full `signoff run` and the project's own checks (`make checks`, `make check-faults`); it takes hours and runs outside CI |
 
 Each stage writes its database to `build/barv/` and is redone only when the content of one of its inputs changes.
 

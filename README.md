@@ -4,7 +4,7 @@ Arouca-BARV is the MMIO BAR virtualizer of one shared-endpoint group of a multi-
 
 ![placed layout](runs/layout.png)
 
-The placed design of the CI run of commit 73e5792: lane slices with their replay queues and ownership tables along the north edge, tag tables in the middle band, page-table pairs between the host slices along the south edge.
+The placed design of run 010 (commit d22a8db): lane slices with their replay queues and ownership tables along the north edge, tag tables in the middle band, page-table pairs between the host slices along the south edge.
 
 ## Status
 

@@ -33,7 +33,7 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | completion latency, worst | at most 6 cycles | 5, commit d22a8db | bench `latency`, `timing` |
 | BIST run, all 20 macros | under 20,000 cycles | 7,686 | bench `mbist` |
 | mutants caught | 26 of 30 | 23 of 30 (open), commit 0972129; 24 on 727cc99 | `signoff --only mutants` |
-| line and branch coverage | 90% | passed | `signoff --only coverage`, commit 64b5c05 |
+| line and branch coverage | 90% | 98.6% of lines, 97.4% of branches, commit d22a8db | `signoff --only coverage` |
 | cells | about 50,000 (corrected to about 110,000) | 114,306 synthesized, 126,293 placed, run 010 | `flow/synth.tcl`, placement |
 | setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -46.1 ps, TNS -1.3 ns, run 010 on d22a8db | `make place` |
 | core utilization | 53% at the floorplan | 58.6% placed, run 010 | floorplan check |
@@ -64,7 +64,7 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: function checks of `signoff` (lock, design, bench, mutants), the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `bash .ci/run` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan flop swap and placement into `build/barv/` |
 | `make groute` | global routing of the placed design |
 | `make model` | the Murphi protocol models (about three minutes) |

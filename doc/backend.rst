@@ -50,7 +50,7 @@ Repair in every stage works on the paths of all three modes at once. The case an
 Routing
 -------
 
-Signals route on M2 to M7, and clocks on M5 to M7, where the resistance per micron is less than half of M2's. The stage first removes the buffers that the scan reorder cut loose. Global routing uses an adjustment of 0.25 on every layer and up to 50 extra congestion iterations, writes its congestion report, and ``route.rpt`` records the slack on global-route parasitics and the number of congested places. A route that still overflows is written as ``11_route_congested.odb`` and stops the stage, since detailed routing cannot clear it. The stage repairs no timing. What routing changes is measured on extracted parasitics and repaired in the ECO stage. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on 8 threads. ``route.rpt`` records its violation count, and the router's own lines in the log give the wire length per layer.
+Signals route on M2 to M7, and clocks on M5 to M7, where the resistance per micron is less than half of M2's. The stage first removes the buffers that the scan reorder cut loose. Global routing uses an adjustment of 0.25 on every layer and 15 extra congestion iterations, writes its congestion report, and ``route.rpt`` records the slack on global-route parasitics and the number of congested places. Overflow that remains is left to the detailed router, whose violations then show where it could not be absorbed; the count is in ``route.rpt``. Slew, load, setup and hold are then repaired on global-route parasitics, because the long crossbar wires, straight in the placement estimate, reach slews of several hundred picoseconds once routed. Each repair is followed by legalization and an incremental route of the nets it touched. What detailed routing changes is measured on extracted parasitics and repaired in the ECO stage. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on 8 threads. ``route.rpt`` records its violation count, and the router's own lines in the log give the wire length per layer.
 
 Finish and ECO
 --------------

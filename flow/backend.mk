@@ -31,15 +31,24 @@ $(FINAL_STEM).odb: $(call flow_hash,flow/eco.tcl $(BACKEND_COMMON) $(FLOW_BUILD)
 $(FINAL_STEM).ff.spef: $(call flow_hash,flow/views.tcl $(BACKEND_COMMON) $(FINAL_STEM).odb)
 	$(call backend_views,$(FINAL_STEM))
 
+define backend_gds
+	klayout -zz -r flow/gds.py -rd def_file=$(1).def -rd gds_file=$(1).gds -rd top=barv > $(1).gds.log 2>&1 || (tail -20 $(1).gds.log; exit 1)
+endef
+
 $(FINAL_STEM).gds: $(call flow_hash,flow/gds.py $(FINAL_STEM).odb)
-	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_STEM).def -rd gds_file=$@ -rd top=barv > $(FINAL_STEM).gds.log 2>&1 || (tail -20 $(FINAL_STEM).gds.log; exit 1)
+	$(call backend_gds,$(FINAL_STEM))
+
+# the routed database ahead of the ECO, for an early sign-off run with -D stem=12_finish
+$(FLOW_BUILD)/12_finish.gds: $(call flow_hash,flow/gds.py $(FLOW_BUILD)/12_finish.odb)
+	$(call backend_gds,$(FLOW_BUILD)/12_finish)
 
 # targets
-.PHONY: stitch cts route finish eco views gds handoff checks check-faults
+.PHONY: stitch cts route finish finish-gds eco views gds handoff checks check-faults
 stitch: $(FLOW_BUILD)/9_stitch.odb
 cts: $(FLOW_BUILD)/10_cts.odb
 route: $(FLOW_BUILD)/11_route.odb
 finish: $(FLOW_BUILD)/12_finish.odb
+finish-gds: $(FLOW_BUILD)/12_finish.gds $(FLOW_BUILD)/12_finish.ff.spef
 eco: $(FINAL_STEM).odb
 views: $(FINAL_STEM).ff.spef
 gds: $(FINAL_STEM).gds

@@ -4,10 +4,14 @@ design = "design.json"
 # cfg_clk is divided by two from core_clk outside the block and keeps its phase.
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The hand-off set is "final"; -D stem=12_finish judges the routed database ahead of the ECO.
+[vars]
+stem = "final"
+
 [files]
 synth = "build/barv/synth.v"
-odb = "build/barv/final.odb"
-gds = "build/barv/final.gds"
+odb = "build/barv/$stem.odb"
+gds = "build/barv/$stem.gds"
 
 [[mode]]
 name = "func"

@@ -53,6 +53,10 @@ run                    stimulus and checks                                      
 ``timing``             The uncontended cycle counts of the interface document, with every       --
                        lane kept awake by a withheld read: requests at n+6, completions at
                        n+5, host error completions at n+5 and lane error completions at n+8.
+                       The counts must also hold when reads of hosts 0 and 2, answered in
+                       successive cycles, meet refused reads of hosts 1 and 3 in the
+                       completion queue of lane 3, at sixteen offsets between the pairs,
+                       since every completion goes to its own host.
 ``mbist``              A run in the ``mbist`` mode started by ``mbist_start`` with every host   DR9
                        idle. No output moves, table accesses get ``SLVERR``, the run ends
                        within 20,000 cycles with no fail bit, and the tables read zero. A
@@ -65,6 +69,10 @@ run                    stimulus and checks                                      
                        table of lane 2. The bench derives the expected ``BIST_FAIL`` bits from
                        the plusarg (bits 3, 15, 17 and 10), and they must hold exactly these
                        after both runs, with ``mbist_fail`` and ``BIST_STATUS.fail`` set.
+                       ``BIST_FAIL`` is read throughout the second run. A bit must be clear
+                       until its shape's first read (operation cycle 0 for 256x32, 5,120 for
+                       64x256 and 6,400 for 64x64, counted back from the end of the run) and
+                       set from the end of that shape's M0, within 24 cycles either way.
 ``bist_traffic``       BIST started over AXI4-Lite while a posted write and a read wait at a    DR8, DR12
                        lane whose ``lane_req_ready`` is low. The run waits, a table access
                        meanwhile gets ``SLVERR``, and the requests leave with the original
@@ -85,8 +93,10 @@ run                    stimulus and checks                                      
                        released with the lane output stopped, while a read to the page that
                        differs only in index bit 1 must complete within 40 cycles. A move on
                        lane 3 with two writes to another page in the output register and the
-                       spare entry must finish within 100 cycles, and one with two older
-                       writes to the moved page there must stay busy until both leave. Then
+                       spare entry must finish within 100 cycles, and so must one made after
+                       the first of three such writes has left in a single cycle of
+                       ``lane_req_ready``. A move with two older writes to the moved page
+                       there must stay busy until both leave. Then
                        each directed case at every offset of a 16 to 20-cycle window around
                        the hold, the ownership write or the release.
 ``errors``             Every status code from two host slices, directed and in random order     DR2
@@ -111,7 +121,10 @@ run                    stimulus and checks                                      
                        in a row with one read unanswered, and a core reset during BIST.
 ``idle``               All hosts idle with the clocks running for 3,000 cycles after a short    --
                        burst. ``CLOCK_STATUS`` must show every gate closed and no output may
-                       move.
+                       move. Then eight core resets with nothing in flight, of varied length,
+                       with ``CLOCK_STATUS`` read throughout. Every slice is idle from the
+                       same cycle, so the four lane gates must always read alike, and so
+                       must the eight host gates.
 ``stress``             Round-robin grants first: every host writes to its own page on lane 0,   --
                        then on lane 1 and on lane 3. Once a host has been granted, no other
                        host may take the lane twice before its next grant while it has writes
@@ -125,6 +138,22 @@ run                    stimulus and checks                                      
 DR10 and DR11 concern the floorplan and the cell count and are covered by the flow runs.
 
 The case of a full filter, in which a reassignment waits for a free entry, is not reached. A filter entry stays in use only while requests to its page wait in the replay queue, a hold lasts only until every read that was outstanding on the lane at the hold has returned, and only one reassignment runs at a time. The bench has no sequence of port events that keeps more than two entries in use under these rules.
+
+Mutation testing on commit d22a8db catches 27 of the 30 mutants of the draw, and the command proves two more equivalent. Three survive, and each is a known weakness of the bench:
+
+=================================================  ==========================================================
+mutant                                             reason it survives
+=================================================  ==========================================================
+host gate 5 enable held at 1                       The fault reaches only the clock gate's enable pin.
+                                                   ``CLOCK_STATUS``, the host's ready and its grants come from
+                                                   the enable register, so only power changes.
+lane 2 filter entry 6, queued flag                 Entry 6 is used only with entries 0 to 5 busy, which needs
+                                                   six released pages with replays waiting, and that state is
+                                                   not reached (above).
+lane 3 filter entry 6, stored page bit 1           The same.
+=================================================  ==========================================================
+
+The ``mbist`` run also catches a solid-pattern flag held at 1 in BIST controller 3, a survivor of an earlier draw, which the current draw proves equivalent in its only drawn form.
 
 Figures
 -------

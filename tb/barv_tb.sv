@@ -26,6 +26,8 @@ module barv_tb;
   localparam int HOLD_MARGIN = 32;
 
   localparam int BIST_LIMIT = 20000;
+  // mbist_done follows march_go by this much in a lane region
+  localparam int MARCH_TO_DONE = 7683;
   localparam int REQUEST_LATENCY_LIMIT = 8;
   localparam int COMPLETION_LATENCY_LIMIT = 6;
   localparam int ZEROING_CYCLES = 256;
@@ -974,11 +976,51 @@ module barv_tb;
     check(worst_request_latency <= 7, "request later than n+7 after acceptance");
   endtask
 
+  // Reads of hosts 0 and 2 answered in successive cycles meet refused reads of hosts 1 and 3
+  // in the completion queue of lane 3. Each completion goes to its own host, which takes it at
+  // once, so none may take longer than on the uncontended path. The offset between the pairs is
+  // swept, since the cycle in which they meet is not seen at the ports.
+  task automatic lane_completion_pairs();
+    set_owner(device_page(3, 3), owner_entry(3'd0, 1'b1, 8'h00));
+    set_page(1, 41, page_entry(device_page(3, 3), 1'b1, 1'b0, 1'b1));
+    set_page(3, 41, page_entry(device_page(3, 3), 1'b1, 1'b0, 1'b1));
+
+    // withheld reads keep lane 3 and hosts 0 to 3 awake
+    endpoint_hold[device_page(2, 3)] = 1'b1;
+    endpoint_hold[device_page(1, 0)] = 1'b1;
+    send(7, read_request(27, 0));
+    for (int h = 0; h < 4; h++)
+      send(h, read_request(16, h));
+    settle(5, 200, "withheld reads on lanes 0 and 3");
+    cycles(20);
+
+    endpoint_delay_min = 2;
+    endpoint_delay_max = 2;
+    measure_latency = 1'b1;
+    for (int offset = 2; offset < 18; offset++) begin
+      send(0, read_request(19, offset));
+      cycles(1);
+      send(2, read_request(19, offset));
+      cycles(offset - 1);
+      send(1, read_request(41, offset));
+      cycles(1);
+      send(3, read_request(41, offset));
+      settle(5, 200, "completion pairs on lane 3");
+      cycles(4);
+    end
+    measure_latency = 1'b0;
+    endpoint_delay_max = 6;
+    endpoint_hold[device_page(2, 3)] = 1'b0;
+    endpoint_hold[device_page(1, 0)] = 1'b0;
+    drain(200, "withheld reads on lanes 0 and 3");
+  endtask
+
   // the cycle counts that the interface document gives for the uncontended paths
   task automatic run_timing();
     power_on();
     latency_tables();
     awake_reads(1'b1);
+    lane_completion_pairs();
     $display("FIGURE awake_req_latency_cycles %0d", worst_awake_request_latency);
     $display("FIGURE awake_cpl_latency_cycles %0d", worst_completion_latency);
     $display("FIGURE host_error_latency_cycles %0d", worst_host_error_latency);
@@ -989,9 +1031,33 @@ module barv_tb;
     check(worst_lane_error_latency <= 8, "lane error completion later than n+8");
   endtask
 
+  // Every controller runs the checkerboard and then the solid background over one shape before
+  // it moves on to the next (256x32 from operation cycle 0, 64x256 from 5,120 and 64x64 from
+  // 6,400), and a stuck read bit fails the first read of the word after M0 has written it.
+  // A sampled fail flag is judged only outside a margin that covers the sampling delay.
+  function automatic void check_fail_flags(longint march, bit [19:0] expected, longint sample_cycles[$],
+                                           bit [19:0] sample_flags[$]);
+    localparam int MARGIN = 24;
+    for (int i = 0; i < sample_cycles.size(); i++)
+      for (int b = 0; b < 20; b++) begin
+        longint operation;
+        int first;
+        int words;
+        operation = sample_cycles[i] - march;
+        first = b < 12 ? 0 : b < 16 ? 5120 : 6400;
+        words = b < 12 ? 256 : 64;
+        if (!expected[b] || operation < first - MARGIN)
+          check(!sample_flags[i][b], $sformatf("BIST_FAIL bit %0d set %0d cycles into the run", b, operation));
+        else if (operation > first + words + MARGIN)
+          check(sample_flags[i][b], $sformatf("BIST_FAIL bit %0d clear %0d cycles into the run", b, operation));
+      end
+  endfunction
+
   task automatic run_mbist();
     bit [19:0] expected;
     bit [31:0] value;
+    longint sample_cycles[$];
+    bit [19:0] sample_flags[$];
     bit [1:0] response;
     longint start;
     longint activity;
@@ -1058,7 +1124,13 @@ module barv_tb;
     cycles(20);
     check(mbist_done == 1'b0, "mbist_done still high after the next start");
     expect_register(BIST_STATUS, 32'h3, 32'h1, "BIST_STATUS during the second run");
-    wait_bist_done(start, 30000);
+    while (bist_done_cycle < start) begin
+      read_register(BIST_FAIL, value);
+      sample_cycles.push_back(cycle);
+      sample_flags.push_back(value[19:0]);
+      check(cycle - start < 30000, "BIST not done after 30000 cycles");
+    end
+    check_fail_flags(bist_done_cycle - MARCH_TO_DONE, expected, sample_cycles, sample_flags);
     check(bist_done_cycle - start < BIST_LIMIT, $sformatf("second BIST run of %0d cycles", bist_done_cycle - start));
     expect_register(BIST_FAIL, 32'hfffff, 32'(expected), "BIST_FAIL after the second run");
     check(mbist_fail == (expected != 0), "mbist_fail after the second run");
@@ -1344,6 +1416,7 @@ module barv_tb;
     bit [9:0] page;
     bit [9:0] other;
     int class_index;
+    longint forwarded;
     page = device_page(120, 3);
     other = device_page(121, 3);
     set_owner(page, owner_entry(3'd0, 1'b1, 8'hff));
@@ -1363,6 +1436,26 @@ module barv_tb;
     model.settle_class(page, class_index);
     lane_ready_percent[3] = 100;
     drain(300, "writes to another page at the lane output");
+
+    // three to another page, and one leaves before the move: it still does not wait
+    lane_ready_percent[3] = 0;
+    forwarded = lane_forwards[3];
+    send(0, write_request(151, 3, 64'h3, 8'hff));
+    send(0, write_request(151, 4, 64'h4, 8'hff));
+    send(0, write_request(151, 5, 64'h5, 8'hff));
+    cycles(30);
+    lane_ready_percent[3] = 100;
+    cycles(1);
+    lane_ready_percent[3] = 0;
+    cycles(10);
+    check(lane_forwards[3] == forwarded + 1 && lane_req_valid[3] == 1'b1,
+          $sformatf("%0d writes left lane 3 in one cycle of lane_req_ready, expected one", lane_forwards[3] - forwarded));
+    reassign(page, owner_entry(3'd0, 1'b1, 8'hbf), 1'b1, 1'b0, class_index);
+    cycles(100);
+    expect_register(REASSIGN_STATUS, 32'h3, 32'h2, "move with writes to another page moving through the lane output");
+    model.settle_class(page, class_index);
+    lane_ready_percent[3] = 100;
+    drain(300, "writes to another page moving through the lane output");
 
     // both to the moved page: the move waits until they leave
     lane_ready_percent[3] = 0;
@@ -2060,6 +2153,7 @@ module barv_tb;
 
   task automatic run_idle();
     longint activity;
+    bit [31:0] status;
     power_on();
     program_shared_reads(0, HOSTS - 1);
     shared_read_generators(50);
@@ -2074,6 +2168,22 @@ module barv_tb;
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     check(output_activity == activity, "outputs active in the idle window");
     expect_register(CLOCK_STATUS, 32'hfff, 32'h0, "gates after the idle window");
+
+    // After a core reset with nothing in flight every slice is idle from the same cycle, so the
+    // lane gates close together and so do the host gates. The reset length and the first read
+    // are varied so that the reads sample every cycle around the closing.
+    for (int offset = 0; offset < 8; offset++) begin
+      core_reset(4 + offset % 2);
+      cycles(2 * (offset / 2));
+      for (int i = 0; i < 5; i++) begin
+        read_register(CLOCK_STATUS, status);
+        check(status[11:8] == 4'h0 || status[11:8] == 4'hf,
+              $sformatf("lane gates %b after a quiet core reset, expected all open or all closed", status[11:8]));
+        check(status[7:0] == 8'h00 || status[7:0] == 8'hff,
+              $sformatf("host gates %b after a quiet core reset, expected all open or all closed", status[7:0]));
+      end
+    end
+    expect_register(CLOCK_STATUS, 32'hfff, 32'h0, "gates after quiet core resets");
   endtask
 
   // round-robin among hosts writing to own pages on one lane

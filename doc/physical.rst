@@ -13,17 +13,19 @@ The core area is the synthesized standard-cell area plus the macro area, divided
 ===========================  ==================  =======================================================
 quantity                     value               derivation
 ===========================  ==================  =======================================================
-standard-cell area           15,084 um2          synthesized netlist (106,704 cells), before scan
-macro area                   11,374 um2          12 x 8.36 x 42.0 + 4 x 33.25 x 46.8 + 4 x 8.36 x 28.0
-core area by the rule        49,920 um2          (15,084 + 11,374) / 0.53
-core height                  177.12 um           sqrt(49,920 / 1.6) = 176.64, rounded up to 82 x 2.16
-core width                   283.392 um          1.6 x 177.12, 5,248 sites
-utilization                  52.7%               cells and macros over the core, at the floorplan
+standard-cell area           16,355.9 um2        synthesized netlist of the frozen RTL (114,306 cells),
+                                                 before scan
+macro area                   11,374.2 um2        12 x 8.36 x 42.0 + 4 x 33.25 x 46.8 + 4 x 8.36 x 28.0
+core area by the rule        52,321 um2          (16,355.9 + 11,374.2) / 0.53
+core height                  181.44 um           sqrt(52,321 / 1.6) = 180.83, rounded up to 84 x 2.16
+core width                   290.358 um          1.6 x 181.44 = 290.304, 5,376 sites; the
+                                                 script's rounding up gives 5,377
+utilization                  52.6%               cells and macros over the core, at the floorplan
 core margin                  2.16 um             die to core on every side, eight rows
-die                          287.712 x 181.44    core plus margins
+die                          294.678 x 185.76    core plus margins, 54,740 um2
 ===========================  ==================  =======================================================
 
-The outline follows the netlist until RTL freeze and is frozen there. Scan flops (SDFHx1 is 25% wider than DFFHQNx1), timing repair and the clock tree raise the utilization after the floorplan. The floorplan check holds the placed design under 65%, above which legalization starts to cost slack.
+The outline follows the netlist until RTL freeze and is frozen there. The RTL is frozen at commit d22a8db, and the table gives the outline of its netlist. Scan flops (SDFHx1 is 25% wider than DFFHQNx1), timing repair and the clock tree raise the utilization after the floorplan. The floorplan check holds the placed design under 65%, above which legalization starts to cost slack.
 
 Slices and macros
 -----------------

@@ -10,6 +10,8 @@ The placed design of run 010 (commit d22a8db): lane slices with their replay que
 
 The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the flow through placement and global routing are in place, and CI passed on commit 73e5792 (dry run on a clean copy); the commits after it have not been through CI yet. The trial netlist is placed on the designed floorplan at 943.4 ps within the aim of about 47 ps (5% of the period) at the SS corner: run 010 on commit d22a8db misses by 46.1 ps (TNS -1.3 ns) on paths inside lane 0, from its ownership table to its completion-queue offer registers. The earlier misses and their fixes are in `runs/` (007 to 010): the lanes paired on the completion side, a local copy of each gate enable, the tag tables at the centre ends of the lane slices, and a register stage in each host between the completion crossbar and the completion queue. The clock tree, detailed routing, GDS and the full `signoff run` are not done yet on the design.
 
+RTL freeze: the RTL is frozen at commit d22a8db. Its netlist gives the outline by the rule of the physical plan, (16,355.9 um2 of cells + 11,374.2 um2 of macros) / 0.53 at 1.6:1: a core of 290.358 x 181.44 um and a die of 294.678 x 185.76 um (54,740 um2). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+
 Open items, each listed in `signoff/pending` where the sign-off command measures it:
 
 - Throughput. The workload forwards 3,710 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
@@ -37,7 +39,7 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | cells | about 50,000 (corrected to about 110,000) | 114,306 synthesized, 126,293 placed, run 010 | `flow/synth.tcl`, placement |
 | setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -46.1 ps, TNS -1.3 ns, run 010 on d22a8db | `make place` |
 | core utilization | 53% at the floorplan | 58.6% placed, run 010 | floorplan check |
-| outline | 1.6:1, long edges south and north | 290.4 x 181.4 um core, run 010 | floorplan check |
+| outline | 1.6:1, long edges south and north | core 290.358 x 181.44 um, die 294.678 x 185.76 um, frozen with the RTL at d22a8db | floorplan check |
 | SLVT cells | at most 28% | 0% at placement | placement report |
 | scan chains | 12, within 5% | ports present, not stitched | floorplan check |
 | constraints, taps (early sign-off) | pass | lock, placement, sdc, constrained, exceptions pass, run 010 | `signoff --early` |

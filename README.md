@@ -8,7 +8,7 @@ The placed design of run 010 (commit d22a8db): lane slices with their replay que
 
 ## Status
 
-The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the flow through placement and global routing are in place, and CI passed on commit 73e5792 (dry run on a clean copy); the commits after it have not been through CI yet. The trial netlist is placed on the designed floorplan at 943.4 ps within the aim of about 47 ps (5% of the period) at the SS corner: run 010 on commit d22a8db misses by 46.1 ps (TNS -1.3 ns) on paths inside lane 0, from its ownership table to its completion-queue offer registers. The earlier misses and their fixes are in `runs/` (007 to 010): the lanes paired on the completion side, a local copy of each gate enable, the tag tables at the centre ends of the lane slices, and a register stage in each host between the completion crossbar and the completion queue. The clock tree, detailed routing, GDS and the full `signoff run` are not done yet on the design.
+The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the flow through placement and global routing are in place, and a dry run of CI on a clean copy of commit f9293ef passed in 20 minutes (function checks with coverage and mutants, placement, early sign-off, floorplan check and its bad input). The trial netlist is placed on the designed floorplan at 943.4 ps within the aim of about 47 ps (5% of the period) at the SS corner: run 010 on commit d22a8db misses by 46.1 ps (TNS -1.3 ns) on paths inside lane 0, from its ownership table to its completion-queue offer registers. The earlier misses and their fixes are in `runs/` (007 to 010): the lanes paired on the completion side, a local copy of each gate enable, the tag tables at the centre ends of the lane slices, and a register stage in each host between the completion crossbar and the completion queue. The clock tree, detailed routing, GDS and the full `signoff run` are not done yet on the design.
 
 RTL freeze: the RTL is frozen at commit d22a8db. Its netlist gives the outline by the rule of the physical plan, (16,355.9 um2 of cells + 11,374.2 um2 of macros) / 0.53 at 1.6:1: a core of 290.358 x 181.44 um and a die of 294.678 x 185.76 um (54,740 um2). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 

@@ -37,16 +37,34 @@ set report [open $build_dir/route.rpt w]
 # Signals and clocks stay on M7 and below. Clocks start at M5, which has less than half the
 # resistance of M2 and M3 and which the tree was estimated on.
 set_routing_layers -signal $signal_layers -clock M5-M7
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# The placement stages judge congestion at an adjustment of 0.25. Here 0.1 is used, because at
+# 0.25 the tree's database overflowed by one or two tracks in about 1,200 gcells, and the router
+# then ran its 15 congestion iterations twice, 45 minutes each, without clearing them (run 012).
+set_global_routing_layer_adjustment $signal_layers 0.10
+
+# clock rules
+# The tree's root nets carry a double-spacing rule. With overflow left after its iterations, the
+# global router drops that rule from one such net and runs every iteration again, one net at a
+# time: two such rounds took 90 minutes on this design (run 012). The rule is taken off every
+# net first, and the clock wires route at the default width and spacing.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts $report "non-default rules taken off $ndr_nets nets"
+flush $report
 
 # global route
 # Timing was repaired on the tree. What routing moves is left to the ECO stage, which repairs
 # on extracted parasitics. Fifteen congestion iterations took 35 minutes on the placed design
 # and left 1,417 overflowing gcell edges (run 011), mostly on M2, M4 and M6 beside the middle
-# page-table pairs, so more iterations are not worth their time. The route goes on with what
+# page-table pairs, so more iterations are not worth their time; ten are run here. The route goes on with what
 # overflow remains, and the detailed router's violations show where it could not be absorbed.
 file delete -force $build_dir/route_congestion.rpt
-global_route -congestion_report_file $build_dir/route_congestion.rpt -congestion_iterations 15 \
+global_route -congestion_report_file $build_dir/route_congestion.rpt -congestion_iterations 10 \
   -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corner_slack $report "global route"

@@ -8,7 +8,8 @@ stage          script              database                also written
 =============  ==================  ======================  ================================================
 scan           flow/scan_stitch    ``9_stitch.odb``        ``scan_chains.txt``
 clock tree     flow/cts            ``10_cts.odb``          ``cts.rpt``, ``cts_skew.rpt``
-routing        flow/route          ``11_route.odb``        ``route.rpt``, congestion and DRC reports
+global route   flow/global_route   ``11_groute.odb``       ``global_route.rpt``, congestion reports
+routing        flow/route          ``11_route.odb``        ``route.rpt``, DRC report
 finish         flow/finish         ``12_finish.odb``       DEF, netlist, abstract LEF
 ECO            flow/eco            ``final.odb``           DEF, netlist, abstract LEF, ``eco.rpt``
 views          flow/views          --                      SPEF and Liberty per corner
@@ -50,7 +51,7 @@ Repair in every stage works on the paths of all three modes at once. The case an
 Routing
 -------
 
-Signals route on M2 to M7, and clocks on M5 to M7, where the resistance per micron is less than half of M2's. The stage first removes the buffers that the scan reorder cut loose. Global routing uses an adjustment of 0.25 on every layer and 15 extra congestion iterations, writes its congestion report, and ``route.rpt`` records the slack on global-route parasitics and the number of congested places. Overflow that remains is left to the detailed router, whose violations then show where it could not be absorbed; the count is in ``route.rpt``. Slew, load, setup and hold are then repaired on global-route parasitics, because the long crossbar wires, straight in the placement estimate, reach slews of several hundred picoseconds once routed. Each repair is followed by legalization and an incremental route of the nets it touched. What detailed routing changes is measured on extracted parasitics and repaired in the ECO stage. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on 8 threads. ``route.rpt`` records its violation count, and the router's own lines in the log give the wire length per layer.
+Signals route on M2 to M7, and clocks on M5 to M7, where the resistance per micron is less than half of M2's. The stage first removes the buffers that the scan reorder cut loose. Global routing uses an adjustment of 0.1 on every layer and 10 extra congestion iterations, writes its congestion report, and ``route.rpt`` records the slack on global-route parasitics and the number of congested places. Overflow that remains is left to the detailed router, whose violations then show where it could not be absorbed; the count is in ``route.rpt``. Slew, load, setup and hold are then repaired on global-route parasitics, because the long crossbar wires, straight in the placement estimate, reach slews of several hundred picoseconds once routed. Each repair is followed by legalization and an incremental route of the nets it touched. The global-route stage writes ``11_groute.odb`` with its guides, and ``11_groute_unrepaired.odb`` before the repairs, and the routing stage reads the former for antenna checks and detailed routing. The tree's non-default rules are taken off every net before global routing, because the router otherwise drops them one net at a time and runs all its congestion iterations again after each. What detailed routing changes is measured on extracted parasitics and repaired in the ECO stage. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on 8 threads. ``route.rpt`` records its violation count, and the router's own lines in the log give the wire length per layer.
 
 Finish and ECO
 --------------

@@ -16,7 +16,10 @@ $(FLOW_BUILD)/9_stitch.odb: $(call flow_hash,flow/scan_stitch.tcl $(BACKEND_COMM
 $(FLOW_BUILD)/10_cts.odb: $(call flow_hash,flow/cts.tcl $(BACKEND_COMMON) $(FLOW_BUILD)/9_stitch.odb)
 	$(call flow_openroad,cts)
 
-$(FLOW_BUILD)/11_route.odb: $(call flow_hash,flow/route.tcl $(BACKEND_COMMON) $(FLOW_BUILD)/10_cts.odb)
+$(FLOW_BUILD)/11_groute.odb: $(call flow_hash,flow/global_route.tcl $(BACKEND_COMMON) $(FLOW_BUILD)/10_cts.odb)
+	$(call flow_openroad,global_route)
+
+$(FLOW_BUILD)/11_route.odb: $(call flow_hash,flow/route.tcl $(BACKEND_COMMON) $(FLOW_BUILD)/11_groute.odb)
 	$(call flow_openroad,route)
 
 $(FLOW_BUILD)/12_finish.odb: $(call flow_hash,flow/finish.tcl $(BACKEND_COMMON) $(FLOW_BUILD)/11_route.odb)
@@ -43,9 +46,10 @@ $(FLOW_BUILD)/12_finish.gds: $(call flow_hash,flow/gds.py $(FLOW_BUILD)/12_finis
 	$(call backend_gds,$(FLOW_BUILD)/12_finish)
 
 # targets
-.PHONY: stitch cts route finish finish-gds eco views gds handoff checks check-faults
+.PHONY: stitch cts global-route route finish finish-gds eco views gds handoff checks check-faults
 stitch: $(FLOW_BUILD)/9_stitch.odb
 cts: $(FLOW_BUILD)/10_cts.odb
+global-route: $(FLOW_BUILD)/11_groute.odb
 route: $(FLOW_BUILD)/11_route.odb
 finish: $(FLOW_BUILD)/12_finish.odb
 finish-gds: $(FLOW_BUILD)/12_finish.gds $(FLOW_BUILD)/12_finish.ff.spef

@@ -41,11 +41,16 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | core utilization | 53% at the floorplan | 58.6% placed, run 010 | floorplan check |
 | outline | 1.6:1, long edges south and north | core 290.358 x 181.44 um, die 294.678 x 185.76 um, frozen with the RTL at d22a8db | floorplan check |
 | SLVT cells | at most 28% | 0% at placement | placement report |
-| scan chains | 12, within 5% | ports present, not stitched | floorplan check |
+| scan chains | 12, within 5% | 12 chains of 2,106 and 2,107 flops, stitched and reordered on the tree (run 011); the traced check (`make check-chains`) and the shift simulation need the final netlist and have not run on the design | `scan_chains.txt`, `scripts/chains.tcl`, `scripts/scan_shift_sim.tcl` |
+| no unknown control output after reset | 0 | 0 (four-state Icarus run on the RTL of d22a8db) | `make check-xcheck` |
 | constraints, taps (early sign-off) | pass | lock, placement, sdc, constrained, exceptions pass, run 010 | `signoff --early` |
 | idle power ratio | at most 15% | 2.5%, trial: netlist after a trial clock tree, estimated wires (run 105, RTL 6257dad) | `scripts/idle_ratio.tcl` |
 | static IR drop | at most 3% per rail | not measured | |
-| full sign-off | SIGNOFF PASS | not run | |
+| clock tree, SS and FF | setup and hold met | SS -48.9 ps, TNS -1.2 ns; hold +14.0 ps SS, +9.5 ps FF, estimated wires (run 011) | `make cts` |
+| global route | no overflow | 1,563 overflowing edges on M2, M4, M6; SS -469 ps on global-route wires (run 012) | `make global-route` |
+| full sign-off | SIGNOFF PASS | not run: no routed database yet | |
+
+Each project check was seen to fail on its bad input (`make check-faults`, run on commit 9efe427 for xcheck, SLVT share, utilization, port skew, chains and scan shift; the idle-ratio case needs the final netlist and last failed as it must in run 107).
 
 ## Required tools
 

@@ -40,3 +40,22 @@ hold, worst            --              +14.0 ps
 =====================  ==============  ==============
 
 The tree stage took 35 minutes, 18 of them in setup repair on 1,234 endpoints.
+
+Early sign-off groups on the tree database
+------------------------------------------
+
+`signoff run signoff/barv.toml -D stem=10_cts` with ``--only logic`` and with ``--only gatesim,placement,macros,grid,power,ir``, on the clock-tree database and its netlist::
+
+   PASS  size         2 of 2 items passed
+   FAIL  structure    2 of 6 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   ERROR power        extraction found no routed net
+   ERROR ir           extraction found no routed net
+
+Structure failed on the two scan lockup latches, 50 constant and 98 unread port bits, which the interface specifies as zero or ignored fields, and 19 buffers with no connection at all. The first three are now listed under ``[[allow]]`` with their reasons. The buffers are those that the scan reorder cut loose; the global-route stage removes them, so they are not allowed. The ``rtl`` check proved all but 202 of 79,842 compare points, which rest on 20,000 random cycles (completion queue bits of the hosts). Power and drop need a routed database.

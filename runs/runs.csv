@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 011,2026-12-22,d22a8db,cts,-48.9,-1210,14.0,1417,,,12 chains of 2106 and 2107; 6614 hold buffers; global route of the placement overflows 1417 beside the middle page-table pairs and misses by 693 ps on crossbar wire slew; route stage now repairs on global-route wires
 012,2026-12-22,d22a8db,groute,-469.0,-1004943,-104.3,1563,,,global route on the tree at adjustment 0.1; soft-NDR loop on 61 clock nets cost two stopped attempts; repair_design on global-route wires not finished after 16 min; stage split
 013,2026-12-22,639a6d3,route,,,,1563,187326,,detailed route of the unrepaired global route; killed for memory at 42 GB at 70% of the first iteration; overflow in the south channel under the page-table pairs
+014,2026-12-22,d1f7a1c+,place,-36.1,-580,,,,19237.1,trial: page-table pairs raised to 22 um (uncommitted); floorplan check passes; global route stopped with GRT-0228 in its fourth iteration

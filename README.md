@@ -8,7 +8,7 @@ The placed design of run 010 (commit d22a8db): lane slices with their replay que
 
 ## Status
 
-The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the flow through placement and global routing are in place, and a dry run of CI on a clean copy of commit f9293ef passed in 20 minutes (function checks with coverage and mutants, placement, early sign-off, floorplan check and its bad input). The trial netlist is placed on the designed floorplan at 943.4 ps within the aim of about 47 ps (5% of the period) at the SS corner: run 010 on commit d22a8db misses by 46.1 ps (TNS -1.3 ns) on paths inside lane 0, from its ownership table to its completion-queue offer registers. The earlier misses and their fixes are in `runs/` (007 to 010): the lanes paired on the completion side, a local copy of each gate enable, the tag tables at the centre ends of the lane slices, and a register stage in each host between the completion crossbar and the completion queue. The back end has reached the clock tree and global routing on the design. Run 011 stitched 12 chains of 2,106 and 2,107 flops and built the clock tree (SS -48.9 ps, hold +14.0 ps at SS and +9.5 ps at FF, with estimated wires). Global routing of that tree overflows 1,563 gcell edges in the channel along the south edge under the page-table pairs and misses by 469 ps on global-route wires (run 012). Detailed routing of it ran out of memory at 42 GB in its first iteration with 187,326 violations (run 013). There is no routed database, no GDS and no full `signoff run` of the design yet; the early sign-off groups that need no routing (size, crossings, equiv, rtl, gatesim, placement, macros, grid) pass on the tree database (run 011).
+The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the flow through placement and global routing are in place, and a dry run of CI on a clean copy of commit f9293ef passed in 20 minutes (function checks with coverage and mutants, placement, early sign-off, floorplan check and its bad input). The trial netlist is placed on the designed floorplan at 943.4 ps within the aim of about 47 ps (5% of the period) at the SS corner: run 010 on commit d22a8db misses by 46.1 ps (TNS -1.3 ns) on paths inside lane 0, from its ownership table to its completion-queue offer registers. The earlier misses and their fixes are in `runs/` (007 to 010): the lanes paired on the completion side, a local copy of each gate enable, the tag tables at the centre ends of the lane slices, and a register stage in each host between the completion crossbar and the completion queue. The back end has reached the clock tree and global routing on the design. Run 011 stitched 12 chains of 2,106 and 2,107 flops and built the clock tree (SS -48.9 ps, hold +14.0 ps at SS and +9.5 ps at FF, with estimated wires). Global routing of that tree overflows 1,563 gcell edges in the channel along the south edge under the page-table pairs and misses by 469 ps on global-route wires (run 012). Detailed routing of it ran out of memory at 42 GB in its first iteration with 187,326 violations (run 013). There is no routed database, no GDS and no full `signoff run` of the design yet; the early sign-off groups that need no routing (size, crossings, equiv, rtl, gatesim, placement, macros, grid) pass on the tree database (run 011). The overflow lies in the channel under the page-table pairs at the south edge, where the host pins leave. A trial with the pairs raised from 10 to 22 um placed at -36.1 ps (TNS -0.58 ns) and passed the floorplan check, but its global route stopped with a tool error (GRT-0228) before giving a congestion figure (run 014), so the change is not in the flow yet.
 
 RTL freeze: the RTL is frozen at commit d22a8db. Its netlist gives the outline by the rule of the physical plan, (16,355.9 um2 of cells + 11,374.2 um2 of macros) / 0.53 at 1.6:1: a core of 290.358 x 181.44 um and a die of 294.678 x 185.76 um (54,740 um2). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 

@@ -16,9 +16,8 @@ Open items, each listed in `signoff/pending` where the sign-off command measures
 
 - Throughput. The workload forwards 3,710 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
 - Bench weaknesses. Three mutants of the draw survive (host gate 5's enable held at 1, which changes only power, and two faults in filter entry 6, which the ports cannot reach); they are listed in the verification document.
-- Size. The design maps to about 107,600 cells at the smallest filter depth (commit 727cc99), against the 50,000 first estimated. The planned size is corrected in the plan.
-- Timing at placement, as above.
-- Global routing (run 006, on an intermediate RTL) overflowed by 5,974 gcell edges around the tag tables of lanes 1 and 2; with the tag tables at the slice ends (run 008) 2,290 remain, between the middle page-table pairs at the south centre. The pin edges of the 64x256 macros were clear (DR10).
+- Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan.
+- Routing. Global routing of the tree overflows 1,563 gcell edges in the south channel under the page-table pairs (run 012), and detailed routing has not completed (run 013), so there is no routed database, GDS, timing on extracted parasitics, power, drop, DRC or LVS yet. The pin edges of the 64x256 macros are clear of congestion (DR10, run 011).
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 

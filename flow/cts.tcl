@@ -652,8 +652,10 @@ free_test_pins
 estimate_parasitics -placement
 report_corner_slack $report "after tree"
 
-# The reordered scan links are new wires, some of them long.
-repair_design
+# The reordered scan links are new wires, some of them long. The margin of 20% on slew and load
+# leaves room for global routing, whose wires came out longer than the placement estimate: a
+# crossbar wire from lane 3 to host 1 reached a slew of 670 ps there (run 011).
+repair_design -slew_margin 20 -cap_margin 20
 
 repair_setup $report
 # A second hold pass picks up the endpoints that the first one leaves at its pass limit.

@@ -79,17 +79,11 @@ flush $report
 write_db $build_dir/11_groute_unrepaired.odb
 
 # repair on global-route wires
-# The placement estimate had the long crossbar wires straight and on good layers. Routed
-# globally, a wire from lane 3 to host 1 took 223 ps with a slew of 670 ps (run 011), so slew,
-# load and setup are repaired again on these wires. Each repair is followed by legalization and
-# an incremental route of the nets that it touched.
-global_route -start_incremental
-repair_design
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_corner_slack $report "global route, after repair_design"
-
+# Setup and hold are repaired again on global-route wires, followed by legalization and an
+# incremental route of the nets that the repair touched. repair_design is not run here: on the
+# global-route wires of run 012 it ran 28 minutes on one thread without a progress line and was
+# stopped. Slew and load are repaired with a margin of 20% on the tree instead, and again on
+# extracted wires in the ECO stage.
 global_route -start_incremental
 repair_setup $report
 repair_timing -hold -hold_margin 10 -max_utilization 80

@@ -70,9 +70,14 @@ foreach {kind table count} [list "page tables" $page_tables 8 "ownership tables"
 
 # page tables
 # Hosts 2j and 2j+1 share one pair, back to back on their common boundary, each with its pins
-# facing its own host slice. The pair stands on the south port band.
+# facing its own host slice. The pairs stand 22 um above the core's south edge. On the port
+# band of 10 um the channel under them was 8 um high, and the host pins of the middle slices,
+# which leave under the pairs, overflowed it: 817 of the 822 global-route markers of run 012
+# were horizontal edges at y = 0 to 40 um. Raised to 22 um, placement also improved from
+# -46.1 to -36.1 ps (run 014).
+set page_table_band 22.0
 set host_width [expr {$core_width / 8}]
-set south_y [snap_y [expr {$core_y0 + $port_band}] up]
+set south_y [snap_y [expr {$core_y0 + $page_table_band}] up]
 dict for {host inst} $page_tables {
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set boundary [expr {$core_x0 + (2 * ($host / 2) + 1) * $host_width}]

@@ -20,7 +20,10 @@ if {[check_antennas -report_file $build_dir/antenna_global.rpt]} {
 }
 
 # detailed route
-detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
+# No maze log is written, since it only serves debugging and the router of run 013, which kept
+# one, grew to 42 GB in its first iteration. The route stops after 24 iterations, and the
+# markers left then stand in the report.
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 24 \
   -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $build_dir/antenna.rpt
 

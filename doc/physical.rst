@@ -53,20 +53,23 @@ The lane macros of the east half mirror those of the west half. Both replay queu
 
 The tag tables stand at the ends of their lane slices nearer the die centre, so those of lanes 1 and 2 are back to back at the centre. Standing under the lane pairs, above the page-table pairs, they closed two columns of the middle band to east-west wires, and global routing overflowed there (run 006). At the slice ends the columns above and below them are free of macros (run 008).
 
+The page-table pairs stand 22 um above the core's south edge, clear of the port band. About 1,800 host pins leave the south edge, and those of the middle slices run under the pairs. With the pairs on the 10 um port band, the 8 um channel under them overflowed at global route in 817 of 822 marked gcells (run 012).
+
 The keep-out around a macro is 5 um on its pin edge and 2 um on the blank edges. The pin edge is the dense one (the 64x256 has 521 signal pins on 46.8 um), and the platform's default of 10 um would leave no room for logic in a host slice. The rows are cut around each keep-out by the macro script itself, since an instance halo in the database is symmetric in each direction, and the global placer diverges (GPL-0305) when it sees halos.
 
 ======================================  ========  ============================================================
 dimension                               value     derivation
 ======================================  ========  ============================================================
-south port band                         10.8 um   10 um planned, rounded up to the 2.16 um step (y = 12.96)
+south port band                         10 um     host port registers, under the page-table pairs
+page-table pair base (y)                25.92 um  core bottom (2.16) + 22, rounded up to the 2.16 um step
 page-table pair width                   16.73 um  2 x 8.36, plus one site-grid step between the backs
 logic between two pairs                 44.1 um   2 x 35.42 - 16.73 - 2 x 5 (pin keep-outs)
-north port band                         11.5 um   core top (179.28) minus the replay-queue top (167.76)
+north port band                         11.5 um   core top (183.60) minus the replay-queue top (172.08)
 lane pair width                         41.62 um  33.25 + 8.36, centred in the lane slice
 logic between two lane pairs            19.2 um   70.85 - 41.62 - 2 x 5
 logic between a lane pair and the edge  9.6 um    (70.85 - 41.62) / 2 - 5, at the west and east ends
-middle band                             62.0 um   page-table top + 2 (56.96) to replay-queue bottom - 2 (118.96)
-tag table in the middle band            28.0 um   y = 82.08, centred between the host regions and the lane pairs
+middle band                             53.4 um   page-table top + 2 (69.92) to replay-queue bottom - 2 (123.28)
+tag table in the middle band            28.0 um   y = 84.24, centred between the host regions and the lane pairs
 ======================================  ========  ============================================================
 
 Host regions

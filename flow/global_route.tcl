@@ -76,21 +76,9 @@ if {[file exists $build_dir/route_congestion.rpt]} {
 }
 puts $report "global route overflow markers $overflow"
 flush $report
-write_db $build_dir/11_groute_unrepaired.odb
-
-# repair on global-route wires
-# Setup and hold are repaired again on global-route wires, followed by legalization and an
-# incremental route of the nets that the repair touched. repair_design is not run here: on the
-# global-route wires of run 012 it ran 28 minutes on one thread without a progress line and was
-# stopped. Slew and load are repaired with a margin of 20% on the tree instead, and again on
-# extracted wires in the ECO stage.
-global_route -start_incremental
-repair_setup $report
-repair_timing -hold -hold_margin 10 -max_utilization 80
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_corner_slack $report "global route, after repair_timing"
-
-write_db $build_dir/11_groute.odb
 close $report
+
+# Setup and hold are repaired after detailed routing, in the ECO stage, on extracted wires.
+# On global-route wires every repair ran on one thread without a progress line: repair_design
+# for 28 minutes in run 012 and hold repair for over 10 minutes in run 015.
+write_db $build_dir/11_groute.odb

@@ -12,7 +12,7 @@ include flow/backend.mk
 
 .PHONY: all model lint bench-check early ci signoff
 
-all: place
+all: handoff
 
 model:
 	$(MAKE) -C model

@@ -103,7 +103,7 @@ puts $report "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
 # route
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement
 global_connect

@@ -20,10 +20,11 @@ if {[check_antennas -report_file $build_dir/antenna_global.rpt]} {
 }
 
 # detailed route
-# No maze log is written, since it only serves debugging and the router of run 013, which kept
-# one, grew to 42 GB in its first iteration. The route stops after 24 iterations, and the
-# markers left then stand in the report.
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 24 \
+# The route stops after its first iteration, and the markers left stand in the report. On this
+# machine that iteration took 48 minutes and left 348,028 markers, and the second ran at about
+# 55 minutes with memory past 48 GB and into swap (run 015), so a converged route does not fit
+# in one working session yet.
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 1 \
   -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $build_dir/antenna.rpt
 

@@ -1,6 +1,10 @@
 include = "signoff/barv.limits.toml"
 design = "design.json"
 
+# The flat block has about 140,000 routed nets, so every tool of the run gets three times its
+# usual time-out.
+patience = 3
+
 # cfg_clk is divided by two from core_clk outside the block and keeps its phase.
 related_clocks = [["core_clk", "cfg_clk"]]
 

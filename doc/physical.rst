@@ -95,7 +95,10 @@ The cost is wire. The host output queues stand in the south slices and feed the 
 Congestion
 ----------
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the platform's layer adjustment of 0.25 and at most 15 overflow iterations. The crossbars make the block east-west heavy: the overflow is on the horizontal layers M2, M4 and M6, while M7 carries about a fifth of its capacity. With the tag tables at the slice ends (run 008) the total overflow is 2,290 gcell tracks, one or two tracks per congested gcell, against 5,974 with the tag tables under the lane pairs (run 006). What remains lies between the middle page-table pairs at the south centre. The keep-outs in front of the replay queues' pin edges, the densest of the block, hold no congested gcell.
+The placement stage judges congestion with M2 to M7 for signals and M4 to M7 for clocks, at the platform's layer adjustment of 0.25. The crossbars make the block east-west heavy: the overflow is on the horizontal layers M2, M4 and M6, while M7 carries about a fifth of its capacity. With the tag tables at the slice ends (run 008) the total overflow is 2,290 gcell tracks, one or two tracks per congested gcell, against 5,974 with the tag tables under the lane pairs (run 006). The keep-outs in front of the replay queues' pin edges, the densest of the block, hold no congested gcell.
+
+On the clock tree the route stage takes clocks to M5 to M7, at an adjustment of 0.10 and ten congestion iterations. With the page-table pairs on the port band, the channel under them overflowed 1,563 gcell edges (run 012). With the pairs raised to 22 um, 349 edges remain, mostly on M6, in 38 places between the two middle pairs (run 015).
+
 
 Pins
 ----

@@ -59,6 +59,8 @@ gds: $(FINAL_STEM).gds
 handoff: gds views
 
 # project checks
+# They judge the hand-off set, or another routed stem given as CHECK_STEM=build/barv/12_finish.
+CHECK_STEM ?= $(FINAL_STEM)
 # Each prints one line "CHECK name value limit PASS|FAIL" and exits non-zero on a failure.
 OPENROAD_CHECK = openroad -exit -no_init -threads 4
 
@@ -71,26 +73,26 @@ define run_check
 	@$(1) > $(CHECK_BUILD)/$(2).log 2>&1; status=$$?; grep -h -e "^CHECK " -e "^$(2): " $(CHECK_BUILD)/$(2).log; exit $$status
 endef
 
-check-chains: $(FINAL_STEM).odb
-	$(call run_check,BARV_CHECK_NETLIST=$(FINAL_STEM).v $(OPENROAD_CHECK) scripts/chains.tcl,chains)
+check-chains: $(CHECK_STEM).odb
+	$(call run_check,BARV_CHECK_NETLIST=$(CHECK_STEM).v $(OPENROAD_CHECK) scripts/chains.tcl,chains)
 
-check-scan-shift: $(FINAL_STEM).odb
-	$(call run_check,BARV_CHECK_NETLIST=$(FINAL_STEM).v BARV_CHECK_CHAINS=$(FLOW_BUILD)/scan_chains.txt BARV_CHECK_DIR=$(CHECK_BUILD)/scan_shift tclsh scripts/scan_shift_sim.tcl,scan_shift_sim)
+check-scan-shift: $(CHECK_STEM).odb
+	$(call run_check,BARV_CHECK_NETLIST=$(CHECK_STEM).v BARV_CHECK_CHAINS=$(FLOW_BUILD)/scan_chains.txt BARV_CHECK_DIR=$(CHECK_BUILD)/scan_shift tclsh scripts/scan_shift_sim.tcl,scan_shift_sim)
 
 check-xcheck:
 	$(call run_check,BARV_CHECK_DIR=$(CHECK_BUILD)/xcheck tclsh scripts/xcheck.tcl,xcheck)
 
-check-slvt: $(FINAL_STEM).odb
-	$(call run_check,BARV_CHECK_NETLIST=$(FINAL_STEM).v $(OPENROAD_CHECK) scripts/slvt_share.tcl,slvt_share)
+check-slvt: $(CHECK_STEM).odb
+	$(call run_check,BARV_CHECK_NETLIST=$(CHECK_STEM).v $(OPENROAD_CHECK) scripts/slvt_share.tcl,slvt_share)
 
-check-utilization: $(FINAL_STEM).odb
-	$(call run_check,BARV_CHECK_ODB=$(FINAL_STEM).odb $(OPENROAD_CHECK) scripts/utilization.tcl,utilization)
+check-utilization: $(CHECK_STEM).odb
+	$(call run_check,BARV_CHECK_ODB=$(CHECK_STEM).odb $(OPENROAD_CHECK) scripts/utilization.tcl,utilization)
 
-check-port-skew: $(FINAL_STEM).ff.spef
-	$(call run_check,BARV_CHECK_ODB=$(FINAL_STEM).odb BARV_CHECK_SPEF=$(FINAL_STEM) $(OPENROAD_CHECK) scripts/port_skew.tcl,port_skew)
+check-port-skew: $(CHECK_STEM).ff.spef
+	$(call run_check,BARV_CHECK_ODB=$(CHECK_STEM).odb BARV_CHECK_SPEF=$(CHECK_STEM) $(OPENROAD_CHECK) scripts/port_skew.tcl,port_skew)
 
-check-idle-ratio: $(FINAL_STEM).ff.spef
-	$(call run_check,BARV_CHECK_NETLIST=$(FINAL_STEM).v BARV_CHECK_ODB=$(FINAL_STEM).odb BARV_CHECK_SPEF=$(FINAL_STEM).ss.spef BARV_CHECK_DIR=$(CHECK_BUILD)/idle_ratio tclsh scripts/idle_ratio.tcl,idle_ratio)
+check-idle-ratio: $(CHECK_STEM).ff.spef
+	$(call run_check,BARV_CHECK_NETLIST=$(CHECK_STEM).v BARV_CHECK_ODB=$(CHECK_STEM).odb BARV_CHECK_SPEF=$(CHECK_STEM).ss.spef BARV_CHECK_DIR=$(CHECK_BUILD)/idle_ratio tclsh scripts/idle_ratio.tcl,idle_ratio)
 
 # checks on bad inputs
 # Every check must fail on its case in tests/cases. A pass there is an error of the check.
@@ -128,7 +130,7 @@ check-utilization-fault:
 check-port-skew-fault:
 	$(call expect_failure,BARV_CHECK_NETLIST=tests/cases/port_skew_late/netlist.v BARV_CHECK_SDC=tests/cases/port_skew_late/case.sdc $(OPENROAD_CHECK) scripts/port_skew.tcl,port_skew_fault)
 
-check-idle-ratio-fault: $(FINAL_STEM).ff.spef
+check-idle-ratio-fault: $(CHECK_STEM).ff.spef
 	@mkdir -p $(CHECK_BUILD)
-	tclsh tests/cases/idle_gates_open/netlist.tcl $(FINAL_STEM).v $(CHECK_BUILD)/gates_open.v
-	$(call expect_failure,BARV_CHECK_NETLIST=$(CHECK_BUILD)/gates_open.v BARV_CHECK_ODB=$(FINAL_STEM).odb BARV_CHECK_SPEF=$(FINAL_STEM).ss.spef BARV_CHECK_DIR=$(CHECK_BUILD)/idle_ratio_fault tclsh scripts/idle_ratio.tcl,idle_ratio_fault)
+	tclsh tests/cases/idle_gates_open/netlist.tcl $(CHECK_STEM).v $(CHECK_BUILD)/gates_open.v
+	$(call expect_failure,BARV_CHECK_NETLIST=$(CHECK_BUILD)/gates_open.v BARV_CHECK_ODB=$(CHECK_STEM).odb BARV_CHECK_SPEF=$(CHECK_STEM).ss.spef BARV_CHECK_DIR=$(CHECK_BUILD)/idle_ratio_fault tclsh scripts/idle_ratio.tcl,idle_ratio_fault)

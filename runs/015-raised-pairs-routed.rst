@@ -63,3 +63,33 @@ The stage's own count of entries in ``route_drc.rpt`` is 55,599. Fill placed 504
    FF extracted default wns_ps -198.0 tns_ps -47378.6 hold_ps -89.3
 
 The ECO stage was not run, since its detailed route would again take over an hour at this marker count.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/barv.toml -D stem=12_finish -j 8 --record`` judged the routed database with its GDS. The function, equivalence, crossing and placement groups pass as on the tree database. The layout groups fail as an unfinished route must::
+
+   FAIL  drc          3 of 22 items passed, 1114 s
+   FAIL  lvs          6 of 7 items passed, 1717 s
+         fail shorts: 2006 shorts: VDD to VSS to _000001_ to _000013_, host_cpl_data[116] to net32682, ...
+   FAIL  electrical   9 of 19 items passed, 3225 s
+         fail slew/func/SS: 6487 pins over; worst u_core_reset_sync.stages[0]$_DFF_PN1_/RESETN 13.49 ns (at most 0.32)
+         fail port_buffers: 14 ports meet logic with no buffer or pad between: cfg_rst_n, core_rst_n, host_cpl_ready[0], ...
+   FAIL  slack        35 of 63 items passed, 3229 s
+         fail setup/func/SS: -0.58075 ns (at least 0), u_lane3.offer_any[1]$_SDFF_PP0_/QN to u_host1.stage_second[51]$_DFF_P_/D; 12087 of 52373 endpoints miss
+         fail hold/func/FF: -0.089295 ns (at least 0), u_cfg.seq_index_q[2]$_SDFFE_PP0P_/QN to u_sequencer.access_index[2]$_DFFE_PP_/D; 689 of 52373 endpoints miss
+
+The DRC markers of the rules that stock blocks never break lie mostly at the east edge, x = 275 to 285 um and y = 29 to 48 um, where the cause has not been looked into. The reset synchronizer's 13.5 ns slew and the VDD to VSS short point at the route's shorts rather than at the netlist, since the tree database had no such slew.
+
+The project's checks ran on the routed netlist and its SPEF (``make checks CHECK_STEM=build/barv/12_finish``)::
+
+   CHECK chains 0.05 5.0 PASS
+   CHECK scan_shift_sim 0 0 PASS
+   CHECK slvt_share 0.00 28.0 PASS
+   CHECK utilization 61.78 65.0 PASS
+   CHECK port_skew 92.4 47.2 FAIL
+   CHECK idle_ratio 2.46 15.0 PASS
+
+The port skew fails on the lane registers (up to 70.8 ps from the mean at SS) and on 25 registers behind the test pins (92.4 ps), while the host (44.2 ps) and AXI (4.5 ps) registers are within their bars. The idle-ratio check failed on its bad input (12 clock gates tied open, 67.76%), as it must.
+
+Not run: the ECO stage, the views and GDS of the hand-off stem, and ``make signoff`` end to end.

@@ -67,7 +67,7 @@ The ECO stage was not run, since its detailed route would again take over an hou
 Sign-off and own checks
 -----------------------
 
-``signoff run signoff/barv.toml -D stem=12_finish -j 8 --record`` judged the routed database with its GDS. The function, equivalence, crossing and placement groups pass as on the tree database. The layout groups fail as an unfinished route must::
+``signoff run signoff/barv.toml -D stem=12_finish -j 8 --record`` was started on the routed database with its GDS. It was stopped after 2 hours, in the SDC audits of its timing groups, which ran 41 minutes for func at SS on one thread and had reached mbist at SS. It therefore gave no verdict, wrote no report.json and recorded nothing in ``runs/signoff.csv``. Power, drop, routing, clocks and macros were not printed before the stop, and stand in ``signoff/pending`` as not judged. Of the printed groups, the function, equivalence, crossing and placement groups pass as on the tree database. The layout groups fail as an unfinished route must::
 
    FAIL  drc          3 of 22 items passed, 1114 s
    FAIL  lvs          6 of 7 items passed, 1717 s
@@ -92,4 +92,4 @@ The project's checks ran on the routed netlist and its SPEF (``make checks CHECK
 
 The port skew fails on the lane registers (up to 70.8 ps from the mean at SS) and on 25 registers behind the test pins (92.4 ps), while the host (44.2 ps) and AXI (4.5 ps) registers are within their bars. The idle-ratio check failed on its bad input (12 clock gates tied open, 67.76%), as it must.
 
-Not run: the ECO stage, the views and GDS of the hand-off stem, and ``make signoff`` end to end.
+Not run: the ECO stage, the views and GDS of the hand-off stem, a full sign-off run to its verdict, and ``make signoff`` end to end. A whole run at this size needs about six SDC audits of 40 minutes each, on top of the two hours seen here.

@@ -4,20 +4,23 @@ Arouca-BARV is the MMIO BAR virtualizer of one shared-endpoint group of a multi-
 
 ![placed layout](runs/layout.png)
 
-The placed design of run 010 (commit d22a8db): lane slices with their replay queues and ownership tables along the north edge, tag tables in the middle band, page-table pairs between the host slices along the south edge.
+The placed design of run 015 (commit 34b579d, RTL of d22a8db): lane slices with their replay queues and ownership tables along the north edge, tag tables in the middle band, page-table pairs raised 22 um above the south edge between the host slices.
 
 ## Status
 
-The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the flow through placement and global routing are in place, and a dry run of CI on a clean copy of commit f9293ef passed in 20 minutes (function checks with coverage and mutants, placement, early sign-off, floorplan check and its bad input). The trial netlist is placed on the designed floorplan at 943.4 ps within the aim of about 47 ps (5% of the period) at the SS corner: run 010 on commit d22a8db misses by 46.1 ps (TNS -1.3 ns) on paths inside lane 0, from its ownership table to its completion-queue offer registers. The earlier misses and their fixes are in `runs/` (007 to 010): the lanes paired on the completion side, a local copy of each gate enable, the tag tables at the centre ends of the lane slices, and a register stage in each host between the completion crossbar and the completion queue. The back end has reached the clock tree and global routing on the design. Run 011 stitched 12 chains of 2,106 and 2,107 flops and built the clock tree (SS -48.9 ps, hold +14.0 ps at SS and +9.5 ps at FF, with estimated wires). Global routing of that tree overflows 1,563 gcell edges in the channel along the south edge under the page-table pairs and misses by 469 ps on global-route wires (run 012). Detailed routing of it ran out of memory at 42 GB in its first iteration with 187,326 violations (run 013). There is no routed database, no GDS and no full `signoff run` of the design yet; the early sign-off groups that need no routing (size, crossings, equiv, rtl, gatesim, placement, macros, grid) pass on the tree database (run 011). The overflow lies in the channel under the page-table pairs at the south edge, where the host pins leave. A trial with the pairs raised from 10 to 22 um placed at -36.1 ps (TNS -0.58 ns) and passed the floorplan check, but its global route stopped with a tool error (GRT-0228) before giving a congestion figure (run 014), so the change is not in the flow yet.
+The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the whole back end are in place, and the design has gone once through scan, clock tree, global and detailed routing, fill and GDS (run 015). That pass is dirty. Detailed routing stops after two iterations, since one iteration takes 48 to 80 minutes at 47 GB on this machine, and 267,468 router markers remain. Setup at SS misses on global-route wires by 358.8 ps. The ECO stage, which repairs on extracted wires, has not run on it.
+
+A full `signoff run` (all three modes, SS, TT and FF, power, drop, DRC and LVS) was started on the routed database ahead of the ECO (`-D stem=12_finish --record`, run 015). It was stopped after 2 hours, during the SDC audits of its timing groups, which took 41 minutes a mode and corner on one thread, so it gave no verdict, wrote no report and added no line to `runs/signoff.csv`. Power, drop, routing, clocks and macros were not printed before the stop. Of the groups that it printed, it passes lock, size, structure, design, bench (16 of 16), coverage, equiv, gatesim, placement, rtl, crossings, mutants, grid, parasitics and corners. It fails drc (19 of 22 rules, clustered at the east edge near x = 280 um, y = 30 to 48 um), lvs (2,006 shorts of the unfinished route), slack (SS setup -580.8 ps with 12,087 of 52,373 endpoints missing, hold -89.3 ps at FF) and electrical (slew on 6,487 pins at SS, worst on the core reset synchronizer, and 14 ports without a buffer). Every failing item and every group left without a result is listed in `signoff/pending` with its figure or its reason.
 
 RTL freeze: the RTL is frozen at commit d22a8db. Its netlist gives the outline by the rule of the physical plan, (16,355.9 um2 of cells + 11,374.2 um2 of macros) / 0.53 at 1.6:1: a core of 290.358 x 181.44 um and a die of 294.678 x 185.76 um (54,740 um2). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 Open items, each listed in `signoff/pending` where the sign-off command measures it:
 
 - Throughput. The workload forwards 3,710 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
-- Bench weaknesses. Three mutants of the draw survive (host gate 5's enable held at 1, which changes only power, and two faults in filter entry 6, which the ports cannot reach); they are listed in the verification document.
+- Bench weaknesses. Three mutants of the draw survive (host gate 5's enable held at 1, which changes only power, and two faults in filter entry 6, which the ports cannot reach). They are listed in the verification document.
 - Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan.
-- Routing. Global routing of the tree overflows 1,563 gcell edges in the south channel under the page-table pairs (run 012), and detailed routing has not completed (run 013), so there is no routed database, GDS, timing on extracted parasitics, power, drop, DRC or LVS yet. The pin edges of the 64x256 macros are clear of congestion (DR10, run 011).
+- Routing. Global routing leaves 349 overflowing gcell edges between the two middle page-table pairs, and detailed routing is stopped after two iterations with 267,468 markers (run 015). A converged route needs either less wire in the south half or a machine with more memory and time.
+- Timing. The tree database misses by 26.7 ps at SS on estimated wires and by 358.8 ps on global-route wires (11,720 endpoints). Repair on global-route wires ran on one thread without progress, and the ECO on extracted wires has not run.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -27,7 +30,7 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 
 | target | limit | measured | source |
 |---|---|---|---|
-| bench runs | all pass | 12 of 12 pass | `signoff --only bench` |
+| bench runs | all pass | 16 of 16 pass, run 015 | `signoff run` |
 | lane requests per 1,000 cycles | at least 3,990 | 3,710 (open) | bench `workload` |
 | host completions per 1,000 cycles | at least 3,990 | 3,714 (open) | bench `workload` |
 | request latency, worst | at most 8 cycles | 7 with a lane wake, 6 awake | bench `latency`, `timing` |
@@ -35,22 +38,23 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | BIST run, all 20 macros | under 20,000 cycles | 7,686 | bench `mbist` |
 | mutants caught | 85% of the draw | 27 of 30 (90%), 2 more proved equivalent, commit d22a8db with the current bench | `signoff --only mutants` |
 | line and branch coverage | 90% | 98.6% of lines, 97.4% of branches, commit d22a8db | `signoff --only coverage` |
-| cells | about 50,000 (corrected to about 110,000) | 114,306 synthesized, 126,293 placed, run 010 | `flow/synth.tcl`, placement |
-| setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -46.1 ps, TNS -1.3 ns, run 010 on d22a8db | `make place` |
-| core utilization | 53% at the floorplan | 58.6% placed, run 010 | floorplan check |
+| cells | about 50,000 (corrected to about 110,000) | 114,306 synthesized; 125,522 placed and 139,936 in the routed netlist, run 015 | `flow/synth.tcl`, placement, `make check-slvt` |
+| setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -48.3 ps, TNS -1.1 ns, run 015 | `make place` |
+| core utilization | 53% at the floorplan, at most 65% placed | 58.4% placed; 61.78% routed (cells, taps and macros over the core), run 015 | floorplan check, `make check-utilization` |
 | outline | 1.6:1, long edges south and north | core 290.358 x 181.44 um, die 294.678 x 185.76 um, frozen with the RTL at d22a8db | floorplan check |
-| SLVT cells | at most 28% | 0% at placement | placement report |
-| scan chains | 12, within 5% | 12 chains of 2,106 and 2,107 flops, stitched and reordered on the tree (run 011); the traced check (`make check-chains`) and the shift simulation need the final netlist and have not run on the design | `scan_chains.txt`, `scripts/chains.tcl`, `scripts/scan_shift_sim.tcl` |
+| SLVT cells | at most 28% | 0 of 139,936 cells (0%), routed netlist of run 015 | `make check-slvt` |
+| scan chains | 12, within 5% | 12 chains of 2,106 and 2,107 flops, 0.05% apart, traced on the routed netlist of run 015; shift simulation through every chain passes on the same netlist | `make check-chains`, `make check-scan-shift` |
+| port-register clock skew | at most 5% of the period from the mean | 92.4 ps at SS against 47.2 ps (FAIL): lane registers up to 70.8 ps and test-pin registers up to 92.4 ps from the mean; host 44.2 ps, AXI 4.5 ps; routed database of run 015 | `make check-port-skew` |
 | no unknown control output after reset | 0 | 0 (four-state Icarus run on the RTL of d22a8db) | `make check-xcheck` |
-| constraints, taps (early sign-off) | pass | lock, placement, sdc, constrained, exceptions pass, run 010 | `signoff --early` |
-| idle power ratio | at most 15% | 2.5%, trial: netlist after a trial clock tree, estimated wires (run 105, RTL 6257dad) | `scripts/idle_ratio.tcl` |
+| constraints, taps (early sign-off) | pass | lock, placement, sdc, constrained, exceptions pass on the placement of run 015 | `signoff --early` |
+| idle power ratio | at most 15% | 2.46% (2.48 mW idle against 100.7 mW in the workload, standard cells), routed netlist and SS SPEF of run 015 | `make check-idle-ratio` |
 | static IR drop | at most 3% per rail | not measured | |
-| clock tree, SS and FF | setup and hold met | SS -48.9 ps, TNS -1.2 ns; hold +14.0 ps SS, +9.5 ps FF, estimated wires (run 011) | `make cts` |
-| global route | no overflow | 1,563 overflowing edges on M2, M4, M6; SS -469 ps on global-route wires (run 012) | `make global-route` |
-| detailed route | 0 violations | not completed: killed for memory at 42 GB, 187,326 violations at 70% of the first iteration (run 013) | `make route` |
-| full sign-off | SIGNOFF PASS | not run: no routed database yet | |
+| clock tree, SS and FF | setup and hold met | SS -26.7 ps, TNS -0.8 ns; hold +18.9 ps SS, +9.5 ps FF, estimated wires, 7,628 hold buffers (run 015) | `make cts` |
+| global route | no overflow | 349 overflowing edges (312 on M6) in 38 places between the middle page-table pairs; SS -358.8 ps, FF -10.8 ps on global-route wires (run 015) | `make global-route` |
+| detailed route | 0 violations | stopped after two iterations: 267,468 markers by the router's count, peak 47.8 GB, 2 h 16 min (run 015) | `make route` |
+| full sign-off | SIGNOFF PASS | no verdict: the run of 015 was stopped during its timing audits; drc, lvs, slack and electrical had failed, 15 groups had passed | `signoff run -D stem=12_finish --record` |
 
-Each project check was seen to fail on its bad input (`make check-faults`, run on commit 9efe427 for xcheck, SLVT share, utilization, port skew, chains and scan shift; the idle-ratio case needs the final netlist and last failed as it must in run 107).
+Each project check was seen to fail on its bad input (`make check-faults`, run on commit 9efe427 for xcheck, SLVT share, utilization, port skew, chains and scan shift; the idle-ratio case failed as it must on the routed netlist of run 015).
 
 ## Required tools
 
@@ -74,6 +78,8 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `bash .ci/run` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan flop swap and placement into `build/barv/` |
 | `make groute` | global routing of the placed design |
+| `make` | the hand-off set: the chain through scan stitching, clock tree, routing, fill, ECO, timing views and GDS |
+| `make checks CHECK_STEM=build/barv/12_finish` | the project's own checks on the routed database ahead of the ECO |
 | `make model` | the Murphi protocol models (about three minutes) |
 | `make signoff` | the whole chain: placement, scan stitching, clock tree, routing, fill, ECO, timing views and GDS, then a full `signoff run` and the project's own checks (`make checks`, `make check-faults`); it takes hours and runs outside CI |
 

@@ -82,3 +82,8 @@ max = 6
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# outline frozen with the RTL: die 294.678 x 185.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 54740

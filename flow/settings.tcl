@@ -114,7 +114,7 @@ set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
 set m8_width 1.6
-set m8_pitch 20.0
+set m8_pairs 10
 set m9_width 1.6
 set m9_pitch 20.0
 

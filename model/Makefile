@@ -6,15 +6,26 @@ CFLAGS := -O2 -mcx16
 
 models := messages pipeline
 
-.PHONY: all model-faults clean
+.PHONY: all model-faults clean rumur
 .SECONDARY:
 
 all: $(models:%=$(build)/%.log)
 
+# Debian's rumur is installed on a machine that lacks it. The package list is refreshed only
+# when the first attempt fails, since a new machine may have none.
+sudo := $(if $(filter 0,$(shell id -u)),,sudo)
+
+rumur:
+	@command -v rumur > /dev/null || { \
+	  echo "installing rumur"; \
+	  $(sudo) apt-get install -y rumur || { $(sudo) apt-get update && $(sudo) apt-get install -y rumur; }; \
+	}
+	@command -v rumur > /dev/null || { echo "rumur is not installed"; exit 1; }
+
 $(build) $(build)/faults:
 	mkdir -p $@
 
-$(build)/%.c: %.m | $(build)
+$(build)/%.c: %.m | $(build) rumur
 	rumur --threads $(threads) --output $@ $<
 
 $(build)/%: $(build)/%.c
@@ -29,7 +40,7 @@ $(build)/%.log: $(build)/%
 	@mv $(build)/$*.out $@
 
 # each line of faults.list names a model, a switch, its bad value and the error the run must report
-model-faults: faults.list messages.m pipeline.m | $(build)/faults
+model-faults: faults.list messages.m pipeline.m | $(build)/faults rumur
 	@while read model switch value expected; do \
 	  copy=$(build)/faults/$$model-$$switch; \
 	  sed "s/^  $$switch : [01];/  $$switch : $$value;/" $$model.m > $$copy.m; \

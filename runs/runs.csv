@@ -29,3 +29,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 020,2026-12-23,214a916+,place,-35.8,-850.9,,,,19420.2,a buffer alone on each port net (1425 ports); legalization +11% wire; 18 bins over 85%; taken into the flow
 021,2026-12-23,214a916+,place,,,,,,,trial: run 020 with 60% density strips beyond the pin-side halos; host regions diverged; stopped; not taken
 020g,2026-12-23,96af405,groute,-416.3,-1007498.9,-40.5,364,,,run 020 carried through the tree (SS -67.9 hold +14.0/+9.7; 5405 hold buffers) and global route; 9 congestion markers; not routed in detail
+022,2026-12-23,d7b898f+,power,,,,,,,idle ratio 2.46% (limit 15) on the routed netlist of run 015 ahead of the ECO with its SS SPEF at TT; idle 1.37 mW clock network 0.85 sequential 0.26 combinational against 34.14 38.37 28.21 in the workload; 34.6% of pins annotated; gates-open case 67.76% FAIL as it must

@@ -3,13 +3,16 @@
 set netlist [file normalize $::env(BARV_CHECK_NETLIST)]
 set database [file normalize $::env(BARV_CHECK_ODB)]
 set parasitics "estimate_parasitics -placement"
+set wires "parasitics estimated from the placement of $database"
 if {[info exists ::env(BARV_CHECK_SPEF)]} {
   set parasitics "read_spef [file normalize $::env(BARV_CHECK_SPEF)]"
+  set wires "parasitics from [file normalize $::env(BARV_CHECK_SPEF)]"
 }
 set work [file normalize $::env(BARV_CHECK_DIR)]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set period_ns 0.9434
 set limit 15.0
+set corner TT
 file mkdir $work
 
 proc fail {message} {
@@ -116,7 +119,7 @@ foreach test {idle workload} {
 
   set script [open $work/power_$test.tcl w]
   puts $script "source flow/settings.tcl"
-  puts $script "read_libraries TT"
+  puts $script "read_libraries $corner"
   puts $script "read_db $database"
   puts $script "set ::clock_tree_built 1"
   puts $script "read_sdc \$sdc_file"
@@ -133,24 +136,48 @@ foreach test {idle workload} {
   set channel [open $work/power_$test.log]
   set log [read $channel]
   close $channel
-  if {[regexp -line {^saif\s+(\d+)} $log -> annotated] && [regexp -line {^unannotated\s+(\d+)} $log -> unannotated]} {
-    puts "idle_ratio: $test activity from the simulation on $annotated of [expr {$annotated + $unannotated}] pins, the rest propagated"
+  if {![regexp -line {^saif\s+(\d+)} $log -> annotated] || ![regexp -line {^unannotated\s+(\d+)} $log -> unannotated]} {
+    fail "no activity annotation in $work/power_$test.log"
   }
+  set pins [expr {$annotated + $unannotated}]
+  if {$annotated == 0} {
+    fail "the $test activity annotated no pin"
+  }
+  puts [format "idle_ratio: %s activity from the simulation on %d of %d pins (%.1f%%), the rest propagated" \
+    $test $annotated $pins [expr {100.0 * $annotated / $pins}]]
   set channel [open $work/power_$test.json]
   set report [read $channel]
   close $channel
   set cells 0.0
-  foreach group {Sequential Combinational Clock} {
+  foreach group {Clock Sequential Combinational} {
     if {![regexp "\"$group\"\\s*:\\s*\\{\[^\\}\]*\"total\"\\s*:\\s*(\[-0-9.eE+\]+)" $report -> value]} {
       fail "no $group power in $work/power_$test.json"
     }
+    dict set power $test $group $value
     set cells [expr {$cells + $value}]
   }
   puts [format "idle_ratio: %s window %d to %d ns, standard cells %.4g W" $test $from $to $cells]
-  dict set power $test $cells
+  dict set power $test cells $cells
 }
 
-set ratio [expr {100.0 * [dict get $power idle] / [dict get $power workload]}]
+# split by group
+# The groups are those of report_power: clock network cells, registers, and all other standard cells.
+puts "idle_ratio: power at $corner with the typical macro views, $wires"
+puts [format "idle_ratio: %-15s %10s %14s %9s" group "idle (mW)" "workload (mW)" "idle (%)"]
+foreach {group name} {Clock "clock network" Sequential sequential Combinational combinational cells "standard cells"} {
+  set idle [dict get $power idle $group]
+  set workload [dict get $power workload $group]
+  set share -
+  if {$workload > 0} {
+    set share [format %.2f [expr {100.0 * $idle / $workload}]]
+  }
+  puts [format "idle_ratio: %-15s %10.4f %14.4f %9s" $name [expr {1e3 * $idle}] [expr {1e3 * $workload}] $share]
+}
+
+if {[dict get $power workload cells] <= 0} {
+  fail "the workload gave no standard-cell power"
+}
+set ratio [expr {100.0 * [dict get $power idle cells] / [dict get $power workload cells]}]
 set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
 puts [format "CHECK idle_ratio %.2f %.1f %s" $ratio $limit $verdict]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -27,7 +27,7 @@ The chains are cut from the placement. The scan flops are sorted by height and d
 
 Registers of a gated ``core_clk`` branch belong to ``core_clk``. The ``cfg_clk`` flops of a band form the last segment of its chain, behind a lockup latch (DLLx1, open while its clock is low) clocked by the last ``core_clk`` flop of the chain. The latch holds the bit for the half cycle in which the two trees may differ.
 
-Once the clock tree stands, each chain is reordered inside its clock domains, because a scan link between two leaf nets needs hold buffers whenever the capturing clock is the later one. A chain keeps its flops, its lockup latch and its ends. Its flops are taken leaf by leaf, each next leaf being the nearest one whose registers arrive at most 2 ps later, and a new descent starts from the latest leaf left when there is none. Inside a leaf the flops go in nearest-neighbour order. Buffers that only fed a scan input before the reorder are cut loose and removed at the start of the routing stage, before its timer sees them, and the new links are repaired for slew and capacitance.
+Once the clock tree stands, each chain is reordered inside its clock domains, because a scan link between two leaf nets needs hold buffers whenever the capturing clock is the later one. A chain keeps its flops, its lockup latch and its ends. Its flops are taken leaf by leaf, each next leaf being the nearest one whose registers arrive at most 2 ps later, and a new descent starts from the latest leaf left when there is none. Inside a leaf the flops go in nearest-neighbour order. A lockup latch is hung on the leaf net of the chain's new last ``core_clk`` flop and moved next to that flop; left where the stitch had put it, its branch reached a clock slew of 178.4 ps at TT (sign-off run 016). Buffers that only fed a scan input before the reorder are cut loose and removed at the start of the routing stage, before its timer sees them, and the new links are repaired for slew and capacitance.
 
 SDFHx1 has only an inverted output, so every flop inverts the shifted bit. ``scan_chains.txt`` lists each chain with its length and the parity of its output, then every flop in shift order with the number of inversions from ``scan_in`` to its stored bit, modulo 2. The stitching stage writes it and the clock-tree stage writes it again after the reorder. A bit shifted into a chain of length L appears at ``scan_out`` after L clocks, inverted when L is odd.
 
@@ -44,16 +44,16 @@ The SRAM clock pins are taken off their nets before the tree is built, since the
 
 ``cfg_clk`` has its own tree of a few hundred registers, which arrives 200 to 400 ps before ``core_clk``. Paths between the clocks are single-cycle, so the ``cfg_clk`` root is delayed by BUFx4 buffers until its mean arrival at SS is within 10 ps of that of ``core_clk``. The first buffer measures the step, and each later round adds four fifths of the remaining gap.
 
-Once the tree stands, the SDC is read again with ``clock_tree_built`` set, which moves the port budgets to the mean register arrival. Setup and then hold are repaired at SS and FF together, hold with a margin of 10 ps in two passes (one pass stops short on input paths), and the new cells are legalized. Setup repair works on every violating endpoint. With more than 2,000 of them the misses come from the logic rather than the layout, and setup repair is left out, because one pass on 17,000 endpoints ran for over an hour without a result. ``cts.rpt`` says whether it ran. The ECO stage follows the same rule.
+Once the tree stands, the SDC is read again with ``clock_tree_built`` set, which moves the port budgets to the mean register arrival. Setup and then hold are repaired at SS and FF together, hold with a margin of 10 ps in two passes (one pass stops short on input paths), and the new cells are legalized. Setup repair works on every violating endpoint, and ``cts.rpt`` gives their count ahead of it. One pass on 17,000 endpoints once ran for an hour without a result (run 103), so the count tells whether a long repair is coming. The placement stage repairs setup the same way on placement wires, with ideal clocks, and writes ``place_repair.rpt``.
 
 Repair in every stage works on the paths of all three modes at once. The case analysis that the SDC puts on ``test_mode``, ``scan_en`` and ``mbist_mode`` is taken off after each read, so the BIST inputs of the macros and the shift paths between flops are repaired along with the functional ones. Sign-off times each mode with its constants. The cells that the platform bars (``dont_use_cells`` in flow/settings.tcl) stay barred in every repair.
 
 Routing
 -------
 
-Signals route on M2 to M7, and clocks on M5 to M7, where the resistance per micron is less than half of M2's. The global-route stage first removes the buffers that the scan reorder cut loose, and takes the tree's non-default rules off every net, because the router otherwise drops them one net at a time and runs all its congestion iterations again after each. Global routing uses an adjustment of 0.1 on every layer and 10 congestion iterations, writes its congestion report, and ``global_route.rpt`` records the slack on global-route parasitics at both corners and the number of congested places. The stage writes ``11_groute.odb`` right after the route. No repair runs on global-route parasitics: in run 012 repair_design ran 28 minutes there, and in run 015 hold repair more than 10 minutes, each on one thread without a progress line. What routing changes is measured on extracted parasitics and repaired in the ECO stage.
+Signals route on M2 to M7, and clocks on M5 to M7, where the resistance per micron is less than half of M2's. The global-route stage first removes the buffers that the scan reorder cut loose, and takes the tree's non-default rules off every net, because the router otherwise drops them one net at a time and runs all its congestion iterations again after each. Global routing uses the per-layer capacity reductions of the physical plan, the same ones that the placement stage judges congestion with, and 10 congestion iterations. On the global-route parasitics it then repairs slew and load (10% margin), setup, and hold (10 ps margin), each followed by legalization and an incremental route of the moved nets. ``global_route.rpt`` records the slack at both corners before and after the repair and the number of congested places, and detailed routing is started only from a route without any.
 
-The routing stage reads ``11_groute.odb`` with its guides. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on 8 threads and stops after two iterations (``-droute_end_iter 1``, which the router counts inclusively), since one iteration took 48 to 80 minutes at up to 47.8 GB in run 015. Overflow that global routing left, and the markers that the two iterations leave, stand in the router's report. ``route.rpt`` records the count of entries in that report, which holds at most 10,000 entries of each violation type (55,599 in run 015, where the router counted 267,468), and the router's own lines in the log give the violation count and wire length per layer.
+The routing stage reads ``11_groute.odb`` with its guides. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on 8 threads to the router's own bound. Run 015 stopped it after two iterations (48 and 80 minutes, up to 47.8 GB) with 267,468 markers, which could not be signed off. ``route.rpt`` records the count of entries in the router's report, which holds at most 10,000 entries of each violation type, and the router's own lines in the log give the violation count of each iteration and the wire length per layer.
 
 Finish and ECO
 --------------

@@ -75,35 +75,39 @@ tag table in the middle band            28.0 um   y = 84.24, centred between the
 Host regions
 ------------
 
-Without guidance the crossbar draws every host's logic towards the die centre, up to 110 um from its page table and its ports (run 001). Each host therefore has an inclusive placement region over its slice, from the core's south edge up to 73 um, which takes the lower part of the middle band where the host completion arbiters stand. The region holds the host's flops (every register whose name starts with ``u_host`` and the host's number) and every gate whose fanout reaches only those flops. Shared logic, the lanes and the arbiters are not members. The regions guide global placement only. The legalizer fails on them (DPL-0036), so they are removed before it.
+Without guidance the crossbar draws every host's logic towards the die centre, up to 110 um from its page table and its ports (run 001). Each host's front end therefore has an inclusive placement region over its slice, from the core's south edge up. The front end is every register whose name starts with ``u_host`` and the host's number, except the output queues (``lane_queue``), the completion stage (``stage_first``, ``stage_second``, ``stage_count``) and the registered takes (``lane_takes``), together with every gate whose fanout reaches only those registers. A gate that reaches both the front end and the lane side of one host stays with the front end.
 
-=====================================  ==========  =====================================================
-quantity                               value       derivation
-=====================================  ==========  =====================================================
-region                                 35.42 x 73  host slice, from the core's south edge
-page table and its keep-out            615 um2     (8.36 + 5) x (42 + 4), half of a pair
-free area                              1,971 um2   35.42 x 73 - 615
-members at the floorplan               1,082 um2   about 7,400 cells, flops and their private gates
-members after the scan swap            1,344 um2   SDFHx1 for every flop, as the placer counts them
-cells outside the regions              7,950 um2   47% of the core that the regions leave free
-=====================================  ==========  =====================================================
+The lane side of each host belongs to no region, so the placer sets it between R2 and the lane arbiters, mostly in the middle band. Each host then sends only R2's record (116 bits) up out of the south band and takes 192 bits of staged completions down, where the 464 bits of queue heads and the 768 bits of lane offers of each host left the south band before. Regions of their own for the lane side, one per host in the middle band above its slice, held a host's queues up to 180 um from the arbiter of the far lane, and placement missed by 179.3 ps (run 023).
 
-The placer sees every region as blocked for the cells outside it, and does not count the page table inside a region. A region 85 um high left the cells outside at 83% of their room, and global placement diverged (run 003). At 73 um with a target density of 0.70, the placer reads 52% in each region and 47% outside, and the members fill 68% of the region's free area.
+The global placer sees every region as blocked for the cells outside it, so a region that is too large starves the rest of the core. The macro script therefore sizes each region at the block's mean density: all standard cells, with every flop counted as the SDFHx1 that replaces it, over the core area outside the macros' keep-outs. A region grows from the south edge one row at a time until its room outside the keep-outs, at that density, holds its members. The regions guide global placement only. The legalizer fails on them (DPL-0036), so they are removed before it.
 
-The cost is wire. The host output queues stand in the south slices and feed the lane arbiters from there.
+=====================================  ============  ==========================================================
+quantity (run 024, frozen netlist)     value         derivation
+=====================================  ============  ==========================================================
+cells with scan flops                  18,198.9 um2  every flop at the SDFHx1 area (0.3645 um2)
+mean density                           0.535         over the core outside the keep-outs
+front end of a host                    about 643 um2 about 4,075 cells, flops and their private gates
+lane side of a host                    about 737 um2 about 4,210 cells, in no region
+region of a host                       35.42 x 41    from the south edge to y = 42.9 to 45.6 um, 1,205 um2
+                                                     outside the page table's keep-out
+cells outside the regions              13,050 um2    the rest of the core at the same density
+=====================================  ============  ==========================================================
+
+The placer reads 46 to 48% in each region and 58.5% outside, because port buffers and the repair of the placement stage come on top of the floorplan's count. Before the split, the host regions reached 73 um and held about 7,400 cells each, at 52% as the placer read them, and their members filled 68% of the free area (run 015).
 
 Congestion
 ----------
 
-The placement stage judges congestion with M2 to M7 for signals and M4 to M7 for clocks, at the platform's layer adjustment of 0.25. The crossbars make the block east-west heavy: the overflow is on the horizontal layers M2, M4 and M6, while M7 carries about a fifth of its capacity. With the tag tables at the slice ends (run 008) the total overflow is 2,290 gcell tracks, one or two tracks per congested gcell, against 5,974 with the tag tables under the lane pairs (run 006). The keep-outs in front of the replay queues' pin edges, the densest of the block, hold no congested gcell.
+The global router takes one capacity reduction per layer from the placement stage to the routing stage. ASAP7's M2 runs east to west with seven tracks per 0.27 um row, one of which the rail covers, and every cell pin on M1 is reached from M2, so half of M2 is kept for pin access (0.50). M3 carries the stubs that climb from M2 out of the rows (0.35). M4 takes the remaining local wires and the macros' pin escapes (0.20), and M5 to M7 keep a margin of 0.15 for the detailed router's via spacing. The rails and straps are obstructions that the router subtracts itself, so the derated capacities are 48% of M2, 62% of M3, 75% of M4 and 77 to 83% of M5 to M7. Earlier runs judged placement at a flat 0.25 and global routing at 0.10, and the detailed router then found a far larger shortage on M2 to M4 than global routing had shown (run 015).
 
-On the clock tree the route stage takes clocks to M5 to M7, at an adjustment of 0.10 and ten congestion iterations. With the page-table pairs on the port band, the channel under them overflowed 1,563 gcell edges (run 012). With the pairs raised to 22 um, 349 edges remain, mostly on M6, in 38 places between the two middle pairs (run 015).
-
+The crossbars make the block east-west heavy. With the tag tables at the slice ends (run 008) and the pairs raised (run 015), 1,417 gcell tracks overflowed at placement at a flat 0.25. With the front-end regions of run 024 the placement overflows 9 gcell tracks at the per-layer reductions, and the total demand falls from 3.75 to 3.05 million tracks. That figure includes the unbuffered scan enable (50,565 pins) and the host and lane clocks, which the later stages buffer.
 
 Placement density
 -----------------
 
-``scripts/density_map.tcl`` prints the standard-cell area per 10 um bin over the bin's area outside the macros. The placer's target is 70%. In run 015, 31 of 500 bins end over 85% and 15 over 95%, up to 101%, in columns in front of the page-table pins at y = 30 to 60 um, while the band from 80 to 90 um over the core stands 10 to 25% full. The placer stops at an overflow of 0.19 with the host regions 18 to 22% over target: its second timing-driven pass keeps its repair buffers, the wire length jumps, and it reverts to that iteration and ends. The router's markers and the DRC cluster of sign-off run 016 lie in the densest columns. Raising the regions to 88 um, turning the revert off, dropping the kept buffers and capping strips in front of the pins at 60% each made the placement diverge or lose slack (runs 017 to 021), so this crowding is open. A buffer on each port net (run 020) leaves 18 bins over 85% and 12 over 95%.
+``scripts/density_map.tcl`` prints the standard-cell area per 10 um bin over the bin's area outside the macros. The placer's target is 70%. In run 015, 31 of 500 bins ended over 85% and 15 over 95%, up to 101%, in columns in front of the page-table pins at y = 30 to 60 um, while the band from 80 to 90 um stood 10 to 25% full. The placer stopped at an overflow of 0.19 with the host regions 18 to 22% over target, and the router's markers and the DRC cluster of sign-off run 016 lay in the densest columns. Raising the regions to 88 um, turning the revert off, dropping the kept buffers and capping strips in front of the pins at 60% each made the placement diverge or lose slack (runs 017 to 021).
+
+With the front-end regions of run 024, 6 bins end over 85% and 4 over 95%, up to 100%, all in the row at y = 30 to 40 um in front of the pins of the outer page tables (hosts 0, 1, 6 and 7). The middle band from 70 to 110 um stands 50 to 70% full with the lane sides. The placer still ends its routability passes at GPL-0089 and reverts, so the aim of no bin over 85% is not met.
 
 Pins
 ----

@@ -57,28 +57,21 @@ proc report_corner_slack {channel label} {
   flush $channel
 }
 
-# Setup repair works on every violating endpoint. With more than 2,000 of them the misses come
-# from the logic rather than from the layout. One pass of the resizer then ran for over an hour
-# without a result on 17,000 endpoints, so it is left out and the report says so.
+# Setup repair at every stage that has new wires. A pass over 17,000 violating endpoints once
+# ran for an hour without a result (run 103), so the count is written ahead of it.
 proc repair_setup {channel} {
   set violations [sta::endpoint_violation_count max]
-  if {$violations > 2000} {
-    puts $channel "setup repair left out: $violations violating endpoints"
-    flush $channel
-    return
-  }
   puts $channel "setup repair on $violations violating endpoints"
   flush $channel
   repair_timing -setup -max_utilization 80
 }
 
-# The hand-off set of one database: the database itself, DEF, netlist and abstract.
+# The database with its DEF and netlist. The abstract is written in a session of its own.
 # Fill, taps and decaps are physical only and stay out of the netlist.
 proc write_handoff {stem} {
   write_db $stem.odb
   write_def $stem.def
   write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $stem.v
-  write_abstract_lef -bloat_occupied_layers $stem.lef
 }
 
 # netlist walks

@@ -589,6 +589,10 @@ for {set chain 0} {$chain < 12} {incr chain} {
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] disconnect
       [$latch findITerm CLK] connect [[[lindex $order end] findITerm CLK] getNet]
+      # The latch joins the leaf net of the new last flop, so it moves next to that flop. Left
+      # where the stitch put it, its branch reached a clock slew of 178.4 ps (sign-off run 016).
+      lassign [center [[lindex $order end] getBBox]] x y
+      $latch setLocation $x $y
       lappend lines "  lockup [$latch getName]"
     }
   }

@@ -48,7 +48,7 @@ $(FLOW_BUILD)/5_pdn.odb: $(call flow_hash,flow/pdn.tcl flow/settings.tcl $(FLOW_
 $(FLOW_BUILD)/6_scan.odb: $(call flow_hash,flow/scan_swap.tcl flow/settings.tcl $(FLOW_BUILD)/5_pdn.odb)
 	$(call flow_openroad,scan_swap)
 
-$(FLOW_BUILD)/7_place.odb: $(call flow_hash,flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_scan.odb)
+$(FLOW_BUILD)/7_place.odb: $(call flow_hash,flow/place.tcl flow/backend.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_scan.odb)
 	$(call flow_openroad,place)
 
 $(FLOW_BUILD)/8_groute.odb: $(call flow_hash,flow/groute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/7_place.odb)

@@ -37,10 +37,7 @@ set report [open $build_dir/global_route.rpt w]
 # Signals and clocks stay on M7 and below. Clocks start at M5, which has less than half the
 # resistance of M2 and M3 and which the tree was estimated on.
 set_routing_layers -signal $signal_layers -clock M5-M7
-# The placement stages judge congestion at an adjustment of 0.25. Here 0.1 is used, because at
-# 0.25 the tree's database overflowed by one or two tracks in about 1,200 gcells, and the router
-# then ran its 15 congestion iterations twice, 45 minutes each, without clearing them (run 012).
-set_global_routing_layer_adjustment $signal_layers 0.10
+set_route_adjustments
 
 # clock rules
 # The tree's root nets carry a double-spacing rule. With overflow left after its iterations, the
@@ -58,16 +55,36 @@ puts $report "non-default rules taken off $ndr_nets nets"
 flush $report
 
 # global route
-# Timing was repaired on the tree. What routing moves is left to the ECO stage, which repairs
-# on extracted parasitics. Fifteen congestion iterations took 35 minutes on the placed design
-# and left 1,417 overflowing gcell edges (run 011), mostly on M2, M4 and M6 beside the middle
-# page-table pairs, so more iterations are not worth their time; ten are run here. The route goes on with what
-# overflow remains, and the detailed router's violations show where it could not be absorbed.
+# Fifteen congestion iterations took 35 minutes on an earlier placement and left 1,417
+# overflowing gcell edges (run 011), so ten are run. With overflow left the route still goes
+# on, and the report gives the count: detailed routing starts only where it is zero.
 file delete -force $build_dir/route_congestion.rpt
 global_route -congestion_report_file $build_dir/route_congestion.rpt -congestion_iterations 10 \
   -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corner_slack $report "global route"
+
+# repair on global-route wires
+# The wires of the route are longer than the placement's estimate, and the repairs of the tree
+# stage do not see them. Slew and load first, then setup and hold, each followed by
+# legalization and an incremental route of the nets that moved.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+file delete -force $build_dir/route_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_setup $report
+repair_timing -hold -hold_margin 10 -max_utilization 80
+global_route -start_incremental
+detailed_placement
+file delete -force $build_dir/route_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
+check_placement
+global_connect
+estimate_parasitics -global_routing
+report_corner_slack $report "after repair"
+
 set overflow 0
 if {[file exists $build_dir/route_congestion.rpt]} {
   set channel [open $build_dir/route_congestion.rpt]
@@ -78,7 +95,4 @@ puts $report "global route overflow markers $overflow"
 flush $report
 close $report
 
-# Setup and hold are repaired after detailed routing, in the ECO stage, on extracted wires.
-# On global-route wires every repair ran on one thread without a progress line: repair_design
-# for 28 minutes in run 012 and hold repair for over 10 minutes in run 015.
 write_db $build_dir/11_groute.odb

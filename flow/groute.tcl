@@ -7,7 +7,7 @@ source $rc_file
 
 # Signals and clocks stay on M7 and below.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_route_adjustments
 global_route -allow_congestion -verbose -congestion_iterations 15 \
   -congestion_report_file $build_dir/groute_congestion.rpt
 

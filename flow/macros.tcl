@@ -127,7 +127,7 @@ set middle_y1 $core_y1
 dict for {lane inst} $replay_queues {
   set middle_y1 [expr {min($middle_y1, double([[$inst getBBox] yMin]) / $dbu - $halo_blank)}]
 }
-set middle_y0 [expr {max($middle_y0, $core_y0 + $host_band + $halo_blank)}]
+set middle_y0 [expr {max($middle_y0, $core_y0 + $middle_band_floor + $halo_blank)}]
 dict for {lane inst} $tag_tables {
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
@@ -200,10 +200,15 @@ foreach row [$block getRows] {
 }
 
 # host regions
-# Without guidance the crossbar pulls every host's logic towards the die centre, up to 90 um
-# from its page table. Each host's flops, and the gates whose fanout reaches only them, are held
-# to the host's slice up to the top of the host band. The regions are inclusive, so that repair
-# buffers and shared logic may still be placed in them.
+# Each host's front end (input and skid registers, page-table access, the checks, and the
+# completion queue that drives its port) is held to its slice of the south band. Its lane side
+# (the output queues, whose heads feed the lane arbiters, and the completion stage, which
+# selects from the lanes' offers) belongs to no region, so the placer sets it between R2 and
+# the lanes. Then only R2's record leaves the south band upwards and 192 bits of staged
+# completions come down, where the 464 bits of queue heads and the 768 bits of lane offers of
+# each host crossed it before. Held in regions of their own in the middle band, the queues of a
+# host stood up to 180 um from the arbiter of the far lane, and placement missed by 179.3 ps
+# (run 023). A gate joins a region when every register it reaches belongs to that region.
 proc is_register {inst} {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -213,12 +218,18 @@ proc is_register {inst} {
   return [expr {[string match *DFF* $name] || [string match SDF* $name] || [string match ICG* $name]}]
 }
 
-proc host_of {inst} {
-  return [expr {[regexp {^u_host(\d+)\.} [$inst getName] -> host] ? $host : "top"}]
+proc region_of {inst} {
+  if {![regexp {^u_host(\d+)\.(.*)$} [$inst getName] -> host rest]} {
+    return top
+  }
+  if {[regexp {^(lane_queue\\?\[|stage_|lane_takes)} $rest]} {
+    return lanes$host
+  }
+  return host$host
 }
 
-# The hosts that the output of a gate reaches through other gates, memoized.
-proc sink_hosts {inst} {
+# The regions that the output of a gate reaches through other gates, memoized.
+proc sink_regions {inst} {
   if {[info exists ::sinks($inst)]} {
     return $::sinks($inst)
   }
@@ -234,9 +245,9 @@ proc sink_hosts {inst} {
       if {![$load isInputSignal]} continue
       set other [$load getInst]
       if {[is_register $other]} {
-        lappend found [host_of $other]
+        lappend found [region_of $other]
       } else {
-        lappend found {*}[sink_hosts $other]
+        lappend found {*}[sink_regions $other]
       }
     }
   }
@@ -244,25 +255,97 @@ proc sink_hosts {inst} {
   return $::sinks($inst)
 }
 
-set host_groups {}
-for {set host 0} {$host < 8} {incr host} {
-  set x0 [expr {round(($core_x0 + $host * $core_width / 8) * $dbu)}]
-  set x1 [expr {round(($core_x0 + ($host + 1) * $core_width / 8) * $dbu)}]
-  set region [odb::dbRegion_create $block host$host]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 [$core yMin] $x1 [expr {round(($core_y0 + $host_band) * $dbu)}]
-  dict set host_groups $host [odb::dbGroup_create $region host$host]
-}
+# The cells of each region, before any region exists.
+set members [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
   if {[is_register $inst]} {
-    set hosts [host_of $inst]
+    set regions [region_of $inst]
   } else {
-    set hosts [sink_hosts $inst]
+    set regions [sink_regions $inst]
   }
-  if {[llength $hosts] == 1 && $hosts ne "top"} {
-    [dict get $host_groups $hosts] addInst $inst
+  # a gate that feeds both regions of one host stays in the front end
+  if {[llength $regions] == 2 && [regexp {^host(\d+) lanes(\d+)$} [lsort $regions] -> front side] && $front == $side} {
+    set regions host$front
   }
+  if {[llength $regions] == 1 && $regions ne "top"} {
+    dict lappend members $regions $inst
+  }
+}
+
+# region sizes
+# The global placer gives the cells outside the regions none of the regions' room, so each
+# region is sized to hold its cells at the block's mean density, and the rest of the core
+# stays at that density too. Areas count every flop as the scan flop that replaces it.
+set scan_master [[ord::get_db] findMaster $scan_flop]
+set scan_area [expr {double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu}]
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  if {[string match DFFHQN* [$master getName]]} {
+    return $::scan_area
+  }
+  return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+}
+
+# room in a box outside the macros' keep-outs, in um2
+proc free_room {x0 y0 x1 y1} {
+  set room [expr {($x1 - $x0) * ($y1 - $y0)}]
+  foreach keep_out $::keep_outs {
+    lassign $keep_out kx0 ky0 kx1 ky1
+    set dx [expr {min($x1, $kx1 / $::dbu) - max($x0, $kx0 / $::dbu)}]
+    set dy [expr {min($y1, $ky1 / $::dbu) - max($y0, $ky0 / $::dbu)}]
+    if {$dx > 0 && $dy > 0} {
+      set room [expr {$room - $dx * $dy}]
+    }
+  }
+  return $room
+}
+
+set cell_total 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  set cell_total [expr {$cell_total + [cell_area $inst]}]
+}
+set mean_density [expr {$cell_total / [free_room $core_x0 $core_y0 $core_x1 $core_y1]}]
+
+proc region_top {x0 y0 x1 area} {
+  set y1 $y0
+  while {[free_room $x0 $y0 $x1 $y1] * $::mean_density < $area} {
+    set y1 [expr {$y1 + $::row_height}]
+    if {$y1 > $::core_y1} {
+      error "macros: no room for a region of [format %.1f $area] um2 above y = $y0"
+    }
+  }
+  return $y1
+}
+
+proc members_area {name} {
+  set area 0.0
+  if {[dict exists $::members $name]} {
+    foreach inst [dict get $::members $name] {
+      set area [expr {$area + [cell_area $inst]}]
+    }
+  }
+  return $area
+}
+
+set region_lines {}
+for {set host 0} {$host < 8} {incr host} {
+  set x0 [expr {$core_x0 + $host * $core_width / 8}]
+  set x1 [expr {$core_x0 + ($host + 1) * $core_width / 8}]
+  set area [members_area host$host]
+  set y1 [region_top $x0 $core_y0 $x1 $area]
+  set region [odb::dbRegion_create $block host$host]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region host$host]
+  foreach inst [dict get $members host$host] {
+    $group addInst $inst
+  }
+  lappend region_lines [format "region host%d %6d cells %7.1f um2, y %6.2f to %6.2f, room %7.1f um2; lane side %6d cells %7.1f um2 in no region" \
+    $host [llength [dict get $members host$host]] $area $core_y0 $y1 [free_room $x0 $core_y0 $x1 $y1] \
+    [llength [dict get $members lanes$host]] [members_area lanes$host]]
 }
 
 set report [open $build_dir/macros.rpt w]
@@ -273,13 +356,9 @@ foreach inst [$block getInsts] {
     [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
-dict for {host group} $host_groups {
-  set area 0.0
-  foreach inst [$group getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  }
-  puts $report [format "region host%d %6d cells %8.1f um2" $host [llength [$group getInsts]] $area]
+puts $report [format "mean density %.3f (%.1f um2 of cells with scan flops)" $mean_density $cell_total]
+foreach line $region_lines {
+  puts $report $line
 }
 close $report
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/backend.tcl
 set_thread_count $thread_count
 read_db $build_dir/6_scan.odb
 read_libraries SS
@@ -49,6 +50,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 # repair
 estimate_parasitics -placement
 repair_design
+set report [open $build_dir/place_repair.rpt w]
+repair_setup $report
+close $report
 global_connect
 
 # The host regions guide global placement only. The legalizer fails on the inclusive regions

@@ -20,12 +20,9 @@ if {[check_antennas -report_file $build_dir/antenna_global.rpt]} {
 }
 
 # detailed route
-# The route stops after two iterations (the router counts its bound from 0 and inclusively), and
-# the markers left stand in the report. On this machine the first took 48 minutes and left
-# 348,028 markers, and the second 80 minutes at 47.8 GB with swap in use (run 015), so a
-# converged route does not fit in one working session yet.
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 1 \
-  -drc_report_iter_step 10 -verbose 1
+# The router runs to its own bound. A route that was stopped after two iterations (run 015)
+# left 267,468 markers and could not be signed off.
+detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $build_dir/antenna.rpt
 
 write_db $build_dir/11_route.odb

@@ -5,7 +5,11 @@ if {[info exists ::env(BARV_BUILD_DIR)]} {
   set build_dir $::env(BARV_BUILD_DIR)
 }
 set sdc_file constraints/barv.sdc
+# Runs repeat exactly only at one thread count, so it is pinned. BARV_THREADS is for trials.
 set thread_count 8
+if {[info exists ::env(BARV_THREADS)]} {
+  set thread_count $::env(BARV_THREADS)
+}
 
 # Reads the RTL list of design.json, or BARV_RTL when a stage is tried on another netlist.
 proc design_files {key} {
@@ -94,9 +98,9 @@ set halo_blank 2.0
 set halo_pin 5.0
 set port_band 10.0
 
-# The host regions reach 73 um above the core's south edge. Higher, the cells outside them lose
-# the room they need (run 003 diverged at 85 um).
-set host_band 73.0
+# The tag tables stand in the middle band, which starts 73 um above the core's south edge,
+# clear of the page-table pairs.
+set middle_band_floor 73.0
 
 # pins
 set pin_layers_vertical {M5 M7}
@@ -133,4 +137,12 @@ set max_utilization 0.65
 # global routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-set route_adjustment 0.25
+# One capacity reduction per layer from placement to detailed routing (physical plan,
+# "Routing resources"). The rails and straps are obstructions that the router counts itself.
+set route_adjustments {M2 0.50 M3 0.35 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+
+proc set_route_adjustments {} {
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}

@@ -30,3 +30,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 021,2026-12-23,214a916+,place,,,,,,,trial: run 020 with 60% density strips beyond the pin-side halos; host regions diverged; stopped; not taken
 020g,2026-12-23,96af405,groute,-416.3,-1007498.9,-40.5,364,,,run 020 carried through the tree (SS -67.9 hold +14.0/+9.7; 5405 hold buffers) and global route; 9 congestion markers; not routed in detail
 022,2026-12-23,d7b898f+,power,,,,,,,idle ratio 2.46% (limit 15) on the routed netlist of run 015 ahead of the ECO with its SS SPEF at TT; idle 1.37 mW clock network 0.85 sequential 0.26 combinational against 34.14 38.37 28.21 in the workload; 34.6% of pins annotated; gates-open case 67.76% FAIL as it must
+023,2026-12-23,d7b898f+,place,-179.3,-96909.1,,,,20247.8,trial: lane side of each host in a region of its own in the middle band; far-lane queue paths 180 um; 29 bins over 85%; stopped; not taken
+024,2026-12-23,d7b898f+,groute,-74.4,-10541.0,,9,,19298.4,front-end regions at the mean density and the lane side in no region; 6 bins over 85%; placement global route at per-layer reductions overflows 9 (was 1417); taken

@@ -36,7 +36,7 @@ A reset is taken to act from the third ``core_clk`` rising edge after the port i
 Runs
 ----
 
-Each run is one entry of ``bench.plusargs`` in ``design.json`` and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the reason after the state of the ports and the open requests. A watchdog ends a run after 120,000 cycles. Review rows are those of the design review document, and M1 to M4 and D1 to D6 are the directed cases of the protocol model document.
+Each run is one entry of ``bench.plusargs`` in ``design.json``, or of the extra bench of the sign-off configuration, and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the reason after the state of the ports and the open requests. A watchdog ends a run after 120,000 cycles. Review rows are those of the design review document, and M1 to M4 and D1 to D6 are the directed cases of the protocol model document.
 
 =====================  =======================================================================  ==============
 run                    stimulus and checks                                                      covers
@@ -73,6 +73,13 @@ run                    stimulus and checks                                      
                        until its shape's first read (operation cycle 0 for 256x32, 5,120 for
                        64x256 and 6,400 for 64x64, counted back from the end of the run) and
                        set from the end of that shape's M0, within 24 cycles either way.
+                       The run refuses a stuck set that includes host 0's page table or lane
+                       0's ownership or tag table, which carry its own traffic.
+``mbist`` with         The same with the page table of host 6, the replay queue of lane 1 and   DR9
+a second               the tag table of lane 3 stuck (bits 6, 13 and 19), so that each of the
+``stuck_macro`` set    four controllers, that of hosts 4 to 7 among them, has shown a failing
+                       macro. This run is listed in the sign-off configuration as an extra
+                       bench (below).
 ``bist_traffic``       BIST started over AXI4-Lite while a posted write and a read wait at a    DR8, DR12
                        lane whose ``lane_req_ready`` is low. The run waits, a table access
                        meanwhile gets ``SLVERR``, and the requests leave with the original
@@ -182,3 +189,5 @@ Running the bench
 -----------------
 
 The bench is built with Verilator (``--binary --timing``) from ``tb/barv_ref_pkg.sv``, ``tb/barv_tb.sv``, the RTL and the macro models in ``tb/models``, and it runs once for each entry of ``bench.plusargs``. A run takes ``+seed=N`` to vary its random stimulus (default 1). The macro models take ``+stuck_macro=TEXT``, a comma-separated list, and hold read bit 5 at 1 in every macro whose instance path contains one of the texts. The twelve runs take about 2 s of processor time together on the RTL.
+
+``design.json`` holds the twelve runs that the sign-off command allows a bench, so the second ``stuck_macro`` run stands in ``signoff/barv.toml`` as an extra bench of the same top. The coverage and mutant checks run it, while the bench and gate-level checks and a release do not. ``signoff run signoff/barv.toml --only coverage`` is therefore the narrowest run that includes it.

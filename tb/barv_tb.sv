@@ -1063,6 +1063,11 @@ module barv_tb;
     longint activity;
     int length;
     expected = stuck_fail_mask();
+
+    // The run reads back and uses host 0's page table and lane 0's ownership and tag tables, where
+    // a stuck bit would fail the table and request checks instead of the BIST ones.
+    check((expected & 20'h10101) == 20'b0, "a stuck macro carries the run's own traffic (host 0 page table, lane 0 ownership or tag table)");
+
     power_on();
     set_page(0, 16, page_entry(device_page(1, 0), 1'b1, 1'b0, 1'b1));
 

@@ -10,13 +10,16 @@ scan           flow/scan_stitch    ``9_stitch.odb``        ``scan_chains.txt``
 clock tree     flow/cts            ``10_cts.odb``          ``cts.rpt``, ``cts_skew.rpt``
 global route   flow/global_route   ``11_groute.odb``       ``global_route.rpt``, congestion reports
 routing        flow/route          ``11_route.odb``        ``route.rpt``, DRC report
-finish         flow/finish         ``12_finish.odb``       DEF, netlist, abstract LEF
-ECO            flow/eco            ``final.odb``           DEF, netlist, abstract LEF, ``eco.rpt``
+finish         flow/finish         ``12_finish.odb``       DEF, netlist
+ECO            flow/eco            ``final.odb``           DEF, netlist, ``eco.rpt``
 views          flow/views          --                      SPEF and Liberty per corner
+abstract       flow/abstract       --                      ``final.lef``
+constraints    flow/sdc            --                      ``final.func.sdc``, ``.mbist.sdc``, ``.shift.sdc``
+pin order      scripts/pin_order   --                      ``final.pins.txt``
 stream         flow/gds.py         --                      ``final.gds``
 =============  ==================  ======================  ================================================
 
-The files lie in ``build/barv``. The hand-off set is the ``final`` one: database, DEF, netlist, abstract LEF, GDS, and ``final.ss`` and ``final.ff`` SPEF and Liberty. The constraints are ``constraints/barv.sdc``.
+The files lie in ``build/barv``, and ``make`` builds the hand-off set of the ``final`` stem: GDS, abstract LEF, netlist, SPEF and Liberty at SS and FF, one SDC per mode and the pin order. The abstract covers M1 to M7 whole, keeps the M8 straps as drawn obstructions so that the level above cannot route across the mesh, and gives the 15 M9 straps of each supply as its VDD and VSS pins. Each SDC is ``constraints/barv.sdc`` read in its mode on the final database with the tree built, so its port delays count from the mean register arrival, and written back by ``write_sdc``. Its per-macro derate lines come out in a different order from one session to the next, so the SDCs are not compared byte for byte. The pin order lists every signal port with its direction, edge, layer and centre. It is committed as ``doc/pin_order.txt``, and sign-off's ``rebuilt`` check holds each build's table to it. The pins stage places every pin from the outline and the port list alone, so the table does not change with placement.
 
 Scan chains
 -----------

@@ -45,6 +45,32 @@ $(FINAL_STEM).gds: $(call flow_hash,flow/gds.py $(FINAL_STEM).odb)
 $(FLOW_BUILD)/12_finish.gds: $(call flow_hash,flow/gds.py $(FLOW_BUILD)/12_finish.odb)
 	$(call backend_gds,$(FLOW_BUILD)/12_finish)
 
+# views written along with the database or the FF views
+$(FINAL_STEM).v: $(FINAL_STEM).odb
+	@test -f $@
+
+$(FINAL_STEM).ss.spef $(FINAL_STEM).ss.lib $(FINAL_STEM).ff.lib: $(FINAL_STEM).ff.spef
+	@test -f $@
+
+$(FINAL_STEM).lef: $(call flow_hash,flow/abstract.tcl flow/settings.tcl $(FINAL_STEM).odb)
+	BARV_VIEW_STEM=$(FINAL_STEM) $(OPENROAD_RUN) flow/abstract.tcl > $(FINAL_STEM).abstract.log 2>&1 || (tail -20 $(FINAL_STEM).abstract.log; exit 1)
+
+# The SDC picks its mode when it is read, so each mode has a session of its own.
+FINAL_SDC := $(foreach mode,func mbist shift,$(FINAL_STEM).$(mode).sdc)
+$(FINAL_SDC): $(FINAL_STEM).%.sdc: $(call flow_hash,flow/sdc.tcl $(BACKEND_COMMON) $(FINAL_STEM).odb $(FINAL_STEM).ss.spef $(FINAL_STEM).ff.spef)
+	BARV_VIEW_STEM=$(FINAL_STEM) BARV_VIEW_MODE=$* $(OPENROAD_RUN) flow/sdc.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	@! grep -E "STA-0(3[0-9][0-9]|4[0-9][0-9]).*not found|\[ERROR" $@.log
+
+define pin_order
+	BARV_PIN_ODB=$(1).odb BARV_PIN_TABLE=$(1).pins.txt $(OPENROAD_RUN) scripts/pin_order.tcl > $(1).pins.log 2>&1 || (tail -20 $(1).pins.log; exit 1)
+endef
+
+$(FINAL_STEM).pins.txt: $(call flow_hash,scripts/pin_order.tcl $(FINAL_STEM).odb)
+	$(call pin_order,$(FINAL_STEM))
+
+$(FLOW_BUILD)/12_finish.pins.txt: $(call flow_hash,scripts/pin_order.tcl $(FLOW_BUILD)/12_finish.odb)
+	$(call pin_order,$(FLOW_BUILD)/12_finish)
+
 # targets
 .PHONY: stitch cts global-route route finish finish-gds eco views gds handoff checks check-faults
 stitch: $(FLOW_BUILD)/9_stitch.odb
@@ -52,11 +78,13 @@ cts: $(FLOW_BUILD)/10_cts.odb
 global-route: $(FLOW_BUILD)/11_groute.odb
 route: $(FLOW_BUILD)/11_route.odb
 finish: $(FLOW_BUILD)/12_finish.odb
-finish-gds: $(FLOW_BUILD)/12_finish.gds $(FLOW_BUILD)/12_finish.ff.spef
+finish-gds: $(FLOW_BUILD)/12_finish.gds $(FLOW_BUILD)/12_finish.ff.spef $(FLOW_BUILD)/12_finish.pins.txt
 eco: $(FINAL_STEM).odb
 views: $(FINAL_STEM).ff.spef
 gds: $(FINAL_STEM).gds
-handoff: gds views
+
+HANDOFF := $(addprefix $(FINAL_STEM),.gds .lef .ss.lib .ff.lib .v .ss.spef .ff.spef .func.sdc .mbist.sdc .shift.sdc .pins.txt)
+handoff: $(HANDOFF)
 
 # project checks
 # They judge the hand-off set, or another routed stem given as CHECK_STEM=build/barv/12_finish.
@@ -64,8 +92,8 @@ CHECK_STEM ?= $(FINAL_STEM)
 # Each prints one line "CHECK name value limit PASS|FAIL" and exits non-zero on a failure.
 OPENROAD_CHECK = openroad -exit -no_init -threads 4
 
-.PHONY: check-chains check-scan-shift check-xcheck check-slvt check-utilization check-port-skew check-idle-ratio
-checks: check-chains check-scan-shift check-xcheck check-slvt check-utilization check-port-skew check-idle-ratio
+.PHONY: check-chains check-scan-shift check-xcheck check-slvt check-utilization check-port-skew check-idle-ratio check-collar
+checks: check-chains check-scan-shift check-xcheck check-slvt check-utilization check-port-skew check-idle-ratio check-collar
 
 # The log keeps the tool's output, and the terminal gets the check's own lines.
 define run_check
@@ -94,6 +122,9 @@ check-port-skew: $(CHECK_STEM).ff.spef
 check-idle-ratio: $(CHECK_STEM).ff.spef
 	$(call run_check,BARV_CHECK_NETLIST=$(CHECK_STEM).v BARV_CHECK_ODB=$(CHECK_STEM).odb BARV_CHECK_SPEF=$(CHECK_STEM).ss.spef BARV_CHECK_DIR=$(CHECK_BUILD)/idle_ratio tclsh scripts/idle_ratio.tcl,idle_ratio)
 
+check-collar: $(CHECK_STEM).ff.spef
+	$(call run_check,BARV_CHECK_ODB=$(CHECK_STEM).odb BARV_CHECK_SPEF=$(CHECK_STEM).ss.spef $(OPENROAD_CHECK) scripts/collar_paths.tcl,collar_paths)
+
 # checks on bad inputs
 # Every check must fail on its case in tests/cases. A pass there is an error of the check.
 define expect_failure
@@ -103,8 +134,8 @@ define expect_failure
 	@echo "$(2): the check failed on its bad input, as it must"
 endef
 
-.PHONY: check-chains-fault check-scan-shift-fault check-xcheck-fault check-slvt-fault check-utilization-fault check-port-skew-fault check-idle-ratio-fault
-check-faults: check-chains-fault check-scan-shift-fault check-xcheck-fault check-slvt-fault check-utilization-fault check-port-skew-fault check-idle-ratio-fault
+.PHONY: check-chains-fault check-scan-shift-fault check-xcheck-fault check-slvt-fault check-utilization-fault check-port-skew-fault check-idle-ratio-fault check-collar-fault
+check-faults: check-chains-fault check-scan-shift-fault check-xcheck-fault check-slvt-fault check-utilization-fault check-port-skew-fault check-idle-ratio-fault check-collar-fault
 
 $(CHECK_BUILD)/chains_unbalanced.v: tests/cases/chains_unbalanced/netlist.tcl
 	@mkdir -p $(CHECK_BUILD)
@@ -134,3 +165,8 @@ check-idle-ratio-fault: $(CHECK_STEM).ff.spef
 	@mkdir -p $(CHECK_BUILD)
 	tclsh tests/cases/idle_gates_open/netlist.tcl $(CHECK_STEM).v $(CHECK_BUILD)/gates_open.v
 	$(call expect_failure,BARV_CHECK_NETLIST=$(CHECK_BUILD)/gates_open.v BARV_CHECK_ODB=$(CHECK_STEM).odb BARV_CHECK_SPEF=$(CHECK_STEM).ss.spef BARV_CHECK_DIR=$(CHECK_BUILD)/idle_ratio_fault tclsh scripts/idle_ratio.tcl,idle_ratio_fault)
+
+check-collar-fault: $(CHECK_STEM).odb
+	@mkdir -p $(CHECK_BUILD)
+	BARV_CASE_FROM=$(CHECK_STEM).odb BARV_CASE_ODB=$(CHECK_BUILD)/collar_second_mux.odb $(OPENROAD_CHECK) tests/cases/collar_second_mux/damage.tcl > $(CHECK_BUILD)/collar_case.log 2>&1
+	$(call expect_failure,BARV_CHECK_ODB=$(CHECK_BUILD)/collar_second_mux.odb $(OPENROAD_CHECK) scripts/collar_paths.tcl,collar_paths_fault)

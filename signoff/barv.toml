@@ -17,6 +17,12 @@ synth = "build/barv/synth.v"
 odb = "build/barv/$stem.odb"
 gds = "build/barv/$stem.gds"
 
+# Chip integration works from the committed pin order. The pins stage places every pin from the
+# outline and the port list alone, so each routed database must give the same table.
+[[rebuilt]]
+committed = "doc/pin_order.txt"
+built = "build/barv/$stem.pins.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/barv.sdc"]
@@ -154,3 +160,11 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func", "mbist"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer"
+
+# design.json holds the twelve runs that the bench allows, so a second set of stuck macros runs
+# here. It proves the comparators of the hosts 4 to 7 controller, and the coverage and mutant
+# checks run it, while the bench and gate-level checks do not.
+[[extra_bench]]
+top = "barv_tb"
+files = ["tb/barv_ref_pkg.sv", "tb/barv_tb.sv"]
+plusargs = ["+test=mbist +stuck_macro=u_host6.u_page_table,u_lane1.u_replay_queue,u_lane3.u_tag_table"]

@@ -4,24 +4,32 @@ Arouca-BARV is the MMIO BAR virtualizer of one shared-endpoint group of a multi-
 
 ![placed layout](runs/layout.png)
 
-The placed design of run 015 (commit 34b579d, RTL of d22a8db): lane slices with their replay queues and ownership tables along the north edge, tag tables in the middle band, page-table pairs raised 22 um above the south edge between the host slices.
+The placed design of run 025 (commit 9304f97, RTL of d22a8db): lane slices with their replay queues and ownership tables along the north edge, tag tables in the middle band, page-table pairs raised 22 um above the south edge, each host's front end in its slice below them and the hosts' output queues and completion stages in the middle band.
 
 ## Status
 
-The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the whole back end are in place, and the design has gone once through scan, clock tree, global and detailed routing, fill and GDS (run 015). That pass is dirty. Detailed routing stops after two iterations, since one iteration takes 48 to 80 minutes at 47 GB on this machine, and 267,468 router markers remain. Setup at SS misses on global-route wires by 358.8 ps. The ECO stage, which repairs on extracted wires, has not run on it.
+The block is not signed off, and no routed database of the current flow exists yet. The full-size RTL, its testbench, the constraints of the three modes and the whole back end are in place. The last routed database (run 015) has an unfinished detailed route, and the one full sign-off run on it (run 016, `signoff run -D stem=12_finish --record`, 3 h 18 min, figures in `runs/signoff.csv`) gave SIGNOFF FAIL, with drc, lvs, routing, slack, electrical, clocks, ir and goals open and seventeen groups passing. Those open items stand in `signoff/pending` with the figures of run 016.
 
-A full `signoff run` (all three modes, SS, TT and FF, the workload's power, static drop, DRC and LVS) ran to its verdict on the routed database ahead of the ECO (run 016, `-D stem=12_finish --record`, 3 h 18 min, figures in `runs/signoff.csv`). The verdict is SIGNOFF FAIL. Power and macros passed and failed only on pending rows left from the stopped run of 015, which are now removed. The sdc group failed because the configuration gave the 24 scan ports no budget; the entries are added and have not been judged by a run yet. Open, each under a row of `signoff/pending` with its figures: drc (19 of 22 rules, clustered at the east edge near x = 280 um, y = 30 to 48 um), lvs (2,006 shorts of the unfinished route), routing (38 of 41 items), slack (SS setup -580.8 ps, 12,087 of 52,373 endpoints; hold -89.3 ps at FF), electrical (slew on 6,487 pins at SS; 14 ports without a buffer), clocks (port-register skew 92.4 ps against 47.2 ps; clock slew 178.4 ps on one lockup latch), ir (5.42% on VDD and 15.85% on VSS against 3%, on a database with VDD-to-VSS shorts) and the two throughput goals. Seventeen groups pass, among them bench (16 of 16), coverage, equiv, gatesim, rtl, mutants, placement, grid, crossings and constrained.
+Since then the flow has been rebuilt around the data flow, and the new flow has reached global routing (run 025, commit 9304f97):
 
-RTL freeze: the RTL is frozen at commit d22a8db. Its netlist gives the outline by the rule of the physical plan, (16,355.9 um2 of cells + 11,374.2 um2 of macros) / 0.53 at 1.6:1: a core of 290.358 x 181.44 um and a die of 294.678 x 185.76 um (54,740 um2). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+- Placement. Each host's output queues and completion stage leave its placement region, so only R2's record and the staged completions cross the south band, and the host regions are sized from an area table at the block's mean density (physical plan, "Host regions"). Placement ends at -17.2 ps with 4 bins over 85% (run 015: -48.3 ps, 31 bins).
+- Global routing now uses one capacity reduction per layer from placement to routing, derived in the physical plan. On the tree database it leaves 1,379 overflowing gcell edges, 1,051 of them on M6 over and beside the two middle page-table pairs, where the macros leave only M6 for east-west wires. The lane sides and lane logic that the placer put beside the pairs cause it (run 025). A shared region for the lane sides above the pairs (run 026) cost placement slack (-242.3 ps) and is not taken.
+- Timing. Setup now repairs at placement, after the tree and on global-route wires. After the tree SS misses by 63.8 ps (run 015: 26.7 ps), and on global-route wires by 535.4 ps before that stage's repair. Only LVT cells are used. The specification allows up to 28% SLVT, and the repair stages do not yet offer it.
+- Detailed routing runs to the router's own bound, no longer after two iterations. It has not run on the new flow, because global routing still overflows. The ECO stage has never run on a routed database.
+- Power grid. The M8 pairs now run from edge to edge, because the north strip above the lane pairs had no VSS strap on M8, where run 016 read its 111 mV VSS peak. The drop has not been measured again.
+
+The hand-off set is complete as a build: `make` writes GDS, abstract LEF, Liberty and SPEF at SS and FF, the netlist, one SDC per mode and the pin order. The pin order is committed as `doc/pin_order.txt` and held to each build by sign-off's `rebuilt` check. None of these views comes from a signed-off database yet, and release 1.0 is not declared.
+
+RTL freeze: the RTL is frozen at commit d22a8db. Its netlist gives the outline by the rule of the physical plan, (16,355.9 um2 of cells + 11,374.2 um2 of macros) / 0.53 at 1.6:1: a core of 290.358 x 181.44 um and a die of 294.678 x 185.76 um (54,740 um2, now also a goal of the limits). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 Open items, each listed in `signoff/pending` where the sign-off command measures it:
 
 - Throughput. The workload forwards 3,710 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
 - Bench weaknesses. Three mutants of the draw survive (host gate 5's enable held at 1, which changes only power, and two faults in filter entry 6, which the ports cannot reach). They are listed in the verification document.
-- Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan.
-- Placement density. The bins in front of the page-table pins end 90 to 101% full against the placer's target of 70%, and the router's markers and the DRC cluster lie there. Four trials to relieve them failed (runs 017 to 021, physical plan, "Placement density"). From run 020 on, placement gives each switching port a buffer of its own; that flow has reached global route (run 020) but not detailed routing.
-- Routing. Global routing leaves 349 overflowing gcell edges between the two middle page-table pairs, and detailed routing is stopped after two iterations with 267,468 markers (run 015). A converged route needs either less wire in the south half or a machine with more memory and time.
-- Timing. The tree database misses by 26.7 ps at SS on estimated wires and by 358.8 ps on global-route wires (11,720 endpoints). Repair on global-route wires ran on one thread without progress, and the ECO on extracted wires has not run.
+- Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan, and the limits' cell ceiling is 1.5 times the synthesized count.
+- Routing. Global routing of the current flow overflows 1,379 gcell edges (run 025), and no detailed route of it exists.
+- Timing. The current flow misses by 63.8 ps at SS after the tree and by 535.4 ps on global-route wires (run 025).
+- Sign-off. The items open in run 016 (drc, lvs, routing, slack, electrical, clocks, ir) have not been judged on the current flow, which has no routed database.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -39,23 +47,40 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | BIST run, all 20 macros | under 20,000 cycles | 7,686 | bench `mbist` |
 | mutants caught | 85% of the draw | 27 of 30 (90%), 2 more proved equivalent, commit d22a8db with the current bench | `signoff --only mutants` |
 | line and branch coverage | 90% | 98.6% of lines, 97.4% of branches, commit d22a8db | `signoff --only coverage` |
-| cells | about 50,000 (corrected to about 110,000) | 114,306 synthesized; 125,522 placed and 139,936 in the routed netlist, run 015 | `flow/synth.tcl`, placement, `make check-slvt` |
-| setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -48.3 ps, TNS -1.1 ns, run 015 | `make place` |
-| core utilization | 53% at the floorplan, at most 65% placed | 58.4% placed; 61.78% routed (cells, taps and macros over the core), run 015 | floorplan check, `make check-utilization` |
+| cells | at most 100,000 (limits: 1.5 times the synthesized count); about 50,000 first estimated | 114,306 synthesized; 125,906 placed, run 025; 139,936 in the routed netlist of run 015 | `flow/synth.tcl`, placement, `make check-slvt` |
+| setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -17.2 ps, TNS -0.61 ns after 222 endpoints repaired, run 025 | `make place` |
+| core utilization | 53% at the floorplan, at most 65% placed | 59% placed, run 025; 61.78% routed (cells, taps and macros over the core), run 015 | floorplan check, `make check-utilization` |
 | outline | 1.6:1, long edges south and north | core 290.358 x 181.44 um, die 294.678 x 185.76 um, frozen with the RTL at d22a8db | floorplan check |
 | SLVT cells | at most 28% | 0 of 139,936 cells (0%), routed netlist of run 015 | `make check-slvt` |
 | scan chains | 12, within 5% | 12 chains of 2,106 and 2,107 flops, 0.05% apart, traced on the routed netlist of run 015; shift simulation through every chain passes on the same netlist | `make check-chains`, `make check-scan-shift` |
 | port-register clock skew | at most 5% of the period from the mean | 92.4 ps at SS against 47.2 ps (FAIL): lane registers up to 70.8 ps and test-pin registers up to 92.4 ps from the mean; host 44.2 ps, AXI 4.5 ps; routed database of run 015 | `make check-port-skew` |
 | no unknown control output after reset | 0 | 0 (four-state Icarus run on the RTL of d22a8db) | `make check-xcheck` |
+| collar mux levels on functional SRAM paths | at most 1 | 1 on every pin type of the three macro types, routed database of run 015 with SS SPEF | `make check-collar` |
+| pin order | equal to the committed table | equal on run 015's routed database (2,890 ports); a copy with one pin moved fails | `signoff run --only rebuilt` |
+| protocol models | no error | messages 4,537,399 states, pipeline 565,976 states, no error | `make model` |
 | constraints, taps (early sign-off) | pass | lock, placement, sdc (30 of 30, with the scan port budgets), constrained, exceptions pass on the placement of run 020 | `signoff --early` |
-| idle power ratio | at most 15% | 2.46% (2.48 mW idle against 100.7 mW in the workload, standard cells), routed netlist and SS SPEF of run 015 | `make check-idle-ratio` |
-| static IR drop | at most 3% per rail | 5.42% VDD, 15.85% VSS (FAIL), on the routed database of run 015 with its shorts, sign-off run 016 | `signoff run` |
-| clock tree, SS and FF | setup and hold met | SS -26.7 ps, TNS -0.8 ns; hold +18.9 ps SS, +9.5 ps FF, estimated wires, 7,628 hold buffers (run 015) | `make cts` |
-| global route | no overflow | 349 overflowing edges (312 on M6) in 38 places between the middle page-table pairs; SS -358.8 ps, FF -10.8 ps on global-route wires (run 015) | `make global-route` |
-| detailed route | 0 violations | stopped after two iterations: 267,468 markers by the router's count, peak 47.8 GB, 2 h 16 min (run 015) | `make route` |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL, run 016 on the routed database of run 015: 17 groups pass; power and macros failed on stale pending rows (removed), sdc on missing scan port budgets (added, not re-run); drc, lvs, routing, slack, electrical, clocks, ir and goals open | `signoff run -D stem=12_finish --record` |
+| idle power ratio | at most 15% | 2.46% (2.48 mW idle, of which 1.37 mW clock network, 0.85 sequential, 0.26 combinational, against 100.7 mW in the workload), TT with SS extraction, 34.6% of pins annotated, routed netlist of run 015 (record 022) | `make check-idle-ratio` |
+| static IR drop | at most 3% per rail; the block keeps 1.5% (physical plan) | 5.42% VDD, 15.85% VSS (FAIL), on the routed database of run 015 with its shorts, sign-off run 016; the M8 straps were changed since and the drop is not measured again | `signoff run` |
+| clock tree, SS and FF | setup and hold met | SS -63.8 ps, TNS -8.8 ns; hold +17.6 ps SS, +9.9 ps FF, estimated wires, 6,421 hold buffers; 13 of 3,851 port registers moved, largest offset 24.7 ps (run 025) | `make cts` |
+| global route | no overflow | 1,379 overflowing gcell edges (1,051 on M6) over and beside the middle page-table pairs; SS -535.4 ps, FF -129.4 ps, hold -102.1 ps on global-route wires ahead of that stage's repair (run 025) | `make global-route` |
+| detailed route | 0 violations | not run on the current flow; run 015 stopped after two iterations with 267,468 markers (47.8 GB, 2 h 16 min) | `make route` |
+| full sign-off | SIGNOFF PASS | not run on the current flow; SIGNOFF FAIL in run 016 on the routed database of run 015 (17 groups pass; drc, lvs, routing, slack, electrical, clocks, ir and goals open) | `signoff run -D stem=12_finish --record` |
 
-Each project check was seen to fail on its bad input (`make check-faults`, run on commit 9efe427 for xcheck, SLVT share, utilization, port skew, chains and scan shift; the idle-ratio case failed as it must on the routed netlist of run 015).
+Each project check was seen to fail on its bad input (`make check-faults`, run on commit 9efe427 for xcheck, SLVT share, utilization, port skew, chains and scan shift; the idle-ratio and collar cases failed as they must on the routed database of run 015).
+
+## Hand-off views
+
+`make` builds the set that chip integration receives from the final database (the ECO stage's output). None of it is signed off yet.
+
+| view | path | made by |
+|---|---|---|
+| GDS | `build/barv/final.gds` | `flow/gds.py` (KLayout) from `final.def`; the kit's fakeram and fakeregfile macros have no layout and stay empty cells |
+| abstract LEF | `build/barv/final.lef` | `flow/abstract.tcl`: pins on their layers, M1 to M7 covered, the M8 straps as obstructions, the M9 straps as the VDD and VSS pins |
+| Liberty, SS and FF | `build/barv/final.ss.lib`, `final.ff.lib` | `flow/views.tcl`, one corner a session; the port budgets are described in the integration notes |
+| netlist | `build/barv/final.v` | `flow/eco.tcl`, without fill, taps and decaps |
+| SPEF, SS and FF | `build/barv/final.ss.spef`, `final.ff.spef` | `flow/views.tcl` |
+| SDC per mode | `build/barv/final.func.sdc`, `final.mbist.sdc`, `final.shift.sdc` | `flow/sdc.tcl`: `constraints/barv.sdc` read in its mode with the tree built |
+| pin order | `build/barv/final.pins.txt`, committed as `doc/pin_order.txt` | `scripts/pin_order.tcl`; sign-off's `rebuilt` check compares the two |
 
 ## Required tools
 

@@ -146,14 +146,20 @@ DR10 and DR11 concern the floorplan and the cell count and are covered by the fl
 
 The case of a full filter, in which a reassignment waits for a free entry, is not reached. A filter entry stays in use only while requests to its page wait in the replay queue, a hold lasts only until every read that was outstanding on the lane at the hold has returned, and only one reassignment runs at a time. The bench has no sequence of port events that keeps more than two entries in use under these rules.
 
-Mutation testing on commit d22a8db catches 27 of the 30 mutants of the draw, and the command proves two more equivalent. Three survive, and each is a known weakness of the bench:
+Mutation testing on commit 4ed6a00 (``signoff run --only mutants``) catches 27 of the 30 mutants of the draw and all 20 of the control-logic draw, and the command proves two more equivalent. Three survive, and each is a known weakness of the bench:
 
 =================================================  ==========================================================
 mutant                                             reason it survives
 =================================================  ==========================================================
-host gate 5 enable held at 1                       The fault reaches only the clock gate's enable pin.
-                                                   ``CLOCK_STATUS``, the host's ready and its grants come from
-                                                   the enable register, so only power changes.
+host gate 5 enable held at 1                       The host 5 slice is clocked while its gate should be
+                                                   closed. At the ports this shows only as
+                                                   ``host_req_ready[5]`` falling one cycle sooner after a
+                                                   table access has woken the host, a timing that the
+                                                   interface leaves free. ``CLOCK_STATUS`` and the grants
+                                                   come from the enable register. Watching the gate itself
+                                                   would take a look inside the design, which the sign-off
+                                                   command does not allow a bench: its design check fails a
+                                                   bench that binds a watcher to the clock gate cells.
 lane 2 filter entry 6, queued flag                 Entry 6 is used only with entries 0 to 5 busy, which needs
                                                    six released pages with replays waiting, and that state is
                                                    not reached (above).

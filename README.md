@@ -58,7 +58,7 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | collar mux levels on functional SRAM paths | at most 1 | 1 on every pin type of the three macro types, routed database of run 015 with SS SPEF | `make check-collar` |
 | pin order | equal to the committed table | equal on run 015's routed database (2,890 ports); a copy with one pin moved fails | `signoff run --only rebuilt` |
 | protocol models | no error | messages 4,537,399 states, pipeline 565,976 states, no error | `make model` |
-| constraints, taps (early sign-off) | pass | lock, placement, sdc (30 of 30, with the scan port budgets), constrained, exceptions pass on the placement of run 020 | `signoff --early` |
+| constraints, taps (early sign-off) | pass | lock, placement, sdc (30 of 30, with the scan port budgets), constrained, exceptions pass on the placement of run 025; the floorplan check passes on it (58.6% placed) | `signoff --early`, `make check-floorplan` |
 | idle power ratio | at most 15% | 2.46% (2.48 mW idle, of which 1.37 mW clock network, 0.85 sequential, 0.26 combinational, against 100.7 mW in the workload), TT with SS extraction, 34.6% of pins annotated, routed netlist of run 015 (record 022) | `make check-idle-ratio` |
 | static IR drop | at most 3% per rail; the block keeps 1.5% (physical plan) | 5.42% VDD, 15.85% VSS (FAIL), on the routed database of run 015 with its shorts, sign-off run 016; the M8 straps were changed since and the drop is not measured again | `signoff run` |
 | clock tree, SS and FF | setup and hold met | SS -63.8 ps, TNS -8.8 ns; hold +17.6 ps SS, +9.9 ps FF, estimated wires, 6,421 hold buffers; 13 of 3,851 port registers moved, largest offset 24.7 ps (run 025) | `make cts` |

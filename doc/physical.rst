@@ -100,7 +100,9 @@ Congestion
 
 The global router takes one capacity reduction per layer from the placement stage to the routing stage. ASAP7's M2 runs east to west with seven tracks per 0.27 um row, one of which the rail covers, and every cell pin on M1 is reached from M2, so half of M2 is kept for pin access (0.50). M3 carries the stubs that climb from M2 out of the rows (0.35). M4 takes the remaining local wires and the macros' pin escapes (0.20), and M5 to M7 keep a margin of 0.15 for the detailed router's via spacing. The rails and straps are obstructions that the router subtracts itself, so the derated capacities are 48% of M2, 62% of M3, 75% of M4 and 77 to 83% of M5 to M7. Earlier runs judged placement at a flat 0.25 and global routing at 0.10, and the detailed router then found a far larger shortage on M2 to M4 than global routing had shown (run 015).
 
-The crossbars make the block east-west heavy. With the tag tables at the slice ends (run 008) and the pairs raised (run 015), 1,417 gcell tracks overflowed at placement at a flat 0.25. With the front-end regions of run 024 the placement overflows 9 gcell tracks at the per-layer reductions, and the total demand falls from 3.75 to 3.05 million tracks. That figure includes the unbuffered scan enable (50,565 pins) and the host and lane clocks, which the later stages buffer.
+The crossbars make the block east-west heavy. With the tag tables at the slice ends (run 008) and the pairs raised (run 015), 1,417 gcell tracks overflowed at placement at a flat 0.25. With the front-end regions of run 024 the placement overflows 9 gcell tracks at the per-layer reductions, and the total demand falls from 3.75 to 3.05 million tracks. That figure includes the unbuffered scan enable (50,565 pins) and the host and lane clocks, which the later stages buffer, and has none of the tree's or the hold repair's cells, so it understates the route of the tree database.
+
+On the tree database of run 025 global routing overflows 1,379 gcell edges, 1,051 of them on M6, over and beside the two middle page-table pairs. Over a pair the macros block M2 and M4, so across the pair's 42 um height only M6 runs east to west, and the band beside the pairs above the host regions (y = 46 to 70 um) holds lane sides and lane logic whose wires cross the pair columns there. Keeping every lane side in one region above the pairs moved the lane logic into that band instead and overflowed 5,472 edges (run 026). The crossing beside the pairs is open.
 
 Placement density
 -----------------

@@ -28,4 +28,25 @@ Global routing at the per-layer reductions left 1,379 overflowing gcell edges af
 
 Of the 583 congestion markers, 559 are horizontal, and they lie at the pin edges and over the two middle page-table pairs (x = 100 to 124 um and 172 to 192 um, y = 20 to 100 um). Over a pair the macros block M2 and M4, so only M6 runs east to west across the pair's 42 um, and that is where the M6 overflow stands. On the placed database 2,600 nets have every pin within the height of a pair and cross its column. The band beside the pairs above the host regions (y = 46 to 70 um) holds 15,252 cells, and of its 2,192 flops 1,517 belong to the hosts' lane sides, 567 to the lanes, 101 to other units and 7 to host front ends: no region kept them out of it. The placement-stage check did not show this because it routes the unbuffered scan enable and clocks and has none of the tree's or the hold repair's cells.
 
-The fix taken into the next run keeps the lane sides of all hosts in one region across the core from the top of the pairs' keep-outs up (run 026).
+A shared region for the lane sides above the pairs was tried next (run 026, below).
+
+Run 026 (trial, four threads, commit 4ed6a00 with the change) put the lane sides of all hosts into one region across the core from the pairs' keep-outs (y = 69.9 um) to 114.7 um, sized at the mean density. The lane logic, pushed out of that band, went north and into the band beside the pairs, and the paths from the lane ownership tables to their offer registers missed by 242.3 ps at placement (TNS -95.6 ns). After the tree it stood at -89.9 ps, and global routing overflowed far more, with 28% more demand::
+
+    M4             1162138        850452           73.18%             5 /  0 / 1100
+    M6             1008256        654389           64.90%             5 /  1 / 2935
+    Total          6645288       4263491           64.16%            16 / 14 / 5472
+    global route ss wns_ps -518.5 tns_ps -1183926.5 hold_ps -11.3
+
+It was stopped in its repair on global-route wires and is not taken.
+
+================================  ============  ============
+figure                            run 025       run 026
+================================  ============  ============
+setup WNS at placement (ps)       -17.2         -242.3
+setup after the tree, SS (ps)     -63.8         -89.9
+global route demand (tracks)      3,337,813     4,263,491
+global route overflow             1,379         5,472
+global route SS WNS (ps)          -535.4        -518.5
+================================  ============  ============
+
+Repair on the global-route wires of run 025 is slow: repair_design ran about 40 minutes on one thread (1,609 buffers on 955 nets), and the incremental route after the legalization that follows it ran for over an hour.

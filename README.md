@@ -13,7 +13,7 @@ The block is not signed off, and no routed database of the current flow exists y
 Since then the flow has been rebuilt around the data flow, and the new flow has reached global routing (run 025, commit 9304f97):
 
 - Placement. Each host's output queues and completion stage leave its placement region, so only R2's record and the staged completions cross the south band, and the host regions are sized from an area table at the block's mean density (physical plan, "Host regions"). Placement ends at -17.2 ps with 4 bins over 85% (run 015: -48.3 ps, 31 bins).
-- Global routing now uses one capacity reduction per layer from placement to routing, derived in the physical plan. On the tree database it leaves 1,379 overflowing gcell edges, 1,051 of them on M6 over and beside the two middle page-table pairs, where the macros leave only M6 for east-west wires. The lane sides and lane logic that the placer put beside the pairs cause it (run 025). A shared region for the lane sides above the pairs (run 026) cost placement slack (-242.3 ps) and is not taken.
+- Global routing now uses one capacity reduction per layer from placement to routing, derived in the physical plan. On the tree database it leaves 1,379 overflowing gcell edges, 1,051 of them on M6 over and beside the two middle page-table pairs, where the macros leave only M6 for east-west wires. The lane sides and lane logic that the placer put beside the pairs cause it (run 025). A shared region for the lane sides above the pairs (run 026) cost placement slack (-242.3 ps), overflowed 5,472 edges and is not taken.
 - Timing. Setup now repairs at placement, after the tree and on global-route wires. After the tree SS misses by 63.8 ps (run 015: 26.7 ps), and on global-route wires by 535.4 ps before that stage's repair. Only LVT cells are used. The specification allows up to 28% SLVT, and the repair stages do not yet offer it.
 - Detailed routing runs to the router's own bound, no longer after two iterations. It has not run on the new flow, because global routing still overflows. The ECO stage has never run on a routed database.
 - Power grid. The M8 pairs now run from edge to edge, because the north strip above the lane pairs had no VSS strap on M8, where run 016 read its 111 mV VSS peak. The drop has not been measured again.
@@ -25,7 +25,7 @@ RTL freeze: the RTL is frozen at commit d22a8db. Its netlist gives the outline b
 Open items, each listed in `signoff/pending` where the sign-off command measures it:
 
 - Throughput. The workload forwards 3,710 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
-- Bench weaknesses. Three mutants of the draw survive (host gate 5's enable held at 1, which changes only power, and two faults in filter entry 6, which the ports cannot reach). They are listed in the verification document.
+- Bench weaknesses. Three mutants of the draw survive: host gate 5's enable held at 1, which shows at the ports only as a ready that falls one cycle sooner, a timing the interface leaves free, and two faults in filter entry 6, which the ports cannot reach. A bench watcher on the clock gates catches the first but fails sign-off's design check, which forbids a bench to look inside the design. They are listed in the verification document.
 - Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan, and the limits' cell ceiling is 1.5 times the synthesized count.
 - Routing. Global routing of the current flow overflows 1,379 gcell edges (run 025), and no detailed route of it exists.
 - Timing. The current flow misses by 63.8 ps at SS after the tree and by 535.4 ps on global-route wires (run 025).
@@ -45,7 +45,7 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | request latency, worst | at most 8 cycles | 7 with a lane wake, 6 awake | bench `latency`, `timing` |
 | completion latency, worst | at most 6 cycles | 5, commit d22a8db | bench `latency`, `timing` |
 | BIST run, all 20 macros | under 20,000 cycles | 7,686 | bench `mbist` |
-| mutants caught | 85% of the draw | 27 of 30 (90%), 2 more proved equivalent, commit d22a8db with the current bench | `signoff --only mutants` |
+| mutants caught | 85% of the draw | 27 of 30 (90%), all 20 of the control-logic draw, 2 more proved equivalent, commit 4ed6a00 | `signoff --only mutants` |
 | line and branch coverage | 90% | 98.6% of lines, 97.4% of branches, commit d22a8db | `signoff --only coverage` |
 | cells | at most 100,000 (limits: 1.5 times the synthesized count); about 50,000 first estimated | 114,306 synthesized; 125,906 placed, run 025; 139,936 in the routed netlist of run 015 | `flow/synth.tcl`, placement, `make check-slvt` |
 | setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -17.2 ps, TNS -0.61 ns after 222 endpoints repaired, run 025 | `make place` |

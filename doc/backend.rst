@@ -54,7 +54,7 @@ Repair in every stage works on the paths of all three modes at once. The case an
 Routing
 -------
 
-Signals route on M2 to M7, and clocks on M5 to M7, where the resistance per micron is less than half of M2's. The global-route stage first removes the buffers that the scan reorder cut loose, and takes the tree's non-default rules off every net, because the router otherwise drops them one net at a time and runs all its congestion iterations again after each. Global routing uses the per-layer capacity reductions of the physical plan, the same ones that the placement stage judges congestion with, and 10 congestion iterations. On the global-route parasitics it then repairs slew and load (10% margin), setup, and hold (10 ps margin), each followed by legalization and an incremental route of the moved nets. ``global_route.rpt`` records the slack at both corners before and after the repair and the number of congested places, and detailed routing is started only from a route without any.
+Signals route on M2 to M7, and clocks on M5 to M7, where the resistance per micron is less than half of M2's. The global-route stage first removes the buffers that the scan reorder cut loose, and takes the tree's non-default rules off every net, because the router otherwise drops them one net at a time and runs all its congestion iterations again after each. Global routing uses the per-layer capacity reductions of the physical plan, the same ones that the placement stage judges congestion with, and 10 congestion iterations. On the global-route parasitics it then repairs slew and load (10% margin), setup, and hold (10 ps margin), each followed by legalization and an incremental route of the moved nets. ``global_route.rpt`` records the slack at both corners before and after the repair and the number of congested places, and detailed routing is started only from a route without any. On run 025, whose route overflowed 1,379 edges, the incremental route after repair_design ran for over an hour and a half on one thread in the router's maze routing and was stopped, so the stage has not yet completed on the current flow.
 
 The routing stage reads ``11_groute.odb`` with its guides. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on 8 threads to the router's own bound. Run 015 stopped it after two iterations (48 and 80 minutes, up to 47.8 GB) with 267,468 markers, which could not be signed off. ``route.rpt`` records the count of entries in the router's report, which holds at most 10,000 entries of each violation type, and the router's own lines in the log give the violation count of each iteration and the wire length per layer.
 

@@ -49,4 +49,11 @@ global route overflow             1,379         5,472
 global route SS WNS (ps)          -535.4        -518.5
 ================================  ============  ============
 
-Repair on the global-route wires of run 025 is slow: repair_design ran about 40 minutes on one thread (1,609 buffers on 955 nets), and the incremental route after the legalization that follows it ran for over an hour.
+Repair on the global-route wires of run 025 did not finish. repair_design ran about 40 minutes on one thread (1,609 buffers on 955 nets). The incremental route after the legalization that follows it then spent 1 h 35 min on one thread in the global router's maze routing of the changed nets, which a stack sample showed::
+
+    grt::FastRouteCore::mazeRouteMSMD
+    grt::FastRouteCore::run()
+    grt::GlobalRouter::updateDirtyRoutes(bool)
+    grt::GlobalRouter::endIncremental(bool)
+
+It was stopped there, so no ``11_groute.odb`` of run 025 was written, and its setup and hold repair on global-route wires never ran. With the route overflowing, every changed net is routed again through congested gcells, so the repair on global-route wires can only be afforded once the overflow is gone.

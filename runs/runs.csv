@@ -32,5 +32,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 022,2026-12-23,d7b898f+,power,,,,,,,idle ratio 2.46% (limit 15) on the routed netlist of run 015 ahead of the ECO with its SS SPEF at TT; idle 1.37 mW clock network 0.85 sequential 0.26 combinational against 34.14 38.37 28.21 in the workload; 34.6% of pins annotated; gates-open case 67.76% FAIL as it must
 023,2026-12-23,d7b898f+,place,-179.3,-96909.1,,,,20247.8,trial: lane side of each host in a region of its own in the middle band; far-lane queue paths 180 um; 29 bins over 85%; stopped; not taken
 024,2026-12-23,d7b898f+,groute,-74.4,-10541.0,,9,,19298.4,front-end regions at the mean density and the lane side in no region; 6 bins over 85%; placement global route at per-layer reductions overflows 9 (was 1417); taken
-025,2026-12-23,9304f97,groute,-535.4,-658078.0,-102.1,1379,,19276.0,data-flow placement (place -17.2 TNS -0.61 ns; 4 bins over 85%) through the tree (SS -63.8 hold +17.6/+9.9; 6421 hold buffers) to global route; 1051 of the overflow on M6 over and beside the middle page-table pairs; slack before the global-route repair; not routed in detail
+025,2026-12-23,9304f97,groute,-535.4,-658078.0,-102.1,1379,,19276.0,data-flow placement (place -17.2 TNS -0.61 ns; 4 bins over 85%) through the tree (SS -63.8 hold +17.6/+9.9; 6421 hold buffers) to global route; 1051 of the overflow on M6 over and beside the middle page-table pairs; slack before the global-route repair; that repair stopped after 1 h 35 min in the incremental route; no 11_groute.odb
 026,2026-12-23,4ed6a00+,groute,-518.5,-1183926.5,-11.3,5472,,19499.5,trial: lane sides of all hosts in one region above the page-table pairs; placement -242.3 (lane ownership to offer registers); tree -89.9; global route demand +28%; stopped in the global-route repair; not taken

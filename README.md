@@ -15,6 +15,7 @@ Since then the flow has been rebuilt around the data flow, and the new flow has 
 - Placement. Each host's output queues and completion stage leave its placement region, so only R2's record and the staged completions cross the south band, and the host regions are sized from an area table at the block's mean density (physical plan, "Host regions"). Placement ends at -17.2 ps with 4 bins over 85% (run 015: -48.3 ps, 31 bins).
 - Global routing now uses one capacity reduction per layer from placement to routing, derived in the physical plan. On the tree database it leaves 1,379 overflowing gcell edges, 1,051 of them on M6 over and beside the two middle page-table pairs, where the macros leave only M6 for east-west wires. The lane sides and lane logic that the placer put beside the pairs cause it (run 025). A shared region for the lane sides above the pairs (run 026) cost placement slack (-242.3 ps), overflowed 5,472 edges and is not taken.
 - Timing. Setup now repairs at placement, after the tree and on global-route wires. After the tree SS misses by 63.8 ps (run 015: 26.7 ps), and on global-route wires by 535.4 ps before that stage's repair. Only LVT cells are used. The specification allows up to 28% SLVT, and the repair stages do not yet offer it.
+- The repair on global-route wires did not finish on run 025: after repair_design (about 40 minutes on one thread) the incremental route through the congested gcells ran for over an hour and a half and was stopped, so the stage wrote no database.
 - Detailed routing runs to the router's own bound, no longer after two iterations. It has not run on the new flow, because global routing still overflows. The ECO stage has never run on a routed database.
 - Power grid. The M8 pairs now run from edge to edge, because the north strip above the lane pairs had no VSS strap on M8, where run 016 read its 111 mV VSS peak. The drop has not been measured again.
 

@@ -37,7 +37,7 @@ SDFHx1 has only an inverted output, so every flop inverts the shifted bit. ``sca
 Clock tree
 ----------
 
-The ``core_clk`` root feeds the 12 root-level gates (one per host slice and one per lane slice) and the always-on registers. Before the tree is built, each gate is placed at the centre of the registers and macros that it clocks, so the builder grows a balanced subtree below it and one trunk reaches it from the root. The tree uses BUFx4, BUFx8 and BUFx12 with a BUFx12 root. Its wires are estimated on M5 and routed on M5 to M7.
+The ``core_clk`` root feeds the 12 root-level gates (one per host slice and one per lane slice) and the always-on registers. Before the tree is built, each gate is placed at the centre of the registers and macros that it clocks, so the builder grows a balanced subtree below it and one trunk reaches it from the root. The tree uses BUFx4, BUFx8 and BUFx12 with a BUFx12 root. Its wires are estimated on M5 and routed on M4 to M7.
 
 The builder leaves 60 to 100 ps between the earliest and the latest register of ``core_clk``. Every leaf net whose registers arrive more than 12 ps ahead of the clock's mean therefore gets a chain of BUFx4 in front of its registers, one buffer for each 18 ps of lead. The port budgets count from the mean arrival, and the port registers must lie within 47.2 ps of it (the larger of 5% of 943.4 ps and 30 ps), so the remaining spread must stay inside that.
 
@@ -49,12 +49,12 @@ The SRAM clock pins are taken off their nets before the tree is built, since the
 
 Once the tree stands, the SDC is read again with ``clock_tree_built`` set, which moves the port budgets to the mean register arrival. Setup and then hold are repaired at SS and FF together, hold with a margin of 10 ps in two passes (one pass stops short on input paths), and the new cells are legalized. Setup repair works on every violating endpoint, and ``cts.rpt`` gives their count ahead of it. One pass on 17,000 endpoints once ran for an hour without a result (run 103), so the count tells whether a long repair is coming. The placement stage repairs setup the same way on placement wires, with ideal clocks, and writes ``place_repair.rpt``.
 
-Repair in every stage works on the paths of all three modes at once. The case analysis that the SDC puts on ``test_mode``, ``scan_en`` and ``mbist_mode`` is taken off after each read, so the BIST inputs of the macros and the shift paths between flops are repaired along with the functional ones. Sign-off times each mode with its constants. The cells that the platform bars (``dont_use_cells`` in flow/settings.tcl) stay barred in every repair.
+Repair in every stage works on the paths of all three modes at once. The case analysis that the SDC puts on ``test_mode``, ``scan_en`` and ``mbist_mode`` is taken off after each read, so the BIST inputs of the macros and the shift paths between flops are repaired along with the functional ones. Sign-off times each mode with its constants. The cells that the platform bars (``dont_use_cells`` in flow/settings.tcl) stay barred in every repair. SLVT cells are offered to setup repair alone (``repair_only_cells``).
 
 Routing
 -------
 
-Signals route on M2 to M7, and clocks on M5 to M7, where the resistance per micron is less than half of M2's. The global-route stage first removes the buffers that the scan reorder cut loose, and takes the tree's non-default rules off every net, because the router otherwise drops them one net at a time and runs all its congestion iterations again after each. Global routing uses the per-layer capacity reductions of the physical plan, the same ones that the placement stage judges congestion with, and 10 congestion iterations. On the global-route parasitics it then repairs slew and load (10% margin), setup, and hold (10 ps margin), each followed by legalization and an incremental route of the moved nets. ``global_route.rpt`` records the slack at both corners before and after the repair and the number of congested places, and detailed routing is started only from a route without any. On run 025, whose route overflowed 1,379 edges, the incremental route after repair_design ran for over an hour and a half on one thread in the router's maze routing and was stopped, so the stage has not yet completed on the current flow.
+Signals route on M2 to M7, and clocks on M4 to M7, where the resistance per micron is less than half of M2's. Held to M5 to M7, the clocks had M6 alone for their horizontal wires and more than doubled its overflow (run 027). The global-route stage first removes the buffers that the scan reorder cut loose, and takes the tree's non-default rules off every net, because the router otherwise drops them one net at a time and runs all its congestion iterations again after each. Global routing uses the per-layer capacity reductions of the physical plan, the same ones that the placement stage judges congestion with, and 10 congestion iterations. On the global-route parasitics it then repairs slew and load (10% margin), setup, and hold (10 ps margin), each followed by legalization and an incremental route of the moved nets. ``global_route.rpt`` records the slack at both corners before and after the repair and the number of congested places, and detailed routing is started only from a route without any. On run 025, whose route overflowed 1,379 edges, the incremental route after repair_design ran for over an hour and a half on one thread in the router's maze routing and was stopped, so the stage has not yet completed on the current flow.
 
 The routing stage reads ``11_groute.odb`` with its guides. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on 8 threads to the router's own bound. Run 015 stopped it after two iterations (48 and 80 minutes, up to 47.8 GB) with 267,468 markers, which could not be signed off. ``route.rpt`` records the count of entries in the router's report, which holds at most 10,000 entries of each violation type, and the router's own lines in the log give the violation count of each iteration and the wire length per layer.
 

@@ -63,7 +63,28 @@ proc repair_setup {channel} {
   set violations [sta::endpoint_violation_count max]
   puts $channel "setup repair on $violations violating endpoints"
   flush $channel
+  set offered [setup_only_cells]
+  unset_dont_use $offered
   repair_timing -setup -max_utilization 80
+  set_dont_use $offered
+}
+
+# The SLVT cells that setup repair may use, which excludes those on the general don't-use list.
+proc setup_only_cells {} {
+  set cells {}
+  foreach cell [get_lib_cells $::repair_only_cells] {
+    set name [get_name $cell]
+    set barred 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend cells $cell
+    }
+  }
+  return $cells
 }
 
 # The database with its DEF and netlist. The abstract is written in a session of its own.

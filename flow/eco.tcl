@@ -16,6 +16,7 @@ foreach corner {ss ff} {
 }
 set_parasitics_model
 set_dont_use $dont_use_cells
+set_dont_use $repair_only_cells
 set report [open $build_dir/eco.rpt w]
 report_corner_slack $report "before"
 

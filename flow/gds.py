@@ -7,7 +7,7 @@ import pya
 # klayout -zz -r flow/gds.py -rd def_file=... -rd gds_file=... -rd top=barv
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_dir = os.path.join(platform, "lef")
-flavors = os.environ.get("BARV_VT_FLAVORS", "LVT").split()
+flavors = os.environ.get("BARV_VT_FLAVORS", "LVT SLVT").split()
 tags = [flavor.replace("VT", "") for flavor in flavors]
 
 # The kit macros ship a LEF and no layout, so they stay empty cells in the stream.

@@ -31,12 +31,14 @@ read_sdc $sdc_file
 free_test_pins
 set_parasitics_model
 set_dont_use $dont_use_cells
+set_dont_use $repair_only_cells
 set report [open $build_dir/global_route.rpt w]
 
 # layers
-# Signals and clocks stay on M7 and below. Clocks start at M5, which has less than half the
-# resistance of M2 and M3 and which the tree was estimated on.
-set_routing_layers -signal $signal_layers -clock M5-M7
+# Signals and clocks stay on M7 and below. Clocks start at M4, whose resistance per micron is
+# that of M5 and half of M2's. With clocks held to M5 to M7, M6 was their only horizontal layer
+# and overflowed 1,123 gcell edges, against 486 with M4 added (run 027).
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_route_adjustments
 
 # clock rules

@@ -6,6 +6,7 @@ read_libraries SS
 read_sdc $sdc_file
 source $rc_file
 set_dont_use $dont_use_cells
+set_dont_use $repair_only_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # port buffers

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 free_test_pins
 set_parasitics_model
-set_routing_layers -signal $signal_layers -clock M5-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set report [open $build_dir/route.rpt w]
 
 # antennas

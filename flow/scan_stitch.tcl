@@ -8,6 +8,7 @@ read_sdc $sdc_file
 free_test_pins
 set_parasitics_model
 set_dont_use $dont_use_cells
+set_dont_use $repair_only_cells
 
 set block [ord::get_db_block]
 set chain_count 12

@@ -32,9 +32,11 @@ set site asap7sc7p5t
 set tracks_file $platform_dir/openRoad/make_tracks.tcl
 set rc_file $platform_dir/setRC.tcl
 
-# LVT is the primary flavour. SLVT goes on this list only for timing repair, and the
-# specification caps it at 28% of the cells.
-set vt_flavors {LVT}
+# LVT is the primary flavour and the only one that synthesis maps to. SLVT is offered to setup
+# repair alone, since the specification caps it at 28% of the cells and it leaks most.
+set vt_flavors {LVT SLVT}
+set synth_flavors {LVT}
+set repair_only_cells {*_ASAP7_75t_SL}
 
 proc cell_lefs {} {
   set lefs {}
@@ -45,10 +47,13 @@ proc cell_lefs {} {
   return $lefs
 }
 
-proc corner_libs {corner} {
+proc corner_libs {corner {flavors ""}} {
+  if {$flavors eq ""} {
+    set flavors $::vt_flavors
+  }
   set dir $::platform_dir/lib/NLDM
   set libs {}
-  foreach vt $::vt_flavors {
+  foreach vt $flavors {
     lappend libs $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
     lappend libs $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     lappend libs $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz

@@ -3,7 +3,7 @@ yosys -import
 file mkdir $build_dir
 
 # libraries
-set std_libs [corner_libs SS]
+set std_libs [corner_libs SS $synth_flavors]
 foreach lib [concat $std_libs $macro_libs] {
   read_liberty -lib $lib
 }

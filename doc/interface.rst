@@ -260,7 +260,7 @@ Responses are ``OKAY`` (0) and ``SLVERR`` (2). The slave takes one write and one
 Clock gating
 ------------
 
-Each host slice and each lane slice has its own clock gate. The gates are closed after reset and open when there is work. A host's gate opens when ``host_req_valid`` is seen while ``host_req_ready`` is low, when a completion for the host is waiting in a lane, or when a table access addresses its page table. It closes after 8 idle cycles with nothing in the host's pipeline, output queues or completion queue and no read outstanding. ``host_req_ready`` is low while the gate is closed. A lane's gate opens when a host has a request queued for it, on ``lane_cpl_valid``, or for a table access, and closes after 8 idle cycles with no request in its stages, no filter or replay entry in use and no tag allocated. ``lane_cpl_ready`` is low while the gate is closed. ``CLOCK_STATUS`` shows the gates.
+Each host slice and each lane slice has its own clock gate. The gates are closed after reset and open when there is work. A host's gate opens when ``host_req_valid`` is seen while ``host_req_ready`` is low, when a completion for the host is waiting in a lane, or when a table access addresses its page table. It closes after 8 idle cycles with nothing in the host's pipeline, output queues or completion queue and no read outstanding. ``host_req_ready`` is low while the gate is closed. A table access to the page table of host h while its gate is closed, with no request offered, holds ``host_req_ready[h]`` high from cycle m-3 to cycle m+5 and low again from m+6, where m is the first cycle in which ``axi_bvalid`` (for a write) or ``axi_rvalid`` (for a read) is high. The ready of every other host stays as it was. A lane's gate opens when a host has a request queued for it, on ``lane_cpl_valid``, or for a table access, and closes after 8 idle cycles with no request in its stages, no filter or replay entry in use and no tag allocated. ``lane_cpl_ready`` is low while the gate is closed. ``CLOCK_STATUS`` shows the gates.
 
 Memory BIST
 -----------

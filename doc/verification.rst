@@ -116,7 +116,10 @@ a second               the tag table of lane 3 stuck (bits 6, 13 and 19), so tha
                        on an idle lane is reassigned. The register map, unlisted addresses,
                        read-only registers, partial strobes, a read and a write together with
                        skewed channels, table accesses within 12 cycles, a start while busy,
-                       and requests accepted just after a table write's response.
+                       and requests accepted just after a table write's response. A page-table
+                       write and read of every host from a closed gate, in which that host's
+                       ``host_req_ready`` alone must be high from m-3 to m+5, where m is the
+                       first cycle of the response.
 ``resets``             Power-on with requests offered from the start, which wait for the        DR7, DR13,
                        zeroing and get ``INVALID``. A cfg reset in mid-traffic that cuts a      DR14
                        table read short, with an AXI4-Lite read in the first cycle after it,
@@ -146,20 +149,11 @@ DR10 and DR11 concern the floorplan and the cell count and are covered by the fl
 
 The case of a full filter, in which a reassignment waits for a free entry, is not reached. A filter entry stays in use only while requests to its page wait in the replay queue, a hold lasts only until every read that was outstanding on the lane at the hold has returned, and only one reassignment runs at a time. The bench has no sequence of port events that keeps more than two entries in use under these rules.
 
-Mutation testing on commit 4ed6a00 (``signoff run --only mutants``) catches 27 of the 30 mutants of the draw and all 20 of the control-logic draw, and the command proves two more equivalent. Three survive, and each is a known weakness of the bench:
+Mutation testing of the present RTL and bench (``signoff run --only mutants``) catches 28 of the 30 mutants of the draw and all 20 of the control-logic draw, and the command proves two more equivalent. The ``program`` run catches the host gate 5 enable held at 1, because the clocked slice drops ``host_req_ready[5]`` one cycle early after a table access. Two survive, and each is a known weakness of the bench:
 
 =================================================  ==========================================================
 mutant                                             reason it survives
 =================================================  ==========================================================
-host gate 5 enable held at 1                       The host 5 slice is clocked while its gate should be
-                                                   closed. At the ports this shows only as
-                                                   ``host_req_ready[5]`` falling one cycle sooner after a
-                                                   table access has woken the host, a timing that the
-                                                   interface leaves free. ``CLOCK_STATUS`` and the grants
-                                                   come from the enable register. Watching the gate itself
-                                                   would take a look inside the design, which the sign-off
-                                                   command does not allow a bench: its design check fails a
-                                                   bench that binds a watcher to the clock gate cells.
 lane 2 filter entry 6, queued flag                 Entry 6 is used only with entries 0 to 5 busy, which needs
                                                    six released pages with replays waiting, and that state is
                                                    not reached (above).

@@ -1802,6 +1802,53 @@ module barv_tb;
     drain(200, "requests after a reassignment to an entry with a parity error");
   endtask
 
+  // ready of a closed host around a table access
+  task automatic table_wake_window(int host, bit write, bit [31:0] entry);
+    localparam int WINDOW = 40;
+    bit [7:0] ready_trace[$];
+    bit response_trace[$];
+    bit [31:0] value;
+    bit [1:0] response;
+    bit [7:0] expected;
+    bit as_expected;
+    int first;
+    string seen;
+    expect_register(CLOCK_STATUS, 32'hfff, 32'h0, $sformatf("gates closed before a table access to host %0d", host));
+    fork
+      if (write) begin
+        set_page(host, 250, entry);
+      end else begin
+        axi_read(page_address(host, 250), value, response);
+        check(response == OKAY && value == entry,
+              $sformatf("page-table read of host %0d: response %0d value %h", host, response, value));
+      end
+      repeat (WINDOW) begin
+        @(posedge core_clk);
+        ready_trace.push_back(host_req_ready);
+        response_trace.push_back(write ? axi_bvalid : axi_rvalid);
+      end
+    join
+
+    first = -1;
+    foreach (response_trace[i])
+      if (first < 0 && response_trace[i])
+        first = i;
+    check(first >= 3 && first + 8 < WINDOW,
+          $sformatf("page-table access of host %0d: response in cycle %0d of the %0d watched", host, first, WINDOW));
+    as_expected = 1'b1;
+    seen = "";
+    foreach (ready_trace[i]) begin
+      expected = (i >= first - 3 && i <= first + 5) ? 8'(1 << host) : 8'h00;
+      if (ready_trace[i] != expected)
+        as_expected = 1'b0;
+      if (ready_trace[i] != 8'h00)
+        seen = {seen, $sformatf(" %0d:%b", i - first, ready_trace[i])};
+    end
+    check(as_expected,
+          $sformatf("page-table %s of closed host %0d: host_req_ready by cycle from the first response cycle m was%s, expected %b from m-3 to m+5 only",
+                    write ? "write" : "read", host, seen, 8'(1 << host)));
+  endtask
+
   task automatic run_program();
     bit [15:0] unlisted[6] = '{16'h0008, 16'h0040, 16'h1000, 16'h5000, 16'h6000, 16'hfffc};
     bit [31:0] value;
@@ -1931,6 +1978,16 @@ module barv_tb;
     cycles(30);
     axi_read(page_address(6, 255), value, response);
     check(response == OKAY && value == 32'h0, $sformatf("read of an unwritten entry: response %0d value %h", response, value));
+
+    // ready around a table access, every host from a closed gate
+    for (int h = 0; h < HOSTS; h++) begin
+      bit [31:0] entry;
+      entry = page_entry(device_page(40 + h, h % 4), 1'b1, 1'b0, 1'b1);
+      cycles(20);
+      table_wake_window(h, 1'b1, entry);
+      cycles(20);
+      table_wake_window(h, 1'b0, entry);
+    end
 
     // a request accepted just after a table write's response uses the new entry
     program_shared_reads(0, HOSTS - 1);

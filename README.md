@@ -26,7 +26,7 @@ RTL freeze: the RTL is frozen at commit d22a8db. Its netlist gives the outline b
 Open items, each listed in `signoff/pending` where the sign-off command measures it:
 
 - Throughput. The workload forwards 3,710 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
-- Bench weaknesses. Three mutants of the draw survive: host gate 5's enable held at 1, which shows at the ports only as a ready that falls one cycle sooner, a timing the interface leaves free, and two faults in filter entry 6, which the ports cannot reach. A bench watcher on the clock gates catches the first but fails sign-off's design check, which forbids a bench to look inside the design. They are listed in the verification document.
+- Bench weaknesses. Two mutants of the draw survive, both faults in filter entry 6, which the ports cannot reach. They are listed in the verification document.
 - Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan, and the limits' cell ceiling is 1.5 times the synthesized count.
 - Routing. Global routing of the current flow overflows 1,379 gcell edges (run 025), and no detailed route of it exists.
 - Timing. The current flow misses by 63.8 ps at SS after the tree and by 535.4 ps on global-route wires (run 025).
@@ -46,7 +46,7 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | request latency, worst | at most 8 cycles | 7 with a lane wake, 6 awake | bench `latency`, `timing` |
 | completion latency, worst | at most 6 cycles | 5, commit d22a8db | bench `latency`, `timing` |
 | BIST run, all 20 macros | under 20,000 cycles | 7,686 | bench `mbist` |
-| mutants caught | 85% of the draw | 27 of 30 (90%), all 20 of the control-logic draw, 2 more proved equivalent, commit 4ed6a00 | `signoff --only mutants` |
+| mutants caught | 85% of the draw | 28 of 30 (93.3%), all 20 of the control-logic draw, 2 more proved equivalent, on the RTL and bench of the commit that adds the table-access ready check | `signoff --only mutants` |
 | line and branch coverage | 90% | 98.6% of lines, 97.4% of branches, commit d22a8db | `signoff --only coverage` |
 | cells | at most 100,000 (limits: 1.5 times the synthesized count); about 50,000 first estimated | 114,306 synthesized; 125,906 placed, run 025; 139,936 in the routed netlist of run 015 | `flow/synth.tcl`, placement, `make check-slvt` |
 | setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -17.2 ps, TNS -0.61 ns after 222 endpoints repaired, run 025 | `make place` |

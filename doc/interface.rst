@@ -217,28 +217,28 @@ Register map
 
 The AXI4-Lite slave decodes address bits 15:2. Every register is 32 bits and takes whole-word accesses. A write with any ``axi_wstrb`` bit low is treated as a full-word write. A read or write to an address that is not listed returns ``OKAY`` with zero read data and has no effect.
 
-======  ================  ====  ==========  =============================================================
-offset  register          type  reset       function
-======  ================  ====  ==========  =============================================================
-0x0000  ``ID``            RO    0x42415256  block identifier
-0x0004  ``STATUS``        RO    --          bit 0: tables clean (0 until the tables are zeroed after
-                                            power-up or an interrupted BIST run); bit 1: core in reset
-0x0010  ``REASSIGN_PAGE`` RW    0           bits 9:0: device page to move
-0x0014  ``REASSIGN_OWNER`` RW   0           new ownership entry, written as given
-0x0018  ``REASSIGN_CTRL`` WO    --          bit 0: write 1 to start
-0x001C  ``REASSIGN_STATUS`` RO  0           bit 0: busy; bit 1: done (cleared by a start); bit 2: error
-                                            (a start while busy; cleared by the next accepted start)
-0x0020  ``BIST_CTRL``     WO    --          bit 0: write 1 to start a BIST run
-0x0024  ``BIST_STATUS``   RO    0           bit 0: running (includes the wait for the pipelines to
-                                            empty); bit 1: done; bit 2: some macro failed
-0x0028  ``BIST_FAIL``     RO    0           bits 19:0: fail flag of each macro (below)
-0x002C  ``BIST_CYCLES``   RO    0           core cycles of the last run, from start of the March
-                                            sequence to done
-0x0030  ``CLOCK_STATUS``  RO    --          bits 7:0: host clock gate h open; bits 11:8: lane clock
-                                            gate k open
-0x2000  page tables       RW    --          0x2000 + 0x400*h + 4*i: entry i of host h's page table
-0x4000  ownership tables  RW    --          0x4000 + 0x400*k + 4*i: entry i of lane k's ownership table
-======  ================  ====  ==========  =============================================================
+======  ===================  ====  ==========  =============================================================
+offset  register             type  reset       function
+======  ===================  ====  ==========  =============================================================
+0x0000  ``ID``               RO    0x42415256  block identifier
+0x0004  ``STATUS``           RO    --          bit 0: tables clean (0 until the tables are zeroed after
+                                               power-up or an interrupted BIST run); bit 1: core in reset
+0x0010  ``REASSIGN_PAGE``    RW    0           bits 9:0: device page to move
+0x0014  ``REASSIGN_OWNER``   RW    0           new ownership entry, written as given
+0x0018  ``REASSIGN_CTRL``    WO    --          bit 0: write 1 to start
+0x001C  ``REASSIGN_STATUS``  RO    0           bit 0: busy; bit 1: done (cleared by a start); bit 2: error
+                                               (a start while busy; cleared by the next accepted start)
+0x0020  ``BIST_CTRL``        WO    --          bit 0: write 1 to start a BIST run
+0x0024  ``BIST_STATUS``      RO    0           bit 0: running (includes the wait for the pipelines to
+                                               empty); bit 1: done; bit 2: some macro failed
+0x0028  ``BIST_FAIL``        RO    0           bits 19:0: fail flag of each macro (below)
+0x002C  ``BIST_CYCLES``      RO    0           core cycles of the last run, from start of the March
+                                               sequence to done
+0x0030  ``CLOCK_STATUS``     RO    --          bits 7:0: host clock gate h open; bits 11:8: lane clock
+                                               gate k open
+0x2000  page tables          RW    --          0x2000 + 0x400*h + 4*i: entry i of host h's page table
+0x4000  ownership tables     RW    --          0x4000 + 0x400*k + 4*i: entry i of lane k's ownership table
+======  ===================  ====  ==========  =============================================================
 
 The read-only registers ignore writes. ``REASSIGN_CTRL`` and ``BIST_CTRL`` read as zero.
 

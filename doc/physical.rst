@@ -104,6 +104,8 @@ The crossbars make the block east-west heavy. With the tag tables at the slice e
 
 On the tree database of run 025 global routing overflows 1,379 gcell edges, 1,051 of them on M6, over and beside the two middle page-table pairs. Over a pair the macros block M2 and M4, so across the pair's 42 um height only M6 runs east to west, and the band beside the pairs above the host regions (y = 46 to 70 um) holds lane sides and lane logic whose wires cross the pair columns there. Keeping every lane side in one region above the pairs moved the lane logic into that band instead and overflowed 5,472 edges (run 026). The crossing beside the pairs is open.
 
+On the tree database of run 027 two causes were separated. The global-route stage held clocks to M5 to M7, so M6 was their only horizontal layer; with M4 opened to them, as at placement, M6 overflow fell from 1,123 to 486 edges. Of the nets in the remaining markers around the middle pairs, about half belong to the completion crossbar: every lane offers its first two completions to all eight hosts, so each offer bit crosses the die from west to east, and the trunks followed the completion stages into the band beside the pairs (``scripts/congestion_nets.tcl`` classifies the nets of a congestion report by the registers they connect). A region for the completion stages above the pairs only moved the output queues into that band and doubled the overflow (run 029). Lowering the pairs to the port band, with the host pins out of the pair columns, cleared the middle band but packed the front ends beside the pairs (run 030), and front-end regions up to the pair tops brought the overflow back to 824 edges, now inside the front ends of hosts 5 and 7 and along the north port band (run 031).
+
 Placement density
 -----------------
 
@@ -229,4 +231,4 @@ check-floorplan    scripts/check_floorplan   one line per check          utiliza
 
 Synthesis reads the RTL of ``design.json``, maps hierarchically first to print the cell and flop count of every module, and then flattens and maps to the LVT cells of the SS corner, with the clock period as the ABC delay target. DFFHQx4 is not used, because it has no scan twin, and plain flops map to DFFHQNx1 alone, so that the scan swap finds one master. Flops are named after the wire they drive while the hierarchy still stands, so that each keeps its unit's path, which serves equivalence and the host regions. The swap replaces every DFFHQN flop by SDFHx1 under the same name. The synchronizer flops (DFFASRHQNx1) stay, because no scan flop has an asynchronous reset. Until the chains are stitched, SE and SI of every scan flop sit on ``scan_en``, which every functional mode holds at 0. The net is marked as a scan net so that the global placer leaves it out.
 
-Placement uses the SS corner with ideal clocks and the clock gates in place, LVT cells only. SLVT is allowed for repair up to the specification's 28% of the cells and is added in ``flow/settings.tcl`` when timing needs it.
+Placement uses the SS corner with ideal clocks and the clock gates in place. Synthesis maps to LVT alone. Every later stage loads the SLVT views as well but keeps them on the don't-use list except during setup repair, so the tree, slew and load repair and hold buffers stay LVT, and setup repair may swap a cell to SLVT or use an SLVT buffer. The specification caps SLVT at 28% of the cells. On run 028 the tree stage used 191 SLVT cells of 140,414 and closed setup from -90.7 to -2.1 ps.

@@ -14,14 +14,14 @@ With clocks on M5 to M7, M6 was the only horizontal layer open to them. M4 has t
     M6             1008256        505109           50.10%             3 /  0 / 486
     Total          6644938       3353682           50.47%            10 /  6 / 990
 
-The 805 congestion markers of the second route stand almost all at x = 100 to 120 um and 160 to 200 um, y = 40 to 90 um, around the two middle page-table pairs. Each net that the router named in a marker there was classified by the registers in its fan-in and fan-out cones (through gates, not through registers). Of 6,355 marker-net incidences, 3,300 belong to the completion crossbar: a lane's offer register fanning out to the completion stages of several hosts, or the selection gates in front of one host's stage, which read the host's room flags and two lanes' offers::
+The 805 congestion markers of the second route stand almost all at x = 100 to 120 um and 160 to 200 um, y = 40 to 90 um, around the two middle page-table pairs. ``scripts/congestion_nets.tcl`` classifies each net that the router named in a marker by the registers in its fan-in and fan-out cones (through gates, not through registers). Of the 6,765 marker-net incidences of the 600 markers at x = 90 to 200 um and y = 35 to 95 um, 3,355 belong to the completion crossbar: a lane's offer register fanning out to the completion stages of several hosts, or the selection gates in front of one host's stage, which read the host's room flags and two lanes' offers::
 
      1038 host.front lane lane -> host.stage_
-      429 lane -> host.stage_ host.stage_ host.stage_+2
-      414 lane -> host.stage_ host.stage_ host.stage_+3
-      371 lane -> host.stage_ host.stage_ host.stage_+4
+      429 lane -> host.stage_ host.stage_ host.stage_ +2
+      414 lane -> host.stage_ host.stage_ host.stage_ +3
       374 host.lane_queue -> host.lane_queue req_arbiter
-      311 host.front -> host.lane_queue
+      371 lane -> host.stage_ host.stage_ host.stage_ +4
+      308 host.front -> host.lane_queue
 
 Every lane offers its first two completions to all eight hosts, so each offer bit is a net across the die from west to east. The completion stages had no region and sat in the band beside the pairs (y = 45 to 70 um), and the trunks of those nets ran there too, where only M6 crosses a pair. The request side (queue heads to the arbiters) comes next with about a sixth.
 

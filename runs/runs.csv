@@ -34,3 +34,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 024,2026-12-23,d7b898f+,groute,-74.4,-10541.0,,9,,19298.4,front-end regions at the mean density and the lane side in no region; 6 bins over 85%; placement global route at per-layer reductions overflows 9 (was 1417); taken
 025,2026-12-23,9304f97,groute,-535.4,-658078.0,-102.1,1379,,19276.0,data-flow placement (place -17.2 TNS -0.61 ns; 4 bins over 85%) through the tree (SS -63.8 hold +17.6/+9.9; 6421 hold buffers) to global route; 1051 of the overflow on M6 over and beside the middle page-table pairs; slack before the global-route repair; that repair stopped after 1 h 35 min in the incremental route; no 11_groute.odb
 026,2026-12-23,4ed6a00+,groute,-518.5,-1183926.5,-11.3,5472,,19499.5,trial: lane sides of all hosts in one region above the page-table pairs; placement -242.3 (lane ownership to offer registers); tree -89.9; global route demand +28%; stopped in the global-route repair; not taken
+027,2026-12-23,45a5b45,groute,-482.5,-1108908.1,-134.8,990,,19266.7,flow of run 025 rebuilt on a new machine (place -53.3; tree -90.7); trial global route of its tree database with clocks on M4-M7 overflows 990 (M6 486) against 1545 (M6 1123) with M5-M7; completion crossbar trunks beside the middle pairs; clocks on M4-M7 taken
+028,2026-12-23,45a5b45+,cts,-2.1,-5.1,17.6,,,19271.2,trial: SLVT offered to setup repair alone; place -17.2; tree -90.7 -> -2.1 with 191 SLVT cells of 140414; its trial global route overflows 691 (M6 359); taken
+029,2026-12-23,ead48c8+,groute,-389.0,-1288392.9,-73.4,2770,,19271.3,completion stage regions above the pairs; place -11.0; tree -4.0; global route demand +10% and overflow 2770; queues moved beside the pairs; stopped after the first route; not taken
+030,2026-12-23,ead48c8+,groute,-601.8,-994158.7,-151.0,2316,,19294.3,pairs lowered to 15.12 um and host pins out of the pair columns; place -1.9; tree -0.2; middle band clean (48 markers) but host front ends packed beside the pairs overflow (hosts 5 and 7); stopped after the first route; not taken
+031,2026-12-23,ead48c8+,groute,-479.0,-599034.2,-65.6,824,,19275.5,run 030 with front-end regions up to the pair tops and east pins in the middle band; place -27.1; tree -1.8 hold +11.5/+6.9; 574 markers in host 5 and 7 front ends and the north port band
+032,2026-12-23,ead48c8+,groute,-603.8,-910809.0,-21.4,5226,,,trial: regions up to the pair tops with the pairs left at 25.92 um; everything else pushed above 69.9 um; not taken

@@ -53,47 +53,49 @@ The lane macros of the east half mirror those of the west half. Both replay queu
 
 The tag tables stand at the ends of their lane slices nearer the die centre, so those of lanes 1 and 2 are back to back at the centre. Standing under the lane pairs, above the page-table pairs, they closed two columns of the middle band to east-west wires, and global routing overflowed there (run 006). At the slice ends the columns above and below them are free of macros (run 008).
 
-The page-table pairs stand 22 um above the core's south edge, clear of the port band. About 1,800 host pins leave the south edge, and those of the middle slices run under the pairs. With the pairs on the 10 um port band, the 8 um channel under them overflowed at global route in 817 of 822 marked gcells (run 012).
+The page-table pairs stand on the port band, their keep-outs just clear of it, so that the host front ends stand beside them and the crossbars get the whole height above them. Over a pair the macros leave only M6 to run east to west, and with the pairs raised to 22 um the crossbar logic that the placer set beside them made global routing overflow M6 there (runs 025 and 027). No host pin stands under a pair (see Pins), because with pins under the pairs, the 8 um channel below them overflowed at global route in 817 of 822 marked gcells (run 012).
 
 The keep-out around a macro is 5 um on its pin edge and 2 um on the blank edges. The pin edge is the dense one (the 64x256 has 521 signal pins on 46.8 um), and the platform's default of 10 um would leave no room for logic in a host slice. The rows are cut around each keep-out by the macro script itself, since an instance halo in the database is symmetric in each direction, and the global placer diverges (GPL-0305) when it sees halos.
 
 ======================================  ========  ============================================================
 dimension                               value     derivation
 ======================================  ========  ============================================================
-south port band                         10 um     host port registers, under the page-table pairs
-page-table pair base (y)                25.92 um  core bottom (2.16) + 22, rounded up to the 2.16 um step
+south port band                         10 um     host port registers, beside and under the page-table pairs
+page-table pair base (y)                15.12 um  core bottom (2.16) + port band (10) + keep-out (2), rounded up to
+                                                  the 2.16 um step
 page-table pair width                   16.73 um  2 x 8.36, plus one site-grid step between the backs
 logic between two pairs                 44.1 um   2 x 35.42 - 16.73 - 2 x 5 (pin keep-outs)
 north port band                         11.5 um   core top (183.60) minus the replay-queue top (172.08)
 lane pair width                         41.62 um  33.25 + 8.36, centred in the lane slice
 logic between two lane pairs            19.2 um   70.85 - 41.62 - 2 x 5
 logic between a lane pair and the edge  9.6 um    (70.85 - 41.62) / 2 - 5, at the west and east ends
-middle band                             53.4 um   page-table top + 2 (69.92) to replay-queue bottom - 2 (123.28)
-tag table in the middle band            28.0 um   y = 84.24, centred between the host regions and the lane pairs
+middle band                             64.2 um   page-table top + 2 (59.12) to replay-queue bottom - 2 (123.28)
+tag table in the middle band            28.0 um   y = 84.24, centred between y = 75.16 (the band's floor of 73 um + 2)
+                                                  and the lane pairs
 ======================================  ========  ============================================================
 
 Host regions
 ------------
 
-Without guidance the crossbar draws every host's logic towards the die centre, up to 110 um from its page table and its ports (run 001). Each host's front end therefore has an inclusive placement region over its slice, from the core's south edge up. The front end is every register whose name starts with ``u_host`` and the host's number, except the output queues (``lane_queue``), the completion stage (``stage_first``, ``stage_second``, ``stage_count``) and the registered takes (``lane_takes``), together with every gate whose fanout reaches only those registers. A gate that reaches both the front end and the lane side of one host stays with the front end.
+Without guidance the crossbar draws every host's logic towards the die centre, up to 110 um from its page table and its ports (run 001). Each host's front end therefore has an inclusive placement region over its slice, from the core's south edge up to at least the top of the pairs' keep-outs, so that it has the whole pin edge of its page table and no crossbar logic stands beside a pair. The front end is every register whose name starts with ``u_host`` and the host's number, except the output queues (``lane_queue``), the completion stage (``stage_first``, ``stage_second``, ``stage_count``) and the registered takes (``lane_takes``), together with every gate whose fanout reaches only those registers. A gate that reaches both the front end and the lane side of one host stays with the front end.
 
 The lane side of each host belongs to no region, so the placer sets it between R2 and the lane arbiters, mostly in the middle band. Each host then sends only R2's record (116 bits) up out of the south band and takes 192 bits of staged completions down, where the 464 bits of queue heads and the 768 bits of lane offers of each host left the south band before. Regions of their own for the lane side, one per host in the middle band above its slice, held a host's queues up to 180 um from the arbiter of the far lane, and placement missed by 179.3 ps (run 023).
 
-The global placer sees every region as blocked for the cells outside it, so a region that is too large starves the rest of the core. The macro script therefore sizes each region at the block's mean density: all standard cells, with every flop counted as the SDFHx1 that replaces it, over the core area outside the macros' keep-outs. A region grows from the south edge one row at a time until its room outside the keep-outs, at that density, holds its members. The regions guide global placement only. The legalizer fails on them (DPL-0036), so they are removed before it.
+The global placer sees every region as blocked for the cells outside it, so a region that is too large starves the rest of the core. The macro script therefore sizes each region at the block's mean density: all standard cells, with every flop counted as the SDFHx1 that replaces it, over the core area outside the macros' keep-outs. A region grows from the south edge one row at a time until its room outside the keep-outs, at that density, holds its members, and then up to the pair tops if it ends below them. With the pairs on the port band every region ends at the pair tops (y = 59.12 um), at a density near 0.47. Sized at the mean density alone they ended 5 to 10 um lower, and the front ends packed beside the pairs overflowed global routing there (run 030). The regions guide global placement only. The legalizer fails on them (DPL-0036), so they are removed before it.
 
-=====================================  ============  ==========================================================
-quantity (run 024, frozen netlist)     value         derivation
-=====================================  ============  ==========================================================
-cells with scan flops                  18,198.9 um2  every flop at the SDFHx1 area (0.3645 um2)
-mean density                           0.535         over the core outside the keep-outs
-front end of a host                    about 643 um2 about 4,075 cells, flops and their private gates
-lane side of a host                    about 737 um2 about 4,210 cells, in no region
-region of a host                       35.42 x 41    from the south edge to y = 42.9 to 45.6 um, 1,205 um2
-                                                     outside the page table's keep-out
-cells outside the regions              13,050 um2    the rest of the core at the same density
-=====================================  ============  ==========================================================
+=====================================  ==============  ==========================================================
+quantity (run 035, frozen netlist)     value           derivation
+=====================================  ==============  ==========================================================
+cells with scan flops                  18,198.9 um2    every flop at the SDFHx1 area (0.3645 um2)
+mean density                           0.535           over the core outside the keep-outs
+front end of a host                    about 643 um2   about 4,075 cells, flops and their private gates
+lane side of a host                    about 737 um2   about 4,210 cells, in no region
+region of a host                       35.42 x 57      from the south edge to the pair tops (y = 59.12 um),
+                                                       1,327 to 1,419 um2 outside the page table's keep-out
+cells outside the regions              13,050 um2      the rest of the core, at about 0.57
+=====================================  ==============  ==========================================================
 
-The placer reads 46 to 48% in each region and 58.5% outside, because port buffers and the repair of the placement stage come on top of the floorplan's count. Before the split, the host regions reached 73 um and held about 7,400 cells each, at 52% as the placer read them, and their members filled 68% of the free area (run 015).
+Port buffers and the repair of the placement stage come on top of the floorplan's count. Before the split, the host regions reached 73 um and held about 7,400 cells each, at 52% as the placer read them, and their members filled 68% of the free area (run 015).
 
 Congestion
 ----------
@@ -113,22 +115,24 @@ Placement density
 
 With the front-end regions of run 024, 6 bins end over 85% and 4 over 95%, up to 100%, all in the row at y = 30 to 40 um in front of the pins of the outer page tables (hosts 0, 1, 6 and 7). The middle band from 70 to 110 um stands 50 to 70% full with the lane sides. The placer still ends its routability passes at GPL-0089 and reverts, so the aim of no bin over 85% is not met.
 
+The front ends packed against their page tables' pins and the port band, up to 98% in a bin (run 031). The legalizer now keeps one site free on each side of every front-end cell, so it spreads each front end over its region, which the global placer leaves half empty. Run 035 ends with no bin over 85% and its densest at 82%, which meets the aim. The global placer does not read this padding; padding every cell there lengthened the wires and doubled the global-route overflow (run 034).
+
 Pins
 ----
 
-Host ports go on the south edge and lane ports on the north edge, on the vertical layers M5 and M7. A host owns an equal share of the bits of every ``host_`` bus (bits 128h to 128h+127 of ``host_req_data``, 96h to 96h+95 of ``host_cpl_data``, bit h of the valid and ready buses), and its 228 pins are held to its own slice, so the hosts follow each other from west to east. Lanes are held to their slices in the same way. The AXI4-Lite, test, clock and reset pins go on the east edge on M4 and M6, with the clocks and resets within 4 um of mid-height, level with the clock root.
+Host ports go on the south edge and lane ports on the north edge, on the vertical layers M5 and M7. A host owns an equal share of the bits of every ``host_`` bus (bits 128h to 128h+127 of ``host_req_data``, 96h to 96h+95 of ``host_cpl_data``, bit h of the valid and ready buses), and its 228 pins are held to the widest part of its own slice outside the column of the page-table pair and its pin keep-outs (about 23 um), so the hosts follow each other from west to east and no pin has to leave under a pair. Lanes are held to their slices in the same way. The AXI4-Lite, test, clock and reset pins go on the east edge on M4 and M6, with the clocks and resets within 4 um of mid-height, level with the clock root. The other east pins are held between the keep-outs of the page tables and of the lane macros (y = 59.12 to 123.28 um), next to the cfg block, the sequencer and the BIST sequencing that they serve.
 
 Each pin takes two tracks of its layer, so an edge offers 1 / (2 x 0.048) + 1 / (2 x 0.064) = 18.2 pin slots per micron.
 
 ===========  =====  ================  =====================  =======
 edge         pins   pins per slice    slots per slice        use
 ===========  =====  ================  =====================  =======
-south        1,824  228 (host)        645 (35.42 um)         35%
+south        1,824  228 (host)        417 (22.9 um)          55%
 north        912    228 (lane)        1,291 (70.85 um)       18%
-east         154    none              about 3,200 (177 um)   5%
+east         154    none              about 1,170 (64.2 um)  13%
 ===========  =====  ================  =====================  =======
 
-The pin script stops before placing pins if any slice holds more pins than its slots.
+The pin script stops before placing pins if any slice holds more pins than its slots, counted on the part of the slice that its pins may use.
 
 Power grid
 ----------

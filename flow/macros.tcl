@@ -70,12 +70,13 @@ foreach {kind table count} [list "page tables" $page_tables 8 "ownership tables"
 
 # page tables
 # Hosts 2j and 2j+1 share one pair, back to back on their common boundary, each with its pins
-# facing its own host slice. The pairs stand 22 um above the core's south edge. On the port
-# band of 10 um the channel under them was 8 um high, and the host pins of the middle slices,
-# which leave under the pairs, overflowed it: 817 of the 822 global-route markers of run 012
-# were horizontal edges at y = 0 to 40 um. Raised to 22 um, placement also improved from
-# -46.1 to -36.1 ps (run 014).
-set page_table_band 22.0
+# facing its own host slice. Over a pair the macros leave only M6 to run east to west, so the
+# pairs stand as low as the port band allows and beside the host front ends, whose wires stay in
+# their slice, and the crossbars get the full height above them (run 030). The host pins stay
+# out of the pairs' columns (flow/pins.tcl), so no channel is needed under the pairs. Raised to
+# 22 um with pins under them, the pairs left the band beside them to the crossbar logic, and
+# global routing overflowed M6 there (runs 025 and 027).
+set page_table_band [expr {$port_band + $halo_blank}]
 set host_width [expr {$core_width / 8}]
 set south_y [snap_y [expr {$core_y0 + $page_table_band}] up]
 dict for {host inst} $page_tables {
@@ -329,12 +330,20 @@ proc members_area {name} {
   return $area
 }
 
+# A front end reaches at least to the top of the pairs' keep-outs, so that it has the whole pin
+# edge of its page table and the band beside the pairs holds no crossbar logic. Sized at the mean
+# density alone, a region ended 8 to 10 um below the pair tops, and the front ends packed into
+# 24 um beside the pairs overflowed M2 and M4 there (run 030).
+set pair_top $core_y0
+dict for {host inst} $page_tables {
+  set pair_top [expr {max($pair_top, double([[$inst getBBox] yMax]) / $dbu + $halo_blank)}]
+}
 set region_lines {}
 for {set host 0} {$host < 8} {incr host} {
   set x0 [expr {$core_x0 + $host * $core_width / 8}]
   set x1 [expr {$core_x0 + ($host + 1) * $core_width / 8}]
   set area [members_area host$host]
-  set y1 [region_top $x0 $core_y0 $x1 $area]
+  set y1 [expr {max([region_top $x0 $core_y0 $x1 $area], $pair_top)}]
   set region [odb::dbRegion_create $block host$host]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \

@@ -62,10 +62,43 @@ puts $report [format "east  pins %5d" [expr {[llength $east_pins] + [llength $cl
 close $report
 
 # south edge
+# A host's pins take the widest part of its slice outside the columns of the page-table pairs
+# and their keep-outs, since a pin under a pair would have to leave sideways below it.
+set pair_columns {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {^u_host} [$inst getName]]} continue
+  set box [$inst getBBox]
+  lappend pair_columns [list [expr {double([$box xMin]) / $dbu - $halo_pin}] [expr {double([$box xMax]) / $dbu + $halo_pin}]]
+}
 for {set host 0} {$host < 8} {incr host} {
   set x0 [expr {$core_x0 + $host * $core_width / 8}]
   set x1 [expr {$x0 + $core_width / 8}]
-  set_io_pin_constraint -region bottom:$x0-$x1 -pin_names [dict get $host_pins $host]
+  set spans [list [list $x0 $x1]]
+  foreach column $pair_columns {
+    lassign $column column_x0 column_x1
+    set remaining {}
+    foreach span $spans {
+      lassign $span start end
+      if {$column_x1 <= $start || $column_x0 >= $end} {
+        lappend remaining $span
+        continue
+      }
+      if {$column_x0 > $start} {
+        lappend remaining [list $start $column_x0]
+      }
+      if {$column_x1 < $end} {
+        lappend remaining [list $column_x1 $end]
+      }
+    }
+    set spans $remaining
+  }
+  set widest [lindex [lsort -real -decreasing -index 0 [lmap span $spans {list [expr {[lindex $span 1] - [lindex $span 0]}] {*}$span}]] 0]
+  lassign $widest width pin_x0 pin_x1
+  if {[llength [dict get $host_pins $host]] > int($width / $slot_pitch)} {
+    error "pins: host $host has [format %.2f $width] um outside the pair columns for [llength [dict get $host_pins $host]] pins"
+  }
+  set_io_pin_constraint -region bottom:$pin_x0-$pin_x1 -pin_names [dict get $host_pins $host]
+  puts "host $host pins on x = [format %.2f $pin_x0] to [format %.2f $pin_x1]"
 }
 
 # north edge
@@ -77,9 +110,24 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # east edge
 # The clocks and resets enter at mid-height, level with the clock root at the die centre.
+# The other east pins serve the cfg block, the sequencer and the BIST sequencing, which stand in
+# the middle band, so they are held between the keep-outs of the page tables and of the lane
+# macros. Spread over the whole edge, those below the pairs' tops ran through host 7's front end.
 set middle [expr {$die_y1 / 2}]
 set_io_pin_constraint -region right:[expr {$middle - 4}]-[expr {$middle + 4}] -pin_names $clock_pins
-set_io_pin_constraint -region right:* -pin_names $east_pins
+set band_y0 0.0
+set band_y1 $die_y1
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[regexp {^u_host} [$inst getName]]} {
+    set band_y0 [expr {max($band_y0, double([$box yMax]) / $dbu + $halo_blank)}]
+  } elseif {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    set band_y1 [expr {min($band_y1, double([$box yMin]) / $dbu - $halo_blank)}]
+  }
+}
+set_io_pin_constraint -region right:$band_y0-$band_y1 -pin_names $east_pins
+puts "east pins on y = [format %.2f $band_y0] to [format %.2f $band_y1]"
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance 2 -min_distance_in_tracks -corner_avoidance $core_margin

@@ -44,6 +44,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers inserted: $port_buffers"
 
+# front-end padding
+# The front ends packed against the page-table pins and the port band at up to 98% per 10 um
+# bin (run 031). The legalizer keeps one site free on each side of every front-end cell, so the
+# front ends spread over the room that their regions already have, and no bin ends over 85%
+# (run 033). The global placer does not read this padding. Padding every cell there instead
+# lengthened the wires and doubled the global-route overflow (run 034).
+set padded 0
+foreach group [[ord::get_db_block] getGroups] {
+  foreach inst [$group getInsts] {
+    dpl::set_padding_inst $inst 1 1
+    incr padded
+  }
+}
+puts "front-end cells padded: $padded"
+
 # global placement
 # Timing-driven at the slow corner with ideal clocks, against the real 943.4 ps period.
 global_placement -timing_driven -routability_driven -density $place_density

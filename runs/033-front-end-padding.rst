@@ -39,4 +39,4 @@ The overflow has not reached zero, so detailed routing was not started from any 
        685  host.front -> host.lane_queue
        659  lane -> lane
 
-Why the front ends of hosts 5 and 7 overflow while hosts 1 and 3, with the same shape and mirror, do not, is not yet found.
+Why the front ends of hosts 5 and 7 overflow while hosts 1 and 3, with the same shape and mirror, do not, is not yet found. Below the pair tops the eight host columns hold about the same cell area after the tree (687 to 727 um2, with 280 to 538 hold buffers each), so it is not a matter of more cells. The router's markers inside hosts 5 and 7 give a horizontal capacity of 18 to 22 tracks a gcell where those in host 3 give 25 to 27, so something takes routing resources there. The power grid differs little between those columns at y = 15 to 59 um (M2 to M5 via stacks: 733 in host 5, 652 in hosts 1, 3 and 7, 815 in host 0, which does not overflow), so the grid alone does not explain it, and the cause is open.

@@ -40,3 +40,11 @@ The overflow has not reached zero, so detailed routing was not started from any 
        659  lane -> lane
 
 Why the front ends of hosts 5 and 7 overflow while hosts 1 and 3, with the same shape and mirror, do not, is not yet found. Below the pair tops the eight host columns hold about the same cell area after the tree (687 to 727 um2, with 280 to 538 hold buffers each), so it is not a matter of more cells. The router's markers inside hosts 5 and 7 give a horizontal capacity of 18 to 22 tracks a gcell where those in host 3 give 25 to 27, so something takes routing resources there. The power grid differs little between those columns at y = 15 to 59 um (M2 to M5 via stacks: 733 in host 5, 652 in hosts 1, 3 and 7, 815 in host 0, which does not overflow), so the grid alone does not explain it, and the cause is open.
+
+The global-route stage itself then ran on run 035's tree database at eight threads. Its first route repeated the trial's exactly (673 edges, -532.7 ps). repair_design on global-route wires took about 45 minutes on one thread and inserted 2,166 buffers on 1,226 nets with slew misses::
+
+    [INFO RSZ-0034] Found 1226 slew violations.
+    [INFO RSZ-0038] Inserted 2166 buffers in 1226 nets.
+
+After the legalization that follows it, the incremental route of the changed nets printed nothing for 29 minutes and was stopped at the end of the session, as in run 025. No ``11_groute.odb`` of the current flow exists, and the setup and hold repair on global-route wires has still never run.
+

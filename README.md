@@ -15,7 +15,7 @@ The current flow (commit 6922cd3, run 035 at eight threads) reaches global routi
 - Floorplan and placement. The page-table pairs stand on the south port band with the host front ends beside them, the host pins stay out of the pair columns, the front-end regions reach the pair tops, and the east pins other than clocks and resets stand in the middle band (physical plan, "Slices and macros", "Host regions", "Pins"). The legalizer pads every front-end cell by a site. Placement ends with no 10 um bin over 85% (densest 82%), which meets the placement aim, at -79.0 ps (TNS -0.32 ns). The global placer still reverts at the end of its routability passes (GPL-0089).
 - Timing. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). After the tree the SS slack is -1.8 ps (TNS -4.5 ps), with hold at +16.8 ps (SS) and +9.6 ps (FF) after 6,369 hold buffers, and 185 of 140,201 cells are SLVT. On global-route wires, before that stage's repair, SS misses by 532.7 ps.
 - Global routing. Clocks now route on M4 to M7 (run 027). The first route of run 035's tree database overflows 673 gcell edges (M6 259, M4 217, M2 128), against 1,379 for run 025. The crossbar traffic beside the page-table pairs that caused run 025's overflow is gone (runs 027 to 031). What is left stands inside the front ends of hosts 5 and 7, above the pairs, beside the tag tables and along the north port band (record 033), and its cause inside those two front ends is not yet found.
-- The repair on global-route wires has not completed on any route of the current flow, and detailed routing is started only from a route without overflow, so it has not run. The ECO stage has never run on a routed database.
+- The repair on global-route wires has not completed on any route of the current flow. On run 035 repair_design added 2,166 buffers in about 45 minutes on one thread, and the incremental route after it ran 29 minutes without a result and was stopped (record 033). Detailed routing is started only from a route without overflow, so it has not run. The ECO stage has never run on a routed database.
 - Power grid. The M8 pairs run from edge to edge since run 025. The drop has not been measured again.
 
 The hand-off set is complete as a build: `make` writes GDS, abstract LEF, Liberty and SPEF at SS and FF, the netlist, one SDC per mode and the pin order. The pin order is committed as `doc/pin_order.txt`, regenerated for the pins of the current flow from run 035's database, and held to each build by sign-off's `rebuilt` check. None of these views comes from a signed-off database yet, and release 1.0 is not declared.

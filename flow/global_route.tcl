@@ -70,18 +70,24 @@ report_corner_slack $report "global route"
 # The wires of the route are longer than the placement's estimate, and the repairs of the tree
 # stage do not see them. Slew and load first, then setup and hold, each followed by
 # legalization and an incremental route of the nets that moved.
+# An incremental route takes the global router's defaults unless it is told otherwise: fifty
+# congestion iterations, and an error where overflow is left. With overflow left, it printed
+# nothing for 29 minutes and was stopped (run 035). It gets the first route's iterations and
+# leave to end with overflow, whose count the report gives.
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 file delete -force $build_dir/route_congestion.rpt
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt \
+  -congestion_iterations 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
 repair_setup $report
 repair_timing -hold -hold_margin 10 -max_utilization 80
 global_route -start_incremental
 detailed_placement
 file delete -force $build_dir/route_congestion.rpt
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt \
+  -congestion_iterations 10 -allow_congestion -verbose
 check_placement
 global_connect
 estimate_parasitics -global_routing

@@ -102,7 +102,7 @@ dict for {name net} $touched {
 }
 puts $report "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt \
-  -congestion_iterations 10 -allow_congestion -verbose
+  -congestion_iterations 10 -allow_congestion -resistance_aware -verbose
 
 # route
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1

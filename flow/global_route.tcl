@@ -60,9 +60,13 @@ flush $report
 # Fifteen congestion iterations took 35 minutes on an earlier placement and left 1,417
 # overflowing gcell edges (run 011), so ten are run. With overflow left the route still goes
 # on, and the report gives the count: detailed routing starts only where it is zero.
+# Layer assignment is resistance-aware, so that long critical nets go to the upper layers: the
+# kit gives M2 46 ohm/um and M6 12, and the die-crossing offer nets laid low were the worst
+# paths. It gained 101 ps at SS on run 035's tree at the same congestion (run 037). Every
+# route of the stage takes it, the incremental ones too.
 file delete -force $build_dir/route_congestion.rpt
 global_route -congestion_report_file $build_dir/route_congestion.rpt -congestion_iterations 10 \
-  -allow_congestion -verbose
+  -allow_congestion -resistance_aware -verbose
 estimate_parasitics -global_routing
 report_corner_slack $report "global route"
 
@@ -79,7 +83,7 @@ global_route -start_incremental
 detailed_placement
 file delete -force $build_dir/route_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt \
-  -congestion_iterations 10 -allow_congestion -verbose
+  -congestion_iterations 10 -allow_congestion -resistance_aware -verbose
 estimate_parasitics -global_routing
 repair_setup $report
 repair_timing -hold -hold_margin 10 -max_utilization 80
@@ -87,7 +91,7 @@ global_route -start_incremental
 detailed_placement
 file delete -force $build_dir/route_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt \
-  -congestion_iterations 10 -allow_congestion -verbose
+  -congestion_iterations 10 -allow_congestion -resistance_aware -verbose
 check_placement
 global_connect
 estimate_parasitics -global_routing

@@ -45,3 +45,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 035,2026-12-24,95b58e1+,groute,-532.7,-836889.2,-109.0,673,,19275.5,the taken flow at eight threads; place -79.0 TNS -0.32 ns; 0 bins over 85% (densest 82%); tree -1.8 hold +16.8/+9.6; first route 673 overflow (M6 259 M4 217 M2 128) mostly inside the front ends of hosts 5 and 7; repair_design 2166 buffers then the incremental route stopped after 29 min; no 11_groute.odb
 037,2026-12-24,6922cd3+,groute,-431.8,-668716.9,,,,,trial: run 035 tree database routed with -resistance_aware (475 markers as without); worst paths are lane offer_any to host stage_first/second across the die; +101 ps against the flow's route; not yet in the flow
 036,2026-12-24,651dea2,groute,-266.5,-574722.2,-135.1,737,,,stage script on run 035 tree; bounded incremental route now finishes; repair_design ~55 min 2166 buffers; setup repair -548.9 to -266.5 (697 SLVT swaps); hold repair 4362 endpoints over 79 min without end; stopped; no 11_groute.odb
+038,2026-12-24,651dea2,route,,,,673,30218,,trial: route.tcl on the first global route of run 035 (no repair); iterations 0-2: 102578 / 30865 / 30218 violations in 31 / 40 / 29 min; peak 47.8 GB at 8 threads with swap; stopped in iteration 3; no database

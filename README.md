@@ -8,14 +8,15 @@ The placed design of run 035 (commit 6922cd3, RTL of d22a8db): lane slices with 
 
 ## Status
 
-The block is not signed off, and no routed database of the current flow exists yet. The full-size RTL, its testbench, the constraints of the three modes and the whole back end are in place. The last routed database (run 015) has an unfinished detailed route, and the one full sign-off run on it (run 016, `signoff run -D stem=12_finish --record`, 3 h 18 min, figures in `runs/signoff.csv`) gave SIGNOFF FAIL, with drc, lvs, routing, slack, electrical, clocks, ir and goals open and seventeen groups passing. Those open items stand in `signoff/pending` with the figures of run 016.
+The block is not signed off, and no routed database of the current flow exists yet; a detailed-route trial of the current placement (run 038) was stopped before it converged. The full-size RTL, its testbench, the constraints of the three modes and the whole back end are in place. The last routed database (run 015) has an unfinished detailed route, and the one full sign-off run on it (run 016, `signoff run -D stem=12_finish --record`, 3 h 18 min, figures in `runs/signoff.csv`) gave SIGNOFF FAIL, with drc, lvs, routing, slack, electrical, clocks, ir and goals open and seventeen groups passing. Those open items stand in `signoff/pending` with the figures of run 016.
 
-The current flow (commit 6922cd3, run 035 at eight threads) reaches global routing:
+The current flow (placement and tree of commit 6922cd3, run 035 at eight threads; global-route stage of commit 651dea2, run 036) reaches global routing and its repair:
 
 - Floorplan and placement. The page-table pairs stand on the south port band with the host front ends beside them, the host pins stay out of the pair columns, the front-end regions reach the pair tops, and the east pins other than clocks and resets stand in the middle band (physical plan, "Slices and macros", "Host regions", "Pins"). The legalizer pads every front-end cell by a site. Placement ends with no 10 um bin over 85% (densest 82%), which meets the placement aim, at -79.0 ps (TNS -0.32 ns). The global placer still reverts at the end of its routability passes (GPL-0089).
-- Timing. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). After the tree the SS slack is -1.8 ps (TNS -4.5 ps), with hold at +16.8 ps (SS) and +9.6 ps (FF) after 6,369 hold buffers, and 185 of 140,201 cells are SLVT. On global-route wires, before that stage's repair, SS misses by 532.7 ps.
+- Timing. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). After the tree the SS slack is -1.8 ps (TNS -4.5 ps), with hold at +16.8 ps (SS) and +9.6 ps (FF) after 6,369 hold buffers, and 185 of 140,201 cells are SLVT. On global-route wires SS misses by 548.9 ps after repair_design and by 266.5 ps after setup repair (8,041 endpoints), and hold misses by 135.1 ps at 4,362 endpoints (run 036). The worst paths are the lane-to-host offer paths across the die: long nets laid on the resistive low layers, about 140 ps of skew between the lane and host clock branches, and logic after the die-crossing wire (run 037). Resistance-aware layer assignment gained 101 ps there and is now in the flow (commit 295b39f), not yet run as a stage.
 - Global routing. Clocks now route on M4 to M7 (run 027). The first route of run 035's tree database overflows 673 gcell edges (M6 259, M4 217, M2 128), against 1,379 for run 025. The crossbar traffic beside the page-table pairs that caused run 025's overflow is gone (runs 027 to 031). What is left stands inside the front ends of hosts 5 and 7, above the pairs, beside the tag tables and along the north port band (record 033), and its cause inside those two front ends is not yet found.
-- The repair on global-route wires has not completed on any route of the current flow. On run 035 repair_design added 2,166 buffers in about 45 minutes on one thread, and the incremental route after it ran 29 minutes without a result and was stopped (record 033). Detailed routing is started only from a route without overflow, so it has not run. The ECO stage has never run on a routed database.
+- The repair on global-route wires has not completed on any route of the current flow. The incremental route that hung in runs 025 and 035 was left at the router's default of fifty iterations and no overflow allowed; bounded to ten with overflow allowed, it finishes in minutes (run 036). The stage then spent about 55 minutes in repair_design, 28 in setup repair and over 79 in hold repair, on one thread, and was stopped in hold repair without a database (run 036). The ECO stage has never run on a routed database.
+- Detailed routing. Three attempts at a global route without overflow (runs 025, 027 to 031, 033 to 035) ended at 673 edges, so that class stays open and detailed routing was tried from run 035's first route, without the stage's repair, at eight threads (run 038): 102,578 violations after iteration 0, 30,865 after iteration 1 and 30,218 after iteration 2 (about half an hour each, mostly end-of-line and spacing rules on M2 to M4), against 348,028 after run 015's first iteration. The router took the machine's whole 48 GB (peak 47.8 GB) and swapped. The trial was stopped in iteration 3 without a database, so whether the route converges is not known.
 - Power grid. The M8 pairs run from edge to edge since run 025. The drop has not been measured again.
 
 The hand-off set is complete as a build: `make` writes GDS, abstract LEF, Liberty and SPEF at SS and FF, the netlist, one SDC per mode and the pin order. The pin order is committed as `doc/pin_order.txt`, regenerated for the pins of the current flow from run 035's database, and held to each build by sign-off's `rebuilt` check. None of these views comes from a signed-off database yet, and release 1.0 is not declared.
@@ -27,8 +28,8 @@ Open items, each listed in `signoff/pending` where the sign-off command measures
 - Throughput. The workload forwards 3,710 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
 - Bench weaknesses. Two mutants of the draw survive, both faults in filter entry 6, which the ports cannot reach. They are listed in the verification document.
 - Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan, and the limits' cell ceiling is 1.5 times the synthesized count.
-- Routing. The first global route of the current flow overflows 673 gcell edges (run 035), and no detailed route of it exists.
-- Timing. The current flow misses by 1.8 ps at SS after the tree and by 532.7 ps on global-route wires ahead of that stage's repair (run 035).
+- Routing. The first global route of the current flow overflows 673 gcell edges (run 035), the best of three attempts. Its detailed-route trial (run 038) stood at 30,218 violations after three iterations and was stopped; no detailed route of the flow exists.
+- Timing. The current flow misses by 1.8 ps at SS after the tree, and on global-route wires by 266.5 ps at SS after setup repair and by 135.1 ps in hold before hold repair (run 036).
 - Sign-off. The items open in run 016 (drc, lvs, routing, slack, electrical, clocks, ir) have not been judged on the current flow, which has no routed database.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
@@ -62,8 +63,8 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | idle power ratio | at most 15% | 2.46% (2.48 mW idle, of which 1.37 mW clock network, 0.85 sequential, 0.26 combinational, against 100.7 mW in the workload), TT with SS extraction, 34.6% of pins annotated, routed netlist of run 015 (record 022) | `make check-idle-ratio` |
 | static IR drop | at most 3% per rail; the block keeps 1.5% (physical plan) | 5.42% VDD, 15.85% VSS (FAIL), on the routed database of run 015 with its shorts, sign-off run 016; the M8 straps were changed since and the drop is not measured again | `signoff run` |
 | clock tree, SS and FF | setup and hold met | SS -1.8 ps, TNS -4.5 ps; hold +16.8 ps SS, +9.6 ps FF, estimated wires, 6,369 hold buffers; 26 of 3,847 port registers moved, largest offset 24.9 ps (run 035) | `make cts` |
-| global route | no overflow | 673 overflowing gcell edges (M6 259, M4 217, M2 128) in the first route of run 035's tree database; SS -532.7 ps, FF -133.1 ps, hold -109.0 ps on those wires ahead of the stage's repair | `make global-route`, record 033 |
-| detailed route | 0 violations | not run on the current flow; run 015 stopped after two iterations with 267,468 markers (47.8 GB, 2 h 16 min) | `make route` |
+| global route | no overflow | 673 overflowing gcell edges (M6 259, M4 217, M2 128) in the first route of run 035's tree database, 737 after repair_design; SS -548.9 ps after repair_design and -266.5 ps after setup repair, hold -135.1 ps at FF before hold repair, which did not finish (run 036, commit 651dea2) | `make global-route`, records 033, 036 |
+| detailed route | 0 violations | no route of the flow; trial on run 035's first route (run 038): 102,578, 30,865 and 30,218 violations after iterations 0 to 2, peak 47.8 GB at eight threads, stopped in iteration 3 | `flow/route.tcl`, record 038 |
 | full sign-off | SIGNOFF PASS | not run on the current flow; SIGNOFF FAIL in run 016 on the routed database of run 015 (17 groups pass; drc, lvs, routing, slack, electrical, clocks, ir and goals open) | `signoff run -D stem=12_finish --record` |
 
 Each project check was seen to fail on its bad input (`make check-faults`, run on commit 9efe427 for xcheck, SLVT share, utilization, port skew, chains and scan shift; the idle-ratio and collar cases failed as they must on the routed database of run 015).

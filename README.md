@@ -13,7 +13,7 @@ The block is not signed off, and no routed database of the current flow exists y
 The current flow (placement and tree of commit 6922cd3, run 035 at eight threads; global-route stage of commit 651dea2, run 036) reaches global routing and its repair:
 
 - Floorplan and placement. The page-table pairs stand on the south port band with the host front ends beside them, the host pins stay out of the pair columns, the front-end regions reach the pair tops, and the east pins other than clocks and resets stand in the middle band (physical plan, "Slices and macros", "Host regions", "Pins"). The legalizer pads every front-end cell by a site. Placement ends with no 10 um bin over 85% (densest 82%), which meets the placement aim, at -79.0 ps (TNS -0.32 ns). The global placer still reverts at the end of its routability passes (GPL-0089).
-- Timing. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). After the tree the SS slack is -1.8 ps (TNS -4.5 ps), with hold at +16.8 ps (SS) and +9.6 ps (FF) after 6,369 hold buffers, and 185 of 140,201 cells are SLVT. On global-route wires SS misses by 548.9 ps after repair_design and by 266.5 ps after setup repair (8,041 endpoints), and hold misses by 135.1 ps at 4,362 endpoints (run 036). The worst paths are the lane-to-host offer paths across the die: long nets laid on the resistive low layers, about 140 ps of skew between the lane and host clock branches, and logic after the die-crossing wire (run 037). Resistance-aware layer assignment gained 101 ps there and is now in the flow (commit 295b39f), not yet run as a stage.
+- Timing. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). After the tree the SS slack is -1.8 ps (TNS -4.5 ps), with hold at +16.8 ps (SS) and +9.6 ps (FF) after 6,369 hold buffers, and 185 of 140,201 cells are SLVT. On global-route wires SS misses by 548.9 ps after repair_design and by 266.5 ps after setup repair (8,041 endpoints), and hold misses by 135.1 ps at 4,362 endpoints (run 036). The worst paths are the lane-to-host offer paths across the die: long nets laid on the resistive low layers, about 140 ps of skew between the lane and host clock branches, and logic after the die-crossing wire (run 037). Resistance-aware layer assignment gained 101 ps there and is now in the flow (commit 295b39f), not yet run as a stage. The hold misses on global-route wires sit mostly in lanes 1 to 3, whose clock branches grow by 83 to 125 ps at SS from the tree's wire estimate to the route, against 52 to 65 ps for the hosts, so the tree balanced on the estimate leaves lane 1 about 125 ps late on the route (run 039); why those branches grow more is not yet found.
 - Global routing. Clocks now route on M4 to M7 (run 027). The first route of run 035's tree database overflows 673 gcell edges (M6 259, M4 217, M2 128), against 1,379 for run 025. The crossbar traffic beside the page-table pairs that caused run 025's overflow is gone (runs 027 to 031). What is left stands inside the front ends of hosts 5 and 7, above the pairs, beside the tag tables and along the north port band (record 033), and its cause inside those two front ends is not yet found.
 - The repair on global-route wires has not completed on any route of the current flow. The incremental route that hung in runs 025 and 035 was left at the router's default of fifty iterations and no overflow allowed; bounded to ten with overflow allowed, it finishes in minutes (run 036). The stage then spent about 55 minutes in repair_design, 28 in setup repair and over 79 in hold repair, on one thread, and was stopped in hold repair without a database (run 036). The ECO stage has never run on a routed database.
 - Detailed routing. Three attempts at a global route without overflow (runs 025, 027 to 031, 033 to 035) ended at 673 edges, so that class stays open and detailed routing was tried from run 035's first route, without the stage's repair, at eight threads (run 038): 102,578 violations after iteration 0, 30,865 after iteration 1 and 30,218 after iteration 2 (about half an hour each, mostly end-of-line and spacing rules on M2 to M4), against 348,028 after run 015's first iteration. The router took the machine's whole 48 GB (peak 47.8 GB) and swapped. The trial was stopped in iteration 3 without a database, so whether the route converges is not known.

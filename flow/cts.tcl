@@ -326,6 +326,13 @@ proc register_arrivals {nets} {
 set sram_buffer_cell BUFx4_ASAP7_75t_L
 set sram_buffer_delay 18.0
 set sram_buffer_master [[ord::get_db] findMaster $sram_buffer_cell]
+# The wire to a macro pin loads the tree net that feeds it, and with it every register of that net.
+# With the buffer beside the pin, two lane 1 macros 60 um away hung on the output of the lane's
+# gate itself, whose registers then arrived 50 ps behind the other branches on the estimate and
+# 125 ps on global-route wires, where 261 of the 300 worst hold endpoints lay in lanes 1 to 3
+# (run 039). Kept within 30 um of the pin, the macros missed their lead by up to 150 ps (run 040).
+# So the buffer stands beside the tree buffer that feeds it and drives the long wire itself: the
+# tree net sees one buffer input, and the gate's own output is never a feed.
 set subtrees [dict create]
 set hangs {}
 set index 0
@@ -338,7 +345,7 @@ foreach entry $sram_pins {
     set candidates {}
     foreach candidate $nets {
       foreach driver [$candidate getITerms] {
-        if {[$driver isOutputSignal]} {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
           lappend candidates [list $candidate [clock_arrival [pin_name $driver]] [center [[$driver getInst] getBBox]]]
         }
       }
@@ -369,10 +376,12 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
       set distance [expr {(abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)) / double($dbu)}]
       set cost [expr {abs($arrival - [dict get $hang wanted]) + 0.1 * $distance}]
       if {$choice_cost eq "" || $cost < $choice_cost} {
-        set choice [lindex $candidate 0]
+        set choice $tree_net
         set choice_cost $cost
+        set choice_location $location
       }
     }
+    [dict get $hang buffer] setLocation {*}$choice_location
     set input [[dict get $hang buffer] findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
@@ -388,7 +397,7 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
     set net [[[dict get $hang buffer] findITerm A] getNet]
     set best [dict get $hang best]
     if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-      dict set hang best [list $net $arrival]
+      dict set hang best [list $net $arrival [[dict get $hang buffer] getLocation]]
     }
     dict set hang wanted [expr {[dict get $hang wanted] - ($arrival - $target)}]
     lappend updated $hang
@@ -397,7 +406,8 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
 }
 
 foreach hang $hangs {
-  lassign [dict get $hang best] net arrival
+  lassign [dict get $hang best] net arrival location
+  [dict get $hang buffer] setLocation {*}$location
   set input [[dict get $hang buffer] findITerm A]
   $input disconnect
   $input connect $net
@@ -407,7 +417,8 @@ sta::worst_slack_cmd max
 foreach hang $hangs {
   set pin [pin_name [dict get $hang pin]]
   set target [lindex [dict get $subtrees [dict get $hang key]] 0]
-  puts $report [format "sram %-50s arrival %6.1f target %6.1f" $pin [clock_arrival $pin] $target]
+  set feed [[[dict get $hang buffer] findITerm A] getNet]
+  puts $report [format "sram %-50s arrival %6.1f target %6.1f from %s" $pin [clock_arrival $pin] $target [$feed getName]]
 }
 flush $report
 

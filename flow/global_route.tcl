@@ -34,6 +34,62 @@ set_dont_use $dont_use_cells
 set_dont_use $repair_only_cells
 set report [open $build_dir/global_route.rpt w]
 
+# Mean register clock arrival per branch at SS, in ps, so that the report shows how far the
+# branches of the tree move apart on global-route wires. The tree stage balances them on estimated
+# wires. A branch is the clock gate that a register's clock passes, or the clock port where none.
+proc branch_head {net} {
+  global branch_heads
+  set name [$net getName]
+  if {![info exists branch_heads($name)]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      set branch_heads($name) none
+    } elseif {[is_port $driver]} {
+      set branch_heads($name) [$driver getName]
+    } elseif {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set branch_heads($name) [[$driver getInst] getName]
+    } else {
+      set branch_heads($name) [branch_head [[lindex [input_iterms [$driver getInst]] 0] getNet]]
+    }
+  }
+  return $branch_heads($name)
+}
+
+proc report_branches {channel label} {
+  sta::worst_slack_cmd max
+  set groups {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set group [branch_head [[$inst findITerm [sta::get_name [$pin port]]] getNet]]
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ ss } [$path tag]]} {
+        continue
+      }
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    $paths finish
+    if {$latest ne ""} {
+      dict lappend groups $group $latest
+    }
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set values [dict get $groups $group]
+    puts $channel [format "%s clock arrival ss %-20s n %5d min %6.1f mean %6.1f max %6.1f" $label $group \
+      [llength $values] [tcl::mathfunc::min {*}$values] \
+      [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] [tcl::mathfunc::max {*}$values]]
+  }
+  flush $channel
+}
+
 # layers
 # Signals and clocks stay on M7 and below. Clocks start at M4, whose resistance per micron is
 # that of M5 and half of M2's. With clocks held to M5 to M7, M6 was their only horizontal layer
@@ -69,6 +125,7 @@ global_route -congestion_report_file $build_dir/route_congestion.rpt -congestion
   -allow_congestion -resistance_aware -verbose
 estimate_parasitics -global_routing
 report_corner_slack $report "global route"
+report_branches $report "global route"
 
 # repair on global-route wires
 # The wires of the route are longer than the placement's estimate, and the repairs of the tree
@@ -86,7 +143,8 @@ global_route -end_incremental -congestion_report_file $build_dir/route_congestio
   -congestion_iterations 10 -allow_congestion -resistance_aware -verbose
 estimate_parasitics -global_routing
 repair_setup $report
-repair_timing -hold -hold_margin 10 -max_utilization 80
+# Hold repair prints its passes: over 79 minutes it printed nothing and could not be judged (run 036).
+repair_timing -hold -hold_margin 10 -max_utilization 80 -verbose
 global_route -start_incremental
 detailed_placement
 file delete -force $build_dir/route_congestion.rpt
@@ -96,6 +154,7 @@ check_placement
 global_connect
 estimate_parasitics -global_routing
 report_corner_slack $report "after repair"
+report_branches $report "after repair"
 
 set overflow 0
 if {[file exists $build_dir/route_congestion.rpt]} {

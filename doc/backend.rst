@@ -43,7 +43,7 @@ The builder leaves 60 to 100 ps between the earliest and the latest register of 
 
 A register on a path from or to a data port (host, lane, AXI4-Lite, scan and BIST ports) that still lies more than 25 ps from its clock's mean is then moved to the leaf net of its own gate's subtree whose registers arrive nearest the mean, and among equals to the nearest one. The gate stays the same, so gating does not change.
 
-The SRAM clock pins are taken off their nets before the tree is built, since the builder would give the macros a tree of their own. Afterwards each pin gets a buffer beside it, fed from the net of its own subtree that makes the pin switch about 50 ps ahead of the subtree's mean register arrival. The choice is measured and corrected twice with estimated wires. The early clock adds that time to the page-table read cycle and removes most hold buffers on the macro inputs.
+The SRAM clock pins are taken off their nets before the tree is built, since the builder would give the macros a tree of their own. Afterwards each pin gets a BUFx4 of its own, fed from the net of its own subtree that makes the pin switch about 50 ps ahead of the subtree's mean register arrival. The choice is measured and corrected twice with estimated wires. The early clock adds that time to the page-table read cycle and removes most hold buffers on the macro inputs. The buffer stands beside the tree buffer that feeds it, so that its long wire to the macro hangs on the buffer itself and the tree net sees one buffer input, and a gate's own output is never a feed. With the buffer beside the pin, the wires to two lane 1 macros about 60 um away hung on the output of the lane's gate, and every lane 1 register arrived about 60 ps after the other branches on the estimate and 125 ps after the hosts on global-route wires (runs 039, 041). Bounding the wire to 30 um instead left macros up to 150 ps behind their target (run 040).
 
 ``cfg_clk`` has its own tree of a few hundred registers, which arrives 200 to 400 ps before ``core_clk``. Paths between the clocks are single-cycle, so the ``cfg_clk`` root is delayed by BUFx4 buffers until its mean arrival at SS is within 10 ps of that of ``core_clk``. The first buffer measures the step, and each later round adds four fifths of the remaining gap.
 

@@ -47,5 +47,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 036,2026-12-24,651dea2,groute,-266.5,-574722.2,-135.1,737,,,stage script on run 035 tree; bounded incremental route now finishes; repair_design ~55 min 2166 buffers; setup repair -548.9 to -266.5 (697 SLVT swaps); hold repair 4362 endpoints over 79 min without end; stopped; no 11_groute.odb
 038,2026-12-24,651dea2,route,,,,673,30218,,trial: route.tcl on the first global route of run 035 (no repair); iterations 0-2: 102578 / 30865 / 30218 violations in 31 / 40 / 29 min; peak 47.8 GB at 8 threads with swap; stopped in iteration 3; no database
 039,2026-12-24,6922cd3+,groute,-431.8,,-71.9,,,,trial: register clock latency per unit on the estimate and on a resistance-aware global route of run 035 tree; hosts +52..65 ps at SS; lanes 1-3 +83..125 ps (lane 1 611 ps); 261 of 300 worst hold endpoints in lanes 1-3
-040,2026-12-24,34343a1~,cts,,,,,,,trial: macro clock hangs held within 30 um of the pin; macros up to 154 ps after their target (was 78.8); stopped in the scan reorder; not taken
+040,2026-12-24,8e3b676+,cts,,,,,,,trial: macro clock hangs held within 30 um of the pin; macros up to 154 ps after their target (was 78.8); stopped in the scan reorder; not taken
 041,2026-12-24,34343a1,cts,-1.8,-10.9,9.1,,,,hang buffers beside their feeding tree buffer; gated branch means 445-461 ps at SS on the estimate (lane 1 517.5 -> 459.9); before repair SS -211.0 TNS -54.5 ns (run 035: -326.8 / -481.7 ns); 7557 hold buffers (6369)

@@ -49,3 +49,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 039,2026-12-24,6922cd3+,groute,-431.8,,-71.9,,,,trial: register clock latency per unit on the estimate and on a resistance-aware global route of run 035 tree; hosts +52..65 ps at SS; lanes 1-3 +83..125 ps (lane 1 611 ps); 261 of 300 worst hold endpoints in lanes 1-3
 040,2026-12-24,8e3b676+,cts,,,,,,,trial: macro clock hangs held within 30 um of the pin; macros up to 154 ps after their target (was 78.8); stopped in the scan reorder; not taken
 041,2026-12-24,34343a1,cts,-1.8,-10.9,9.1,,,,hang buffers beside their feeding tree buffer; gated branch means 445-461 ps at SS on the estimate (lane 1 517.5 -> 459.9); before repair SS -211.0 TNS -54.5 ns (run 035: -326.8 / -481.7 ns); 7557 hold buffers (6369)
+042,2026-12-24,34343a1,groute,-95.6,-44464.7,-3.5,592,,,global-route stage completes (1 h 36 min); first route 599 overflow SS -275.7 hold -34.2; repair_design 1888 buffers; setup -253.6 -> -84.0; hold 1622 endpoints -36.4 -> -3.5 FF; 412 markers; lane 1 branch 20 ps behind the others
+043,2026-12-24,34343a1,route,,,,592,13524,,route.tcl on run 042 at 8 threads: 126674 / 45280 / 44321 / 17976 / 13524 violations after iterations 0-4 (34/44/35/27/14 min); peak 47.8 GB; stopped in iteration 5; no database; 4-thread probe uses the same memory

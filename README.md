@@ -8,15 +8,15 @@ The placed design of run 035 (commit 6922cd3, RTL of d22a8db): lane slices with 
 
 ## Status
 
-The block is not signed off, and no routed database of the current flow exists yet; a detailed-route trial of the current placement (run 038) was stopped before it converged. The full-size RTL, its testbench, the constraints of the three modes and the whole back end are in place. The last routed database (run 015) has an unfinished detailed route, and the one full sign-off run on it (run 016, `signoff run -D stem=12_finish --record`, 3 h 18 min, figures in `runs/signoff.csv`) gave SIGNOFF FAIL, with drc, lvs, routing, slack, electrical, clocks, ir and goals open and seventeen groups passing. Those open items stand in `signoff/pending` with the figures of run 016.
+The block is not signed off, and no routed database of the current flow exists yet. The global-route stage now completes (run 042, commit 34343a1), and the flow's detailed route of it fell to 13,524 violations in five iterations before it was stopped unfinished (run 043). The full-size RTL, its testbench, the constraints of the three modes and the whole back end are in place. The last routed database (run 015) has an unfinished detailed route, and the one full sign-off run on it (run 016, `signoff run -D stem=12_finish --record`, 3 h 18 min, figures in `runs/signoff.csv`) gave SIGNOFF FAIL, with drc, lvs, routing, slack, electrical, clocks, ir and goals open and seventeen groups passing. Those open items stand in `signoff/pending` with the figures of run 016.
 
-The current flow (placement and tree of commit 6922cd3, run 035 at eight threads; global-route stage of commit 651dea2, run 036) reaches global routing and its repair:
+The current flow (placement of commit 6922cd3, run 035 at eight threads; tree and global-route stage of commit 34343a1, runs 041 and 042) reaches a repaired global route:
 
 - Floorplan and placement. The page-table pairs stand on the south port band with the host front ends beside them, the host pins stay out of the pair columns, the front-end regions reach the pair tops, and the east pins other than clocks and resets stand in the middle band (physical plan, "Slices and macros", "Host regions", "Pins"). The legalizer pads every front-end cell by a site. Placement ends with no 10 um bin over 85% (densest 82%), which meets the placement aim, at -79.0 ps (TNS -0.32 ns). The global placer still reverts at the end of its routability passes (GPL-0089).
-- Timing. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). After the tree the SS slack is -1.8 ps (TNS -4.5 ps), with hold at +16.8 ps (SS) and +9.6 ps (FF) after 6,369 hold buffers, and 185 of 140,201 cells are SLVT. On global-route wires SS misses by 548.9 ps after repair_design and by 266.5 ps after setup repair (8,041 endpoints), and hold misses by 135.1 ps at 4,362 endpoints (run 036). The worst paths are the lane-to-host offer paths across the die: long nets laid on the resistive low layers, about 140 ps of skew between the lane and host clock branches, and logic after the die-crossing wire (run 037). Resistance-aware layer assignment gained 101 ps there and is now in the flow (commit 295b39f), not yet run as a stage. The hold misses on global-route wires sit mostly in lanes 1 to 3, whose clock branches grow by 83 to 125 ps at SS from the tree's wire estimate to the route, against 52 to 65 ps for the hosts, so the tree balanced on the estimate leaves lane 1 about 125 ps late on the route (run 039); why those branches grow more is not yet found.
+- Timing. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). The tree's macro clock buffers now stand beside the tree buffer that feeds them: on run 035's tree two lane 1 macro wires hung on the lane's own gate output and left the whole lane 1 branch about 60 ps late on the estimate and 125 ps late on global-route wires (runs 039, 041). With that fixed, the twelve gated branches lie within 16 ps of each other after the tree, which ends at -1.8 ps at SS (TNS -10.9 ps) and +11.5 / +9.1 ps hold (SS / FF) after 7,557 hold buffers (run 041). On global-route wires the branches stay within about 35 ps (lane 1 the latest), and after repair SS misses by 95.6 ps (TNS -44.5 ns) with FF hold at -3.5 ps (run 042; on run 035's tree: -266.5 ps and -135.1 ps with hold repair unfinished). Resistance-aware layer assignment is in the stage. The worst classes are now the host completion input ports (-121.9 ps, SS corner alone), the lane-to-host offer paths (-81.0 ps) and the lane replay-queue reads (-60.9 ps); the register stage on the offer path that the closure plan allows is not made.
 - Global routing. Clocks now route on M4 to M7 (run 027). The first route of run 035's tree database overflows 673 gcell edges (M6 259, M4 217, M2 128), against 1,379 for run 025. The crossbar traffic beside the page-table pairs that caused run 025's overflow is gone (runs 027 to 031). What is left stands inside the front ends of hosts 5 and 7, above the pairs, beside the tag tables and along the north port band (record 033), and its cause inside those two front ends is not yet found.
-- The repair on global-route wires has not completed on any route of the current flow. The incremental route that hung in runs 025 and 035 was left at the router's default of fifty iterations and no overflow allowed; bounded to ten with overflow allowed, it finishes in minutes (run 036). The stage then spent about 55 minutes in repair_design, 28 in setup repair and over 79 in hold repair, on one thread, and was stopped in hold repair without a database (run 036). The ECO stage has never run on a routed database.
-- Detailed routing. Three attempts at a global route without overflow (runs 025, 027 to 031, 033 to 035) ended at 673 edges, so that class stays open and detailed routing was tried from run 035's first route, without the stage's repair, at eight threads (run 038): 102,578 violations after iteration 0, 30,865 after iteration 1 and 30,218 after iteration 2 (about half an hour each, mostly end-of-line and spacing rules on M2 to M4), against 348,028 after run 015's first iteration. The router took the machine's whole 48 GB (peak 47.8 GB) and swapped. The trial was stopped in iteration 3 without a database, so whether the route converges is not known.
+- The repair on global-route wires completes: the whole stage took 1 h 36 min at eight threads (repair_design about 33 minutes with 1,888 buffers, setup repair about 12, hold repair about 25), where on run 035's tree it was stopped unfinished after 3 h (runs 036, 042). The incremental routes are bounded to ten iterations with overflow allowed. The ECO stage has never run on a routed database.
+- Detailed routing. Three attempts at a global route without overflow (runs 025, 027 to 031, 033 to 035) ended at 673 edges, so that class stays open with its best figure; run 042's first route has 599 and ends its repair with 592 (412 markers, mostly M6, M4 and M2). The flow's detailed route of run 042's database (run 043, eight threads, router's own bound) counted 126,674, 45,280, 44,321, 17,976 and 13,524 violations after iterations 0 to 4 (14 to 44 minutes each) and was stopped in iteration 5 without a database, so whether it converges is still not known. It took the machine's whole 48 GB (peak 47.8 GB) with swap; a probe at four threads used the same memory, so the thread count is not the way out.
 - Power grid. The M8 pairs run from edge to edge since run 025. The drop has not been measured again.
 
 The hand-off set is complete as a build: `make` writes GDS, abstract LEF, Liberty and SPEF at SS and FF, the netlist, one SDC per mode and the pin order. The pin order is committed as `doc/pin_order.txt`, regenerated for the pins of the current flow from run 035's database, and held to each build by sign-off's `rebuilt` check. None of these views comes from a signed-off database yet, and release 1.0 is not declared.
@@ -28,8 +28,8 @@ Open items, each listed in `signoff/pending` where the sign-off command measures
 - Throughput. The workload forwards 3,710 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
 - Bench weaknesses. Two mutants of the draw survive, both faults in filter entry 6, which the ports cannot reach. They are listed in the verification document.
 - Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan, and the limits' cell ceiling is 1.5 times the synthesized count.
-- Routing. The first global route of the current flow overflows 673 gcell edges (run 035), the best of three attempts. Its detailed-route trial (run 038) stood at 30,218 violations after three iterations and was stopped; no detailed route of the flow exists.
-- Timing. The current flow misses by 1.8 ps at SS after the tree, and on global-route wires by 266.5 ps at SS after setup repair and by 135.1 ps in hold before hold repair (run 036).
+- Routing. The global route of the current flow overflows 592 gcell edges after repair (run 042); the class stays open after three attempts. The flow's detailed route stood at 13,524 violations after five iterations and was stopped (run 043); no detailed route of the flow exists.
+- Timing. The current flow misses by 1.8 ps at SS after the tree (run 041), and on global-route wires after repair by 95.6 ps at SS and 3.5 ps in hold at FF (run 042).
 - Sign-off. The items open in run 016 (drc, lvs, routing, slack, electrical, clocks, ir) have not been judged on the current flow, which has no routed database.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
@@ -62,9 +62,9 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | constraints, taps (early sign-off) | pass | lock, placement, constrained (26 of 26), sdc (30 of 30) and exceptions pass, none fails (SIGNOFF PARTIAL, 5 groups), on the placement of run 035; the floorplan check passes on it (58.6% placed) | `signoff --early`, `make check-floorplan` |
 | idle power ratio | at most 15% | 2.46% (2.48 mW idle, of which 1.37 mW clock network, 0.85 sequential, 0.26 combinational, against 100.7 mW in the workload), TT with SS extraction, 34.6% of pins annotated, routed netlist of run 015 (record 022) | `make check-idle-ratio` |
 | static IR drop | at most 3% per rail; the block keeps 1.5% (physical plan) | 5.42% VDD, 15.85% VSS (FAIL), on the routed database of run 015 with its shorts, sign-off run 016; the M8 straps were changed since and the drop is not measured again | `signoff run` |
-| clock tree, SS and FF | setup and hold met | SS -1.8 ps, TNS -4.5 ps; hold +16.8 ps SS, +9.6 ps FF, estimated wires, 6,369 hold buffers; 26 of 3,847 port registers moved, largest offset 24.9 ps (run 035) | `make cts` |
-| global route | no overflow | 673 overflowing gcell edges (M6 259, M4 217, M2 128) in the first route of run 035's tree database, 737 after repair_design; SS -548.9 ps after repair_design and -266.5 ps after setup repair, hold -135.1 ps at FF before hold repair, which did not finish (run 036, commit 651dea2) | `make global-route`, records 033, 036 |
-| detailed route | 0 violations | no route of the flow; trial on run 035's first route (run 038): 102,578, 30,865 and 30,218 violations after iterations 0 to 2, peak 47.8 GB at eight threads, stopped in iteration 3 | `flow/route.tcl`, record 038 |
+| clock tree, SS and FF | setup and hold met | SS -1.8 ps, TNS -10.9 ps; hold +11.5 ps SS, +9.1 ps FF, estimated wires, 7,557 hold buffers; gated branches within 16 ps of each other at SS (run 041, commit 34343a1) | `make cts`, record 041 |
+| global route | no overflow | 599 overflowing gcell edges in the first route, 592 after repair (412 markers); SS -95.6 ps (TNS -44.5 ns) and hold -3.5 ps at FF after repair (run 042, commit 34343a1) | `make global-route`, records 033, 042 |
+| detailed route | 0 violations | no finished route of the flow; on run 042's global route (run 043): 126,674 / 45,280 / 44,321 / 17,976 / 13,524 violations after iterations 0 to 4, peak 47.8 GB at eight threads, stopped in iteration 5 | `make route`, record 043 |
 | full sign-off | SIGNOFF PASS | not run on the current flow; SIGNOFF FAIL in run 016 on the routed database of run 015 (17 groups pass; drc, lvs, routing, slack, electrical, clocks, ir and goals open) | `signoff run -D stem=12_finish --record` |
 
 Each project check was seen to fail on its bad input (`make check-faults`, run on commit 9efe427 for xcheck, SLVT share, utilization, port skew, chains and scan shift; the idle-ratio and collar cases failed as they must on the routed database of run 015).

@@ -22,7 +22,14 @@ if {[check_antennas -report_file $build_dir/antenna_global.rpt]} {
 # detailed route
 # The router runs to its own bound. A route that was stopped after two iterations (run 015)
 # left 267,468 markers and could not be signed off.
-detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# BARV_DRT_END_ITER bounds the iterations for a trial outside make only: make never sets it,
+# and a database routed with it is a trial, recorded as such in runs/.
+set end_iter_args {}
+if {[info exists ::env(BARV_DRT_END_ITER)] && $::env(BARV_DRT_END_ITER) ne ""} {
+  set end_iter_args [list -droute_end_iter $::env(BARV_DRT_END_ITER)]
+  puts "trial: detailed route bounded at iteration $::env(BARV_DRT_END_ITER)"
+}
+detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$end_iter_args
 check_antennas -report_file $build_dir/antenna.rpt
 
 write_db $build_dir/11_route.odb

@@ -106,7 +106,15 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 
 # route
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The legalizer fills each gap with fillers of the flavour beside it, so every flavour that
+# the netlist uses has its fillers here: with LVT fillers alone it stopped at the first SLVT
+# cell that setup repair had placed (DPL-0050).
+set fillers {}
+foreach vt $vt_flavors {
+  set tag [string map {VT {}} $vt]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement
 global_connect
 

@@ -5,7 +5,15 @@ set_thread_count $thread_count
 read_db [stage_input BARV_ROUTE_ODB $build_dir/11_route.odb]
 
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The legalizer fills each gap with fillers of the flavour beside it, so every flavour that
+# the netlist uses has its fillers here: with LVT fillers alone it stopped at the first SLVT
+# cell that setup repair had placed (DPL-0050).
+set fillers {}
+foreach vt $vt_flavors {
+  set tag [string map {VT {}} $vt]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement
 global_connect
 

@@ -17,6 +17,36 @@ foreach corner {ss ff} {
 set_parasitics_model
 set_dont_use $dont_use_cells
 set_dont_use $repair_only_cells
+# port nets (as in the finish stage; repair may buffer a port again)
+# buffer_ports leaves a port on a new net and gives its old name to the buffer's other side.
+# The netlist writer names a port's net after the port, so two nets then carry the port's
+# name, and the written netlist assigns an input port from inside (Verilator: ASSIGNIN on
+# every buffered input). Each port's net takes the port's name back, and the other net the
+# name that the port's net had.
+proc name_port_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} continue
+    if {[llength [$net getBTerms]] != 1} {
+      error "port nets: [$net getName] carries [llength [$net getBTerms]] ports"
+    }
+    set old [$net getName]
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      $other rename "${old}_port_swap"
+    }
+    $net rename $name
+    if {$other ne "NULL"} {
+      $other rename $old
+    }
+    incr renamed
+  }
+  puts "port nets renamed: $renamed"
+}
+
 set report [open $build_dir/eco.rpt w]
 report_corner_slack $report "before"
 
@@ -31,6 +61,7 @@ dict for {corner figures} [corner_slack] {
 if {!$violations} {
   puts $report "no violations, no edits"
   close $report
+  name_port_nets
   write_handoff $build_dir/final
   exit
 }
@@ -121,4 +152,5 @@ global_connect
 estimate_parasitics -global_routing
 report_corner_slack $report "after, global-route parasitics"
 close $report
+name_port_nets
 write_handoff $build_dir/final

@@ -63,6 +63,17 @@ puts "front-end cells padded: $padded"
 # Timing-driven at the slow corner with ideal clocks, against the real 943.4 ps period.
 global_placement -timing_driven -routability_driven -density $place_density
 
+# tie cells
+# Synthesis maps each constant to a single tie cell (hilomap -singleton), so one TIEHI drove
+# 267 pins across the die, the four tag tables' write masks and the reset synchronizers' unused
+# pins, and reached a slew of 10 ns on the trial route (run 044). Once the loads are placed,
+# each of them gets a tie cell of its own beside it.
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # repair
 estimate_parasitics -placement
 repair_design

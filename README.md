@@ -8,7 +8,7 @@ The placed design of run 035 (commit 6922cd3, RTL of d22a8db): lane slices with 
 
 ## Status
 
-The block is not signed off, and no routed database of the current flow exists yet. The global-route stage now completes (run 042, commit 34343a1), and the flow's detailed route of it fell to 13,524 violations in five iterations before it was stopped unfinished (run 043). The full-size RTL, its testbench, the constraints of the three modes and the whole back end are in place. The last routed database (run 015) has an unfinished detailed route, and the one full sign-off run on it (run 016, `signoff run -D stem=12_finish --record`, 3 h 18 min, figures in `runs/signoff.csv`) gave SIGNOFF FAIL, with drc, lvs, routing, slack, electrical, clocks, ir and goals open and seventeen groups passing. Those open items stand in `signoff/pending` with the figures of run 016.
+The block is not signed off. The flow's detailed route still does not end within a session, so a trial bounded the router at iteration 4 and took that unfinished route (13,524 violations) through fill, extraction, a partial sign-off run and the project's checks (run 044, route of commit c375f05 on run 042's global route; figures below name it). That trial found two faults of the flow, now fixed: the finish stage had no fillers for the SLVT cells of setup repair, and the written netlist carried two nets under the name of each buffered input port, so no gate-level check could read it. The full-size RTL, its testbench, the constraints of the three modes and the whole back end are in place. The one full sign-off run so far (run 016, on the routed database of run 015, `signoff run -D stem=12_finish --record`, 3 h 18 min, figures in `runs/signoff.csv`) gave SIGNOFF FAIL, with drc, lvs, routing, slack, electrical, clocks, ir and goals open and seventeen groups passing. Those open items stand in `signoff/pending`.
 
 The current flow (placement of commit 6922cd3, run 035 at eight threads; tree and global-route stage of commit 34343a1, runs 041 and 042) reaches a repaired global route:
 
@@ -17,7 +17,8 @@ The current flow (placement of commit 6922cd3, run 035 at eight threads; tree an
 - Global routing. Clocks now route on M4 to M7 (run 027). The first route of run 035's tree database overflows 673 gcell edges (M6 259, M4 217, M2 128), against 1,379 for run 025. The crossbar traffic beside the page-table pairs that caused run 025's overflow is gone (runs 027 to 031). What is left stands inside the front ends of hosts 5 and 7, above the pairs, beside the tag tables and along the north port band (record 033), and its cause inside those two front ends is not yet found.
 - The repair on global-route wires completes: the whole stage took 1 h 36 min at eight threads (repair_design about 33 minutes with 1,888 buffers, setup repair about 12, hold repair about 25), where on run 035's tree it was stopped unfinished after 3 h (runs 036, 042). The incremental routes are bounded to ten iterations with overflow allowed. The ECO stage has never run on a routed database.
 - Detailed routing. Three attempts at a global route without overflow (runs 025, 027 to 031, 033 to 035) ended at 673 edges, so that class stays open with its best figure; run 042's first route has 599 and ends its repair with 592 (412 markers, mostly M6, M4 and M2). The flow's detailed route of run 042's database (run 043, eight threads, router's own bound) counted 126,674, 45,280, 44,321, 17,976 and 13,524 violations after iterations 0 to 4 (14 to 44 minutes each) and was stopped in iteration 5 without a database, so whether it converges is still not known. It took the machine's whole 48 GB (peak 47.8 GB) with swap; a probe at four threads used the same memory, so the thread count is not the way out.
-- Power grid. The M8 pairs run from edge to edge since run 025. The drop has not been measured again.
+- Trial route (run 044). The router's 13,524 violations lie 85% in the front ends of hosts 5, 7 and 3, where one 10 um column beside each page table's pin keep-out holds the host's completion-slot store at 82% after placement and 88 to 92% after the tree and the repairs. On the extracted wires setup misses by 306.9 ps at SS (8,111 of 52,374 endpoints, worst from `u_lane1.offer_any` to `u_host5.stage_first`, whose wires through host 5's front end have slews up to 506 ps) and by 26.0 ps at FF; hold misses by 20.1 ps at SS and 27.6 ps at FF. The constants of the netlist were each one tie cell, so one TIEHI drove 267 pins with a 10 ns slew; the placement stage now gives each load its own tie cell (not yet through the later stages).
+- Power grid. The M8 pairs run from edge to edge since run 025. On the trial route sign-off reads 6.97% static drop on VDD (48.8 mV, the strip above and between the lane macros, y = 150 to 185 um, is 45 to 49 mV across the whole width) and 9.74% on VSS (68.2 mV at the tag tables of lanes 1 and 2 in the middle band), against 3%, with most of the core at 17 to 30 mV on either rail; the grid group passes. The cause in the grid is not found yet.
 
 The hand-off set is complete as a build: `make` writes GDS, abstract LEF, Liberty and SPEF at SS and FF, the netlist, one SDC per mode and the pin order. The pin order is committed as `doc/pin_order.txt`, regenerated for the pins of the current flow from run 035's database, and held to each build by sign-off's `rebuilt` check. None of these views comes from a signed-off database yet, and release 1.0 is not declared.
 
@@ -28,9 +29,9 @@ Open items, each listed in `signoff/pending` where the sign-off command measures
 - Throughput. The workload forwards 3,710 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
 - Bench weaknesses. Two mutants of the draw survive, both faults in filter entry 6, which the ports cannot reach. They are listed in the verification document.
 - Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan, and the limits' cell ceiling is 1.5 times the synthesized count.
-- Routing. The global route of the current flow overflows 592 gcell edges after repair (run 042); the class stays open after three attempts. The flow's detailed route stood at 13,524 violations after five iterations and was stopped (run 043); no detailed route of the flow exists.
-- Timing. The current flow misses by 1.8 ps at SS after the tree (run 041), and on global-route wires after repair by 95.6 ps at SS and 3.5 ps in hold at FF (run 042).
-- Sign-off. The items open in run 016 (drc, lvs, routing, slack, electrical, clocks, ir) have not been judged on the current flow, which has no routed database.
+- Routing. The global route of the current flow overflows 592 gcell edges after repair (run 042); the class stays open after three attempts. The flow's detailed route stood at 13,524 violations after five iterations and was stopped (run 043); the same route bounded at iteration 4 is the only routed database of the flow, a trial (run 044).
+- Timing. The current flow misses by 1.8 ps at SS after the tree (run 041), on global-route wires after repair by 95.6 ps at SS and 3.5 ps in hold at FF (run 042), and on the extracted trial route by 306.9 ps at SS, 26.0 ps at FF and 27.6 ps in hold at FF (run 044). The ECO stage has not run on a routed database.
+- Sign-off. On the trial route of run 044 a partial run (`--only slack,clocks,electrical,power,ir,placement,grid,antenna,routing`) passed placement, power and grid and left slack, electrical and ir open (see Targets); drc, lvs and the function, logic and project groups were not run on it.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -50,22 +51,24 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | line and branch coverage | 90% | 98.6% of lines, 97.4% of branches, commit d22a8db | `signoff --only coverage` |
 | cells | at most 100,000 (limits: 1.5 times the synthesized count); about 50,000 first estimated | 114,306 synthesized; 125,847 placed and 140,201 after the tree, run 035; 139,936 in the routed netlist of run 015 | `flow/synth.tcl`, placement, `make check-slvt` |
 | setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -79.0 ps, TNS -0.32 ns, run 035 (-2.7 ps in run 033, the same flow at four threads) | `make place` |
-| core utilization | 53% at the floorplan, at most 65% placed | 58.6% placed, run 035; 61.78% routed (cells, taps and macros over the core), run 015 | floorplan check, `make check-utilization` |
+| core utilization | 53% at the floorplan, at most 65% placed | 58.6% placed, run 035; 63.37% on the trial route of run 044 (cells, taps and macros over the core) | floorplan check, `make check-utilization` |
 | outline | 1.6:1, long edges south and north | core 290.358 x 181.44 um, die 294.678 x 185.76 um, frozen with the RTL at d22a8db | floorplan check |
-| SLVT cells | at most 28% | 185 of 140,201 cells (0.13%) after the tree, run 035; 0 of 139,936 in the routed netlist of run 015 | `make check-slvt`, database count |
-| scan chains | 12, within 5% | 12 chains of 2,106 and 2,107 flops, 0.05% apart, traced on the routed netlist of run 015; shift simulation through every chain passes on the same netlist | `make check-chains`, `make check-scan-shift` |
-| port-register clock skew | at most 5% of the period from the mean | 92.4 ps at SS against 47.2 ps (FAIL): lane registers up to 70.8 ps and test-pin registers up to 92.4 ps from the mean; host 44.2 ps, AXI 4.5 ps; routed database of run 015 | `make check-port-skew` |
+| SLVT cells | at most 28% | 1,142 of 145,295 cells (0.79%) in the netlist of the trial route, run 044; 185 of 140,201 after the tree, run 035 | `make check-slvt`, database count |
+| scan chains | 12, within 5% | 12 chains of 2,106 and 2,107 flops, 0.05% apart, traced on the netlist of the trial route (run 044, finish of commit cd5a61b); shift simulation through every chain passes on the same netlist | `make check-chains`, `make check-scan-shift` |
+| port-register clock skew | at most 5% of the period from the mean | 56.4 ps at SS against 47.2 ps (FAIL) on the trial route of run 044: lane registers up to 56.4 ps (`u_lane1.c0_read_data`), test-pin registers on core_clk up to 55.2 ps; host 28.5 ps, AXI 4.9 ps (run 015: 92.4 ps) | `make check-port-skew` |
 | no unknown control output after reset | 0 | 0 (four-state Icarus run on the RTL of d22a8db) | `make check-xcheck` |
-| collar mux levels on functional SRAM paths | at most 1 | 1 on every pin type of the three macro types, routed database of run 015 with SS SPEF | `make check-collar` |
-| pin order | equal to the committed table | equal on run 015's routed database (2,890 ports); a copy with one pin moved fails | `signoff run --only rebuilt` |
+| collar mux levels on functional SRAM paths | at most 1 | 1 on every pin type of the three macro types, trial route of run 044 with SS SPEF | `make check-collar` |
+| pin order | equal to the committed table | equal on the trial route of run 044 (2,890 ports), written by `scripts/pin_order.tcl`; a copy with one pin moved fails | `signoff run --only rebuilt` |
 | protocol models | no error | messages 4,537,399 states, pipeline 565,976 states, no error | `make model` |
 | constraints, taps (early sign-off) | pass | lock, placement, constrained (26 of 26), sdc (30 of 30) and exceptions pass, none fails (SIGNOFF PARTIAL, 5 groups), on the placement of run 035; the floorplan check passes on it (58.6% placed) | `signoff --early`, `make check-floorplan` |
-| idle power ratio | at most 15% | 2.46% (2.48 mW idle, of which 1.37 mW clock network, 0.85 sequential, 0.26 combinational, against 100.7 mW in the workload), TT with SS extraction, 34.6% of pins annotated, routed netlist of run 015 (record 022) | `make check-idle-ratio` |
-| static IR drop | at most 3% per rail; the block keeps 1.5% (physical plan) | 5.42% VDD, 15.85% VSS (FAIL), on the routed database of run 015 with its shorts, sign-off run 016; the M8 straps were changed since and the drop is not measured again | `signoff run` |
+| idle power ratio | at most 15% | 2.48% (2.63 mW idle, of which 1.48 mW clock network, 0.85 sequential, 0.29 combinational, against 105.7 mW in the workload), TT with SS extraction, 35.9% of pins annotated, netlist of the trial route of run 044 (run 015: 2.46%) | `make check-idle-ratio` |
+| static IR drop | at most 3% per rail; the block keeps 1.5% (physical plan) | 6.97% VDD (48.8 mV, north strip), 9.74% VSS (68.2 mV, tag tables of lanes 1 and 2) (FAIL), sign-off's ir group on the trial route of run 044 at the workload's 172 mW; run 015: 5.42% and 15.85% | `signoff run` |
 | clock tree, SS and FF | setup and hold met | SS -1.8 ps, TNS -10.9 ps; hold +11.5 ps SS, +9.1 ps FF, estimated wires, 7,557 hold buffers; gated branches within 16 ps of each other at SS (run 041, commit 34343a1) | `make cts`, record 041 |
 | global route | no overflow | 599 overflowing gcell edges in the first route, 592 after repair (412 markers); SS -95.6 ps (TNS -44.5 ns) and hold -3.5 ps at FF after repair (run 042, commit 34343a1) | `make global-route`, records 033, 042 |
-| detailed route | 0 violations | no finished route of the flow; on run 042's global route (run 043): 126,674 / 45,280 / 44,321 / 17,976 / 13,524 violations after iterations 0 to 4, peak 47.8 GB at eight threads, stopped in iteration 5 | `make route`, record 043 |
-| full sign-off | SIGNOFF PASS | not run on the current flow; SIGNOFF FAIL in run 016 on the routed database of run 015 (17 groups pass; drc, lvs, routing, slack, electrical, clocks, ir and goals open) | `signoff run -D stem=12_finish --record` |
+| detailed route | 0 violations | no finished route of the flow; on run 042's global route: 126,674 / 45,280 / 44,321 / 17,976 / 13,524 violations after iterations 0 to 4, peak 47.8 GB at eight threads (runs 043, 044); the trial of run 044 stops there and writes its database | `make route`, record 043 |
+| setup and hold on routed wires | not negative at SS and FF | SS -306.9 ps (8,111 of 52,374 endpoints), FF -26.0 ps; hold -20.1 ps SS, -27.6 ps FF (300 endpoints), extracted wires of the trial route of run 044 | `flow/views.tcl`, sign-off `slack` |
+| slew, capacitance, fanout | within Liberty's and the SDC's limits | 1,898 pins over the slew limit at SS, worst 10.03 ns on the reset synchronizers' tied pins (one TIEHI for 267 pins; the placement stage gives each load its own tie since commit 15a143f), trial route of run 044 | sign-off `electrical` |
+| full sign-off | SIGNOFF PASS | not run on the current flow; partial run on the trial route of run 044: placement, power, grid pass, slack, electrical, ir open; SIGNOFF FAIL in run 016 on the routed database of run 015 | `signoff run -D stem=12_finish --record` |
 
 Each project check was seen to fail on its bad input (`make check-faults`, run on commit 9efe427 for xcheck, SLVT share, utilization, port skew, chains and scan shift; the idle-ratio and collar cases failed as they must on the routed database of run 015).
 

@@ -10,7 +10,7 @@ The placed design of run 035 (commit 6922cd3, RTL of d22a8db): lane slices with 
 
 The block is not signed off. The flow's detailed route still does not end within a session, so a trial bounded the router at iteration 4 and took that unfinished route (13,524 violations) through fill, extraction, a partial sign-off run and the project's checks (run 044, route of commit c375f05 on run 042's global route; figures below name it). That trial found two faults of the flow, now fixed: the finish stage had no fillers for the SLVT cells of setup repair, and the written netlist carried two nets under the name of each buffered input port, so no gate-level check could read it. The full-size RTL, its testbench, the constraints of the three modes and the whole back end are in place. The one full sign-off run so far (run 016, on the routed database of run 015, `signoff run -D stem=12_finish --record`, 3 h 18 min, figures in `runs/signoff.csv`) gave SIGNOFF FAIL, with drc, lvs, routing, slack, electrical, clocks, ir and goals open and seventeen groups passing. Those open items stand in `signoff/pending`.
 
-The current flow (placement of commit 6922cd3, run 035 at eight threads; tree and global-route stage of commit 34343a1, runs 041 and 042) reaches a repaired global route:
+The databases of the figures below (placement of commit 6922cd3, run 035 at eight threads; tree and global-route stage of commit 34343a1, runs 041 and 042; trial route of run 044) reach a repaired global route and an unfinished detailed route. The flow has changed since in its power grid (commit 1a510e2) and placement (commit 15a143f, one tie cell per constant load), so the next `make` reruns every stage from the power grid; neither change has run through the later stages yet:
 
 - Floorplan and placement. The page-table pairs stand on the south port band with the host front ends beside them, the host pins stay out of the pair columns, the front-end regions reach the pair tops, and the east pins other than clocks and resets stand in the middle band (physical plan, "Slices and macros", "Host regions", "Pins"). The legalizer pads every front-end cell by a site. Placement ends with no 10 um bin over 85% (densest 82%), which meets the placement aim, at -79.0 ps (TNS -0.32 ns). The global placer still reverts at the end of its routability passes (GPL-0089).
 - Timing. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). The tree's macro clock buffers now stand beside the tree buffer that feeds them: on run 035's tree two lane 1 macro wires hung on the lane's own gate output and left the whole lane 1 branch about 60 ps late on the estimate and 125 ps late on global-route wires (runs 039, 041). With that fixed, the twelve gated branches lie within 16 ps of each other after the tree, which ends at -1.8 ps at SS (TNS -10.9 ps) and +11.5 / +9.1 ps hold (SS / FF) after 7,557 hold buffers (run 041). On global-route wires the branches stay within about 35 ps (lane 1 the latest), and after repair SS misses by 95.6 ps (TNS -44.5 ns) with FF hold at -3.5 ps (run 042; on run 035's tree: -266.5 ps and -135.1 ps with hold repair unfinished). Resistance-aware layer assignment is in the stage. The worst classes are now the host completion input ports (-121.9 ps, SS corner alone), the lane-to-host offer paths (-81.0 ps) and the lane replay-queue reads (-60.9 ps); the register stage on the offer path that the closure plan allows is not made.

@@ -52,3 +52,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 042,2026-12-24,34343a1,groute,-95.6,-44464.7,-3.5,592,,,global-route stage completes (1 h 36 min); first route 599 overflow SS -275.7 hold -34.2; repair_design 1888 buffers; setup -253.6 -> -84.0; hold 1622 endpoints -36.4 -> -3.5 FF; 412 markers; lane 1 branch 20 ps behind the others
 043,2026-12-24,34343a1,route,,,,592,13524,,route.tcl on run 042 at 8 threads: 126674 / 45280 / 44321 / 17976 / 13524 violations after iterations 0-4 (34/44/35/27/14 min); peak 47.8 GB; stopped in iteration 5; no database; 4-thread probe uses the same memory
 044,2026-12-24,c375f05,route,-306.9,-631694.0,-27.6,592,13524,,trial: route.tcl bounded at iteration 4 on run 042 (2 h 33 min at 8 threads; peak 47.8 GB); finish needed fillers of every flavour (05ddc3d); extracted SS -306.9 FF -26.0 ps; hold SS -20.1 FF -27.6 ps; 85% of violations in the front ends of hosts 5 7 3
+045,2026-12-24,1a510e2,place,-33.9,-983.5,,,,19322.1,CI flow on a clean clone: M8 pairs clear of the other rail M6 (stacks under all 20 straps) and one tie per constant load (266 TIEHI 149 TIELO); 0 bins over 85% (densest 84%); not routed

@@ -115,7 +115,14 @@ The 10 ns slew is on net ``_107024_``, the output of the netlist's only TIEHI, w
 
 Static drop, read from sign-off's voltage files by 30 um bins: on VDD the strip above and between the lane macros (y = 150 to 185 um) stands at 42 to 49 mV across the whole width, the tag tables of lanes 1 and 2 at 45 mV, and the rest of the core at 17 to 37 mV; on VSS the tag tables of lanes 1 and 2 stand at 67.5 and 68.2 mV, those of lanes 0 and 3 at 41 mV, and the rest at 21 to 33 mV, except the north strip at 2 to 3 mV. The grid group passes (each rail in one piece). The workload's power is 172 mW. Half of the M8 straps are not joined to the grid below. Counting the via stacks of each rail by the height of their M8 strap (trial odb query): VDD has stacks under 5 of its 10 M8 straps (y = 26.5, 64.9, 103.3, 122.5, 160.8 um) and none under the other five (7.4, 45.7, 84.1, 141.6, 180.0 um); VSS has stacks under 6 of 10 (none at 23.3, 61.7, 100.1, 157.6 um). The stack from an M5 strap to M8 lands an M6 pad as tall as the M8 strap (1.57 um), and every strap without stacks lies over an M6 strap of the other rail (for example VDD at 180.0 to 181.6 um over VSS M6 at 180.73 to 181.02 um), so pdngen leaves the stacks out. The M8 pitch of 19.18 um is no multiple of the M6 pitch of 5.4 um, so this falls on about half the straps. The north strip's VDD strap is one of them, which matches the 45 to 49 mV there. A fix places each M8 strap clear of the other rail's M6 straps (for the VSS strap's lower edge, 5.865 um plus a multiple of 5.4 um puts both straps of a pair 0.85 um clear); the power-grid stage takes it since commit 1a510e2, whose pdn stage alone on the current tap database puts stacks under all 20 straps. Every added stack also takes about 25 M6 tracks out of the horizontal capacity along its strap, and M6 already carries the most global-route overflow, so the change still has to be judged at global route, and the drop measured again.
 
-The clocks and routing groups had not ended when this record was written; the closing figures of the session say where they stand.
+The clocks group ended after 9,004 s::
+
+    OPEN  clocks       15 of 24 items passed, 9004 s
+            fail port_skew/func/SS/core_clk: 0.056359 ns (at most 0.04717), u_lane1.c0_read_data[5]$_DFFE_PP_/CLK at 0.5946, mean 0.5383; 29 of 3739 port registers over
+            fail slew/func/TT: 82.389 ps (at most 60), u_lane0.u_tag_table.u_collar.expected_checkerboard$_DFFE_PP_/CLK; 1 of 25291 pins over
+            fail port_skew/func/FF/core_clk: 0.049644 ns (at most 0.04717), ... 9 of 3739 port registers over
+
+Port-register skew is 56.4 ps at SS against 47.2 ps (run 015: 92.4 ps, 112 registers), all over-limit registers on core_clk, lane 1's the latest; one BIST collar register's clock slew is 82.4 ps at TT against 60 ps. The routing group (the kit's rules on the routed wires, tile by tile over 13,524 violations) had not ended after about 2 h 45 min and was stopped to close the session, so the run printed no verdict line.
 
 Project checks
 --------------

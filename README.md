@@ -31,7 +31,7 @@ Open items, each listed in `signoff/pending` where the sign-off command measures
 - Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan, and the limits' cell ceiling is 1.5 times the synthesized count.
 - Routing. The global route of the current flow overflows 592 gcell edges after repair (run 042); the class stays open after three attempts. The flow's detailed route stood at 13,524 violations after five iterations and was stopped (run 043); the same route bounded at iteration 4 is the only routed database of the flow, a trial (run 044).
 - Timing. The current flow misses by 1.8 ps at SS after the tree (run 041), on global-route wires after repair by 95.6 ps at SS and 3.5 ps in hold at FF (run 042), and on the extracted trial route by 306.9 ps at SS, 26.0 ps at FF and 27.6 ps in hold at FF (run 044). The ECO stage has not run on a routed database.
-- Sign-off. On the trial route of run 044 a partial run (`--only slack,clocks,electrical,power,ir,placement,grid,antenna,routing`) passed placement, power and grid and left slack, electrical and ir open (see Targets); drc, lvs and the function, logic and project groups were not run on it.
+- Sign-off. On the trial route of run 044 a partial run (`--only slack,clocks,electrical,power,ir,placement,grid,antenna,routing`) passed placement, power and grid and left slack, electrical, ir and clocks open (see Targets; clocks: port-register skew 56.4 ps at SS against 47.2 ps, one collar register's clock slew 82.4 ps at TT against 60 ps); its routing group had not ended after about 2 h 45 min and was stopped, so it printed no verdict; drc, lvs and the function, logic and project groups were not run on it.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 

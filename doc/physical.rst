@@ -120,7 +120,7 @@ The front ends packed against their page tables' pins and the port band, up to 9
 Pins
 ----
 
-Host ports go on the south edge and lane ports on the north edge, on the vertical layers M5 and M7. A host owns an equal share of the bits of every ``host_`` bus (bits 128h to 128h+127 of ``host_req_data``, 96h to 96h+95 of ``host_cpl_data``, bit h of the valid and ready buses), and its 228 pins are held to the widest part of its own slice outside the column of the page-table pair and its pin keep-outs (about 23 um), so the hosts follow each other from west to east and no pin has to leave under a pair. Lanes are held to their slices in the same way. The AXI4-Lite, test, clock and reset pins go on the east edge on M4 and M6, with the clocks and resets within 4 um of mid-height, level with the clock root. The other east pins are held between the keep-outs of the page tables and of the lane macros (y = 59.12 to 123.28 um), next to the cfg block, the sequencer and the BIST sequencing that they serve.
+Host ports go on the south edge and lane ports on the north edge, on the vertical layers M5 and M7. A host owns an equal share of the bits of every ``host_`` bus (bits 128h to 128h+127 of ``host_req_data``, 96h to 96h+95 of ``host_cpl_data``, bit h of the valid and ready buses), and its 228 pins are held to the widest part of its own slice outside the column of the page-table pair and its pin keep-outs (about 23 um), so the hosts follow each other from west to east and no pin has to leave under a pair. Within that span the pins go in bit order, spread over eight equal parts, since the pin placer packs a region's pins from its west end in name order: hosts 4 to 7 filled only 19.1 of their 24.5 um, and each front end leaned against its page table's keep-out with an empty strip at the far end (run 045: 105 to 111% in the 2.5 um column beside host 5's keep-out, under 12% from x = 215 to 221 um). The request buses come nearest the host's page table, whose address they carry, and the completion buses at the far end. Lanes are held to their slices in the same way. The AXI4-Lite, test, clock and reset pins go on the east edge on M4 and M6, with the clocks and resets within 4 um of mid-height, level with the clock root. The other east pins are held between the keep-outs of the page tables and of the lane macros (y = 59.12 to 123.28 um), next to the cfg block, the sequencer and the BIST sequencing that they serve.
 
 Each pin takes two tracks of its layer, so an edge offers 1 / (2 x 0.048) + 1 / (2 x 0.064) = 18.2 pin slots per micron.
 

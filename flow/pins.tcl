@@ -97,8 +97,42 @@ for {set host 0} {$host < 8} {incr host} {
   if {[llength [dict get $host_pins $host]] > int($width / $slot_pitch)} {
     error "pins: host $host has [format %.2f $width] um outside the pair columns for [llength [dict get $host_pins $host]] pins"
   }
-  set_io_pin_constraint -region bottom:$pin_x0-$pin_x1 -pin_names [dict get $host_pins $host]
-  puts "host $host pins on x = [format %.2f $pin_x0] to [format %.2f $pin_x1]"
+  # The pin placer packs a region's pins from its west end in name order, so the pins of
+  # hosts 4 to 7 took 19.1 of their 24.5 um, and each front end leaned against its page table's
+  # keep-out with an empty strip at the far end (run 045: 105 to 111% in the 2.5 um next to host
+  # 5's keep-out, under 12% from x = 215 to 221 um). So each host's pins are spread in bit order
+  # over the whole span, in eight equal parts: the request bits nearest its page table, whose
+  # address they carry, and the completion bits at the far end, where the completion store that
+  # drives them can stand.
+  set ordered {}
+  foreach bus {host_req_valid host_req_ready host_req_data host_cpl_valid host_cpl_ready host_cpl_data} {
+    set bits [lsearch -all -inline -regexp [dict get $host_pins $host] "^${bus}\\\[\\d+\\\]\$"]
+    lappend ordered {*}[lsort -command {apply {{a b} {
+      regexp {\[(\d+)\]} $a -> i
+      regexp {\[(\d+)\]} $b -> j
+      expr {$i - $j}
+    }}} $bits]
+  }
+  if {[llength $ordered] != [llength [dict get $host_pins $host]]} {
+    error "pins: host $host has pins outside the six host buses"
+  }
+  # the page table of an odd host stands west of its span, that of an even host east of it
+  if {$host % 2 == 0} {
+    set ordered [lreverse $ordered]
+  }
+  set parts 8
+  set count [llength $ordered]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $count / $parts}]
+    set last [expr {($part + 1) * $count / $parts - 1}]
+    set part_x0 [expr {$pin_x0 + $part * $width / $parts}]
+    set part_x1 [expr {$pin_x0 + ($part + 1) * $width / $parts}]
+    if {$last - $first + 1 > int(($part_x1 - $part_x0) / $slot_pitch)} {
+      error "pins: part $part of host $host holds [expr {$last - $first + 1}] pins in [format %.2f [expr {$part_x1 - $part_x0}]] um"
+    }
+    set_io_pin_constraint -region bottom:$part_x0-$part_x1 -pin_names [lrange $ordered $first $last]
+  }
+  puts "host $host pins on x = [format %.2f $pin_x0] to [format %.2f $pin_x1] in $parts parts"
 }
 
 # north edge

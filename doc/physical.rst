@@ -149,10 +149,13 @@ M6     lower straps        0.288        5.4          to M5
 M7     via stacks only     none         none         part of the M5 to M8 stacks
 M8     upper mesh          1.6          16.2-21.6    to M9 (cut pitch 0.114)
 M9     upper mesh, pins    1.6          20.0         block supply pins
-M5     macro straps        0.12         2.16         over the M4 supply pins of every macro
+M5     macro straps        0.12         2.16         over the M4 supply pins of every macro, to M6
+                                                     and to each M8 strap that crosses the macro
 =====  ==================  ===========  ===========  =============================================
 
-M6 and M8 both run east to west and never cross, so the upper mesh is reached from the M5 straps through stacks on M6 and M7. The macros cut the core M5 straps, so the strip above the lane pairs (y = 174 to 183.6 um) and the port band below the page tables reach M8 only through straps of their own. The ten M8 pairs are therefore spread from about 2 um inside the south core edge to about 5 um inside the north one, each moved to the nearest place where its straps stand clear of the other rail's M6 straps (16.2 to 21.6 um apart). With a 20 um pitch counted from the south edge the north strip had a VDD strap but no VSS strap, and sign-off run 016 read its peak VSS drop there (111 mV at x = 161.6 um, y = 182 um). Signals keep every M7 track. Each macro has its own M5 straps at 2.16 um across its horizontal M4 supply pins, joined to the core M6. On the trial route of run 044, with the pairs 19.18 um apart, only 5 of the 10 VDD M8 straps and 6 of the 10 VSS straps had via stacks down to M5: a stack lands an M6 pad as tall as the M8 strap, and pdngen leaves out every stack whose pad would cross an M6 strap of the other rail. The north strip's VDD strap was one, and sign-off read 6.97% on VDD there. Placed clear of the other rail's M6 (the VSS strap's lower edge 5.865 um plus a multiple of 5.4 um over the die's edge, 0.85 um from the nearest M6 strap of the other rail on either side), every strap gets its stacks (commit 1a510e2, pdn stage alone). Each newly joined strap takes about 25 M6 tracks along its length at the M5 crossings; that cost and the new drop are not yet measured.
+M6 and M8 both run east to west and never cross, so the upper mesh is reached from the M5 straps through stacks on M6 and M7. The macros cut the core M5 straps, so the strip above the lane pairs (y = 174 to 183.6 um) and the port band below the page tables reach M8 only through straps of their own. The ten M8 pairs are therefore spread from about 2 um inside the south core edge to about 5 um inside the north one, each moved to the nearest place where its straps stand clear of the other rail's M6 straps (16.2 to 21.6 um apart). With a 20 um pitch counted from the south edge the north strip had a VDD strap but no VSS strap, and sign-off run 016 read its peak VSS drop there (111 mV at x = 161.6 um, y = 182 um). Signals keep every M7 track. Each macro has its own M5 straps at 2.16 um across its horizontal M4 supply pins, joined to the core M6. On the trial route of run 044, with the pairs 19.18 um apart, only 5 of the 10 VDD M8 straps and 6 of the 10 VSS straps had via stacks down to M5: a stack lands an M6 pad as tall as the M8 strap, and pdngen leaves out every stack whose pad would cross an M6 strap of the other rail. The north strip's VDD strap was one, and sign-off read 6.97% on VDD there. Placed clear of the other rail's M6 (the VSS strap's lower edge 5.865 um plus a multiple of 5.4 um over the die's edge, 0.85 um from the nearest M6 strap of the other rail on either side), every strap gets its stacks (commit 1a510e2, pdn stage alone). Each newly joined strap takes about 25 M6 tracks along its length at the M5 crossings; that cost and the new drop are not yet measured by sign-off.
+
+The drop of the new grid was then measured outside sign-off (record 047), with the flow's own static analysis on the tree database: the typical corner, an activity of 0.1 on every net, the specification's macro powers, and the M9 straps as ideal supplies. The old pairs gave 7.69% on VDD and 11.00% on VSS; the pairs clear of M6 gave 6.31% and 6.27%, with the worst nodes of both rails at the tag tables of lanes 1 and 2 (44 mV) and no cell above 23 mV. A macro's current then left its M5 straps along M6 to the core M5 straps beyond its halo, and those two tables stand 4 um apart with no core strap between them. The macro straps now also stack up to every M8 strap that crosses the macro (the macros obstruct M1 to M4 only), which gave 1.89% on VDD (13.2 mV, cells in the north strip) and 2.82% on VSS (19.7 mV, lane 2's tag table) on the same database. That is under the 3% of sign-off but above the block's share of 1.5% below, whose uniform estimate left out the macros' current; sign-off has not measured it.
 
 The static drop is estimated per layer from a uniform load, with the kit's layer resistances. The load taken is 100 mW of cells and macros in the core (2.0 W/mm2, 2.8 A/mm2 at 0.7 V), which is above the macros' 26.8 mW of the specification plus a standard-cell estimate. A strap that carries the current of its own band and is fed at both ends every L drops i L^2 r / 8.
 

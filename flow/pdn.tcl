@@ -71,12 +71,18 @@ add_pdn_connect -grid core -layers {M5 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grid
-# Each macro gets its own M5 straps across the horizontal M4 supply pins, joined to the core M6.
+# Each macro gets its own M5 straps across the horizontal M4 supply pins, joined to the core M6
+# and, through stacks, to every M8 strap that crosses the macro. With M6 alone, a macro's current
+# left sideways along M6 to the core's M5 straps beyond its halo, and the tag tables of lanes 1
+# and 2, which stand 4 um apart, read 44 mV (6.3%) on both rails on the tree database of the new
+# grid while the cells read at most 23 mV; with the stacks the worst drop fell to 13.2 mV on VDD
+# and 19.7 mV on VSS (record 047). The macros obstruct M1 to M4 only, so the stacks fit over them.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $halo_blank $halo_blank $halo_blank $halo_blank] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 0.540
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8}
 
 pdngen
 check_power_grid -net VDD

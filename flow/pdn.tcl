@@ -77,6 +77,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # and 2, which stand 4 um apart, read 44 mV (6.3%) on both rails on the tree database of the new
 # grid while the cells read at most 23 mV; with the stacks the worst drop fell to 13.2 mV on VDD
 # and 19.7 mV on VSS (record 047). The macros obstruct M1 to M4 only, so the stacks fit over them.
+# pdngen then leaves the core's M6 straps off the macros, which the stacks alone feed (a tag table
+# has 8 VDD and 4 VSS stacks), and those M6 tracks are free for signals.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $halo_blank $halo_blank $halo_blank $halo_blank] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 0.540

@@ -1,0 +1,87 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+read_db $::env(ODB)
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# The M9 straps are the block's supply pins. M6 and M8 both run east to west, so the upper mesh
+# is reached from the M5 straps, and M7 carries only the via stacks of that connection.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.300
+set m6_offset 0.513
+set m6_spacing 0.096
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+# M8 pairs
+# The outer pairs lie near the south and north core edges and the rest divide the span, so that
+# the strips above the lane pairs and below the page tables, whose M5 straps the macros cut off,
+# reach both rails on M8. At a 20 um pitch from the south edge the north strip had no VSS strap,
+# and sign-off run 016 read the peak VSS drop (111 mV) there.
+# A stack from an M5 strap up to M8 lands an M6 pad as tall as the M8 strap, and pdngen leaves
+# the stack out wherever that pad would cross an M6 strap of the other rail. Spread evenly
+# (19.18 um, no multiple of the 5.4 um M6 pitch), 5 of 10 VDD and 4 of 10 VSS straps had no stack
+# at all, the north strip's VDD strap among them, where sign-off read 6.97% of drop on the trial
+# route (run 044). Each pair therefore moves to the nearest place where both of its straps stand
+# clear of the other rail's M6 straps, with the margin split evenly on both sides.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_height [expr {double([$core dy]) / $dbu}]
+# core-relative lower edge of the first VSS M6 strap; the VDD M6 strap follows it
+set m6_vss [expr {$m6_offset - $m6_width / 2}]
+# A pair is VSS then VDD, each m8_width wide and m8_width apart. Its VSS strap must stand above
+# a VDD M6 strap and below the next, and its VDD strap above a VSS M6 strap and below the next.
+set m8_low [expr {max($m6_vss + 2 * $m6_width + $m6_spacing, $m6_vss + $m6_pitch + $m6_width - 2 * $m8_width)}]
+set m8_high [expr {min($m6_vss + $m6_pitch + $m6_width + $m6_spacing - $m8_width, $m6_vss + 2 * $m6_pitch - 3 * $m8_width)}]
+if {$m8_low >= $m8_high} {
+  error "pdn: no place for an M8 pair clear of the other rail's M6 straps"
+}
+set m8_slot [expr {($m8_low + $m8_high) / 2}]
+set m8_first 2.0
+set m8_last [expr {$core_height - 2.0 - 3 * $m8_width}]
+set m8_pitch [expr {($m8_last - $m8_first) / ($m8_pairs - 1)}]
+for {set pair 0} {$pair < $m8_pairs} {incr pair} {
+  set nominal [expr {$m8_first + $pair * $m8_pitch}]
+  set lower [expr {$m8_slot + $m6_pitch * round(($nominal - $m8_slot) / $m6_pitch)}]
+  if {$lower < 0} {
+    set lower [expr {$lower + $m6_pitch}]
+  }
+  # pdngen wants the offset plus the pair's whole width inside the core
+  if {$lower + $m8_width / 2 + 3 * $m8_width > $core_height} {
+    set lower [expr {$lower - $m6_pitch}]
+  }
+  puts [format "pdn: M8 pair %d, VSS strap from %.3f um over the core" $pair $lower]
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_width -pitch $core_height \
+    -offset [expr {$lower + $m8_width / 2}]
+}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.6 -pitch $m9_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+add_pdn_connect -grid core -layers {M5 M8}
+
+# Default via arrays between M8 and M9 break the cut spacing of the kit's rule deck.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# macro grid
+# Each macro gets its own M5 straps across the horizontal M4 supply pins, joined to the core M6.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+  -halo [list $halo_blank $halo_blank $halo_blank $halo_blank] -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 0.540
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8}
+
+if {[info exists ::env(RIPUP)]} { pdngen -ripup }
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUT_ODB)

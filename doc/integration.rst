@@ -24,7 +24,7 @@ resets         ``core_rst_n``, ``cfg_rst_n``   east   own       943.4 ps max  94
 
 Every input, the clocks included, is timed as driven by ``BUFx4_ASAP7_75t_L``. The specification gives the test pins no budget, so the switch's test access logic is given half of the ``core_clk`` cycle on either side of them. ``test_mode``, ``scan_en`` and ``mbist_mode`` are held by case analysis where the table says so and are not timed there, so they may change only while the block is idle. The resets are bounded to one ``core_clk`` period from the pin to their synchronizers and have no hold check. From the flow of run 020 on, each switching port meets one ``BUFx2_ASAP7_75t_L`` alone inside the block (the clock and scan ports are left to the tree and the scan stage), so an input presents one buffer's pin and an output is driven by one buffer. The routed database of run 015 predates that rule.
 
-The south edge carries 1,824 pins and the north edge 912, on M5 and M7, and the east edge 154 on M4 and M6. The pins of one host or lane stay within its slice, in host and lane order from west to east. A host's pins take the part of its slice outside the column of its page-table pair (about 23 um of the 36.3 um slice). The clocks and resets sit within 4 um of mid-height on the east edge, and the other east pins between y = 59.12 and 123.28 um. Every pin is listed with its layer and coordinates in the pin order (``doc/pin_order.txt``).
+The south edge carries 1,824 pins and the north edge 912, on M5 and M7, and the east edge 154 on M4 and M6. The pins of one host or lane stay within its slice, in host and lane order from west to east. A host's pins take the part of its slice outside the column of its page-table pair (about 23 um of the 36.3 um slice), spread over all of it in bit order, the request buses nearest the host's page table and the completion buses at the far end. The clocks and resets sit within 4 um of mid-height on the east edge, and the other east pins between y = 59.12 and 123.28 um. Every pin is listed with its layer and coordinates in the pin order (``doc/pin_order.txt``).
 
 The budgets assume that every port register is clocked within 5% of the period (47.2 ps) of the mean arrival. Sign-off run 016 on the routed database of run 015 meets neither this nor the setup and hold of the budgets (port registers up to 92.4 ps from the mean, setup -580.8 ps at SS), so the budgets are the ones the block is constrained to and not yet met.
 

@@ -20,7 +20,7 @@ The databases of the figures below (placement of commit 6922cd3, run 035 at eigh
 - Trial route (run 044). The router's 13,524 violations lie 85% in the front ends of hosts 5, 7 and 3, where one 10 um column beside each page table's pin keep-out holds the host's completion-slot store at 82% after placement and 88 to 92% after the tree and the repairs. On the extracted wires setup misses by 306.9 ps at SS (8,111 of 52,374 endpoints, worst from `u_lane1.offer_any` to `u_host5.stage_first`, whose wires through host 5's front end have slews up to 506 ps) and by 26.0 ps at FF; hold misses by 20.1 ps at SS and 27.6 ps at FF. The constants of the netlist were each one tie cell, so one TIEHI drove 267 pins with a 10 ns slew; the placement stage now gives each load its own tie cell (not yet through the later stages).
 - Power grid. The M8 pairs run from edge to edge since run 025. On the trial route sign-off reads 6.97% static drop on VDD (48.8 mV, the strip above and between the lane macros, y = 150 to 185 um, is 45 to 49 mV across the whole width) and 9.74% on VSS (68.2 mV at the tag tables of lanes 1 and 2 in the middle band), against 3%, with most of the core at 17 to 30 mV on either rail; the grid group passes. Half the M8 straps have no via stack down to M5 (VDD 5 of 10, VSS 4 of 10, the north strip's VDD strap among them): each of them lies over an M6 strap of the other rail, since the M8 pitch (19.18 um) is no multiple of the M6 pitch (5.4 um), and pdngen leaves the stack out (record 044). The power-grid stage now places each pair clear of the other rail's M6 and gives all 20 straps their stacks (commit 1a510e2, checked on the pdn stage alone); the new drop and the M6 tracks that the added stacks take are not measured yet.
 
-The hand-off set is complete as a build: `make` writes GDS, abstract LEF, Liberty and SPEF at SS and FF, the netlist, one SDC per mode and the pin order. The pin order is committed as `doc/pin_order.txt`, regenerated for the pins of the current flow from run 035's database, and held to each build by sign-off's `rebuilt` check. None of these views comes from a signed-off database yet, and release 1.0 is not declared.
+The hand-off set is complete as a build: `make` writes GDS, abstract LEF, Liberty and SPEF at SS and FF, the netlist, one SDC per mode and the pin order. The pin order is committed as `doc/pin_order.txt`, regenerated for the pins of the current flow from the pin stage of commit 9ae757f (run 046; the later stages do not move pins), and held to each build by sign-off's `rebuilt` check. None of these views comes from a signed-off database yet, and release 1.0 is not declared.
 
 RTL freeze: the RTL is frozen at commit d22a8db. Its netlist gives the outline by the rule of the physical plan, (16,355.9 um2 of cells + 11,374.2 um2 of macros) / 0.53 at 1.6:1: a core of 290.358 x 181.44 um and a die of 294.678 x 185.76 um (54,740 um2, now also a goal of the limits). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 

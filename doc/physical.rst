@@ -108,6 +108,8 @@ On the tree database of run 025 global routing overflows 1,379 gcell edges, 1,05
 
 On the tree database of run 027 two causes were separated. The global-route stage held clocks to M5 to M7, so M6 was their only horizontal layer; with M4 opened to them, as at placement, M6 overflow fell from 1,123 to 486 edges. Of the nets in the remaining markers around the middle pairs, about half belong to the completion crossbar: every lane offers its first two completions to all eight hosts, so each offer bit crosses the die from west to east, and the trunks followed the completion stages into the band beside the pairs (``scripts/congestion_nets.tcl`` classifies the nets of a congestion report by the registers they connect). A region for the completion stages above the pairs only moved the output queues into that band and doubled the overflow (run 029). Lowering the pairs to the port band, with the host pins out of the pair columns, cleared the middle band but packed the front ends beside the pairs (run 030), and front-end regions up to the pair tops brought the overflow back to 824 edges, now inside the front ends of hosts 5 and 7 and along the north port band (run 031).
 
+The overflow left inside the front ends of hosts 5 and 7 came from the pins (record 046). The pin placer packed each host's pins from the west end of its region in name order, so hosts 4 to 7 filled 19.1 of their 24.5 um, the completion buses stood beside the page table, and each front end leaned against the table's keep-out with an empty strip at the far end. With each host's pins spread in bit order over its whole span, the first route on the same grid fell from 1,326 overflowing edges to 451, and host 7's columns from 362 edges to 6. The macro stacks of the power grid then left M6 free over the macros (M6 capacity up by 3.6%), and the first route of run 049 overflows 386 edges (M6 301, M4 48, M2 18), 410 at the end of the stage with 330 markers: in the lane band at y = 140 to 160 um, in the middle band at y = 80 to 100 um and at the top of the host band around the page-table pair of hosts 2 and 3. That is still overflow, so the class is open.
+
 Placement density
 -----------------
 

@@ -53,6 +53,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 043,2026-12-24,34343a1,route,,,,592,13524,,route.tcl on run 042 at 8 threads: 126674 / 45280 / 44321 / 17976 / 13524 violations after iterations 0-4 (34/44/35/27/14 min); peak 47.8 GB; stopped in iteration 5; no database; 4-thread probe uses the same memory
 044,2026-12-24,c375f05,route,-306.9,-631694.0,-27.6,592,13524,,trial: route.tcl bounded at iteration 4 on run 042 (2 h 33 min at 8 threads; peak 47.8 GB); finish needed fillers of every flavour (05ddc3d); extracted SS -306.9 FF -26.0 ps; hold SS -20.1 FF -27.6 ps; 85% of violations in the front ends of hosts 5 7 3
 045,2026-12-24,1a510e2,place,-33.9,-983.5,,,,19322.1,CI flow on a clean clone: M8 pairs clear of the other rail M6 (stacks under all 20 straps) and one tie per constant load (266 TIEHI 149 TIELO); 0 bins over 85% (densest 84%); not routed
+046,2026-12-24,9ae757f,groute,-444.1,,-82.1,451,,19286.2,host pins in bit order over each host's whole span; placement -35.3 ps TNS -98.0 ps densest 82%; first route 451 overflow (M6 257 M4 106) against 1326 with run 045 pins (trial); stopped after the first route for record 049
 047,2026-12-24,21bc479,pdn,,,,,,,trial outside sign-off: static drop on tree databases (TT; activity 0.1; specification macro powers); old pairs 7.69/11.00%; pairs clear of M6 6.31/6.27% at lane 1-2 tag tables; macro M5 stacked to M8 1.89/2.82%
 048,2026-12-24,c375f05,route,,,,592,,,probe: router with MALLOC_ARENA_MAX=2 on run 042 global route; pin access 45 min 38 s (run 044: 5 min 46 s); 16.4 GB at 10% of iteration 0 (16.8); stopped at 23.7 GB; arenas are not the cause
-046,2026-12-24,9ae757f,groute,-444.1,,-82.1,451,,19286.2,host pins in bit order over each host's whole span; placement -35.3 ps TNS -98.0 ps densest 82%; first route 451 overflow (M6 257 M4 106) against 1326 with run 045 pins (trial); stopped after the first route for record 049
+049,2026-12-25,95e6ae1,groute,-139.9,-102131.3,-21.7,410,,,make global-route from the power grid: spread pins and macro M5-M8 stacks; placement -2.3 ps densest 82%; first route 386 (M6 301); after repair SS -139.9 FF hold -21.7; 330 markers (lane band y 140-160, middle band, hosts 2-3 pair); lane 1 branch 30-57 ps late; trial drop 1.57/2.82%

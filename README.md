@@ -16,8 +16,8 @@ The databases of the figures below reach a repaired global route and an unfinish
 - Timing. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). The tree's macro clock buffers now stand beside the tree buffer that feeds them: on run 035's tree two lane 1 macro wires hung on the lane's own gate output and left the whole lane 1 branch about 60 ps late on the estimate and 125 ps late on global-route wires (runs 039, 041). With that fixed, the twelve gated branches lie within 16 ps of each other after the tree, which ends at -1.8 ps at SS (TNS -10.9 ps) and +11.5 / +9.1 ps hold (SS / FF) after 7,557 hold buffers (run 041). On global-route wires the branches stay within about 35 ps (lane 1 the latest), and after repair SS misses by 95.6 ps (TNS -44.5 ns) with FF hold at -3.5 ps (run 042; on run 035's tree: -266.5 ps and -135.1 ps with hold repair unfinished). Resistance-aware layer assignment is in the stage. In run 049, with spread pins and the macro stacks, the stage ends at -139.9 ps at SS (TNS -102.1 ns) and -21.7 ps hold at FF (+69.4 ps setup at FF); lane 1's gated branch arrives 30 to 57 ps after the other branches on the route, and the worst endpoint of setup repair is launched there (record 049). In run 042 the worst classes were the host completion input ports (-121.9 ps, SS corner alone), the lane-to-host offer paths (-81.0 ps) and the lane replay-queue reads (-60.9 ps); the register stage on the offer path that the closure plan allows is not made.
 - Global routing. Clocks now route on M4 to M7 (run 027). The first route of run 035's tree database overflows 673 gcell edges (M6 259, M4 217, M2 128), against 1,379 for run 025. The crossbar traffic beside the page-table pairs that caused run 025's overflow is gone (runs 027 to 031). In run 042 what was left stood inside the front ends of hosts 5 and 7, above the pairs, beside the tag tables and along the north port band (record 033). Its cause inside those front ends was the pin placer, which packed each host's pins from the west end of its region in name order; with the pins spread, the first route overflows 451 edges against 1,326 for the old pins on the same grid (record 046), and with the M6 that the macro stacks leave free over the macros, 386 (run 049: M6 301, M4 48, M2 18). It ends the stage at 410 edges and 330 markers, now in the lane band at y = 140 to 160 um, the middle band and around the page-table pair of hosts 2 and 3, no longer in the front ends.
 - The repair on global-route wires completes: the whole stage took 1 h 36 min at eight threads (repair_design about 33 minutes with 1,888 buffers, setup repair about 12, hold repair about 25), where on run 035's tree it was stopped unfinished after 3 h (runs 036, 042). The incremental routes are bounded to ten iterations with overflow allowed. The ECO stage has never run on a routed database. In run 049 the stage took 2 h 17 min at eight threads, hold repair about 50 minutes of it, stalled at -27.5 ps on one arbiter register for its last several hundred passes.
-- Detailed routing. Three attempts at a global route without overflow (runs 025, 027 to 031, 033 to 035) ended at 673 edges, so that class stays open with its best figure; run 042's first route has 599 and ends its repair with 592 (412 markers, mostly M6, M4 and M2). The flow's detailed route of run 042's database (run 043, eight threads, router's own bound) counted 126,674, 45,280, 44,321, 17,976 and 13,524 violations after iterations 0 to 4 (14 to 44 minutes each) and was stopped in iteration 5 without a database, so whether it converges is still not known. It took the machine's whole 48 GB (peak 47.8 GB) with swap; a probe at four threads used the same memory, so the thread count is not the way out.
-- Trial route (run 044). The router's 13,524 violations lie 85% in the front ends of hosts 5, 7 and 3, where one 10 um column beside each page table's pin keep-out holds the host's completion-slot store at 82% after placement and 88 to 92% after the tree and the repairs. On the extracted wires setup misses by 306.9 ps at SS (8,111 of 52,374 endpoints, worst from `u_lane1.offer_any` to `u_host5.stage_first`, whose wires through host 5's front end have slews up to 506 ps) and by 26.0 ps at FF; hold misses by 20.1 ps at SS and 27.6 ps at FF. The constants of the netlist were each one tie cell, so one TIEHI drove 267 pins with a 10 ns slew; the placement stage now gives each load its own tie cell (not yet through the later stages).
+- Detailed routing. Three attempts at a global route without overflow (runs 025, 027 to 031, 033 to 035) ended at 673 edges, so that class stays open with its best figure; run 042's first route has 599 and ends its repair with 592 (412 markers, mostly M6, M4 and M2). The flow's detailed route of run 042's database (run 043, eight threads, router's own bound) counted 126,674, 45,280, 44,321, 17,976 and 13,524 violations after iterations 0 to 4 (14 to 44 minutes each) and was stopped in iteration 5 without a database, so whether it converges is still not known. It took the machine's whole 48 GB (peak 47.8 GB) with swap; a probe at four threads used the same memory, so the thread count is not the way out, and with the allocator held to two arenas it used 16.4 GB at 10% of iteration 0 against 16.8 GB (record 048), so neither is the allocator. Run 049's global route has not been routed in detail, since it still overflows.
+- Trial route (run 044). The router's 13,524 violations lie 85% in the front ends of hosts 5, 7 and 3, where one 10 um column beside each page table's pin keep-out holds the host's completion-slot store at 82% after placement and 88 to 92% after the tree and the repairs. On the extracted wires setup misses by 306.9 ps at SS (8,111 of 52,374 endpoints, worst from `u_lane1.offer_any` to `u_host5.stage_first`, whose wires through host 5's front end have slews up to 506 ps) and by 26.0 ps at FF; hold misses by 20.1 ps at SS and 27.6 ps at FF. The constants of the netlist were each one tie cell, so one TIEHI drove 267 pins with a 10 ns slew; the placement stage now gives each load its own tie cell (through the global route of run 049, not yet routed in detail).
 - Power grid. The M8 pairs run from edge to edge since run 025. On the trial route sign-off reads 6.97% static drop on VDD (48.8 mV, the strip above and between the lane macros, y = 150 to 185 um, is 45 to 49 mV across the whole width) and 9.74% on VSS (68.2 mV at the tag tables of lanes 1 and 2 in the middle band), against 3%, with most of the core at 17 to 30 mV on either rail; the grid group passes (old grid). Half the M8 straps have no via stack down to M5 (VDD 5 of 10, VSS 4 of 10, the north strip's VDD strap among them): each of them lies over an M6 strap of the other rail, since the M8 pitch (19.18 um) is no multiple of the M6 pitch (5.4 um), and pdngen leaves the stack out (record 044). The power-grid stage now places each pair clear of the other rail's M6 and gives all 20 straps their stacks (commit 1a510e2, checked on the pdn stage alone); with the flow's own static analysis on tree databases (not sign-off; record 047) that grid reads 6.31% on VDD and 6.27% on VSS, worst at the tag tables of lanes 1 and 2, whose current left sideways along M6. The macro straps now stack up to every M8 strap that crosses the macro (commit 21bc479), and the same analysis reads 1.57% on VDD and 2.82% on VSS on run 049's tree (worst cell 9.6 mV); sign-off has not measured it.
 
 The hand-off set is complete as a build: `make` writes GDS, abstract LEF, Liberty and SPEF at SS and FF, the netlist, one SDC per mode and the pin order. The pin order is committed as `doc/pin_order.txt`, regenerated for the pins of the current flow from the pin stage of commit 9ae757f (run 046; the later stages do not move pins), and held to each build by sign-off's `rebuilt` check. None of these views comes from a signed-off database yet, and release 1.0 is not declared.

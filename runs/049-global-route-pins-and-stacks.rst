@@ -29,7 +29,7 @@ Overflow. The spread pins (record 046) and the M6 that pdngen leaves free over t
 
 Timing. Setup on the first route is 79 ps worse than run 042's, and after repair 44 ps worse (-139.9 ps). The worst endpoint of setup repair is ``lane_awake_copy[1].arbiter_host_awake_q[1]``, launched on lane 1's branch. On the route, lane 1's gated branch has a mean arrival of 537.0 ps at SS against 479.9 to 507.2 ps for the other eleven gated branches (the tree balances them on estimated wires), so it stands about 30 to 57 ps late, more than run 042's 20 ps. On the first route of the pins-only tree (record 046) the worst paths ran from ``u_lane2.offer_any[3]`` to ``u_host3.stage_first``: one net of 57 fF with a 781 ps slew at its far pin before repair, and the lane 2 launch clock 82 ps after the host 3 capture clock. The paths after repair were not read, since the stage's report gives slack figures only. Hold repair stalled at -27.5 ps (TNS -327 ps) on ``u_req_arbiter1.waiting_record[66]`` for its last several hundred passes (RSZ-0064) and inserted 103 hold buffers.
 
-Where the lane registers stand (``runs/049/lane_registers.tcl`` on the tree database). Each lane's completion backlog (396 flops) and offer registers (198 flops), which offer completions to all eight hosts, sit at an outer edge of the middle band: lanes 0 and 1 at x = 3 to 49 um, lanes 2 and 3 at x = 245 to 292 um (y = 61 to 122 um), not in the middle of the die that their eight destinations surround. The root-level gate of a lane stands at the mean of its sinks, so lane 1's gated branch spans x = 0 to 160 um (736 of its 2,013 sinks at x < 40 um, its gate at x = 68 um) and lane 2's x = 140 to 300 um. That fits both the lane-to-host offer paths as the worst setup class and lane 1's late branch on the route; it is a reading of the placement, not a tested cause, and why the placer takes these registers to the edges was not found.
+Where the lane registers stand (``runs/049/lane_registers.tcl`` on the tree database). Each lane's completion backlog (396 flops) and offer registers (198 flops), which offer completions to all eight hosts, sit at an outer edge of the middle band: lanes 0 and 1 at x = 3 to 49 um, lanes 2 and 3 at x = 245 to 292 um (y = 61 to 122 um), not in the middle of the die that their eight destinations surround. The root-level gate of a lane stands at the mean of its sinks, so lane 1's gated branch spans x = 0 to 160 um (736 of its 2,013 sinks at x < 40 um, its gate at x = 68 um) and lane 2's x = 140 to 300 um. That fits both the lane-to-host offer paths as the worst setup class and lane 1's late branch on the route; it is a reading of the placement, not a tested cause. A likely reason for the place, by reasoning only: an offer bit's net reaches all eight hosts, from x = 20 to 275 um, so its bounding box spans the die's width wherever the register stands between them, and the placer's wire-length model (half-perimeter) does not pull the register toward the middle while density pushes it out. The backlog follows the offer registers that it feeds. A region for each lane's backlog and offer registers in the middle of the die is the next trial.
 
 Static drop of this tree database, with the analysis of record 047 (``runs/047/ir.tcl``) on the flow's own grid: 1.57% on VDD (11.0 mV, lane 1's tag table) and 2.82% on VSS (19.7 mV, lane 2's tag table); the worst standard cells read 8.6 mV on VDD and 9.6 mV on VSS. This is not a sign-off figure.
 

@@ -58,3 +58,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 048,2026-12-24,c375f05,route,,,,592,,,probe: router with MALLOC_ARENA_MAX=2 on run 042 global route; pin access 45 min 38 s (run 044: 5 min 46 s); 16.4 GB at 10% of iteration 0 (16.8); stopped at 23.7 GB; arenas are not the cause
 049,2026-12-25,95e6ae1,groute,-139.9,-102131.3,-21.7,410,,,make global-route from the power grid: spread pins and macro M5-M8 stacks; placement -2.3 ps densest 82%; first route 386 (M6 301); after repair SS -139.9 FF hold -21.7; 330 markers (lane band y 140-160, middle band, hosts 2-3 pair); lane 1 branch 30-57 ps late; trial drop 1.57/2.82%
 050,2026-12-25,a21ad68,place,-110.6,-3997.8,,,,19311.3,CI (bash .ci/run) on a clean clone with an empty HOME: 5 passed 0 failed; fresh synthesis orders insbuf's alias buffers differently (two fresh runs differ too) so placement differs from run 049 (-2.3 ps): 126302 cells densest 83%
+051,2026-12-25,14421ee,place,-76.9,-314.4,,,,19605.4,trial: regions mid-die (x 95-199 y 62-82) for each lane's backlog and offer registers on run 049's netlist at 8 threads; registers moved but placement -76.9 ps TNS -314.4 ps (run 049: -2.3) 128544 cells 6 bins over 85%; not taken

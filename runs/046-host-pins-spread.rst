@@ -31,7 +31,7 @@ setup SS / FF     -310.5 / +10.6 ps                               -444.1 / -121.
 hold SS / FF      -41.0 / -52.9 ps                                -51.2 / -82.1 ps
 ================  ==============================================  ==========================================
 
-Spread pins cut the first route's overflow to a third, the fewest of any run (run 042: 599), and it left the hosts' front ends: host 7's 10 um columns carry 6 overflowing edges instead of 362. What remains lies around the page-table pair of hosts 2 and 3 and above it, where the host band meets the middle band. Setup on the first route is worse by 134 ps at SS and turned negative at FF; the paths were not read, because the run was stopped after its first route to take the next grid change (record 047) into the same global route (record 049). The run 045 pins column is a trial outside make (``BARV_THREADS=4``, from the make placement of run 045's flow at eight threads), which ran on through the repairs of the stage: setup repair left -126.6 ps at SS on 2,333 endpoints (the same step of run 049 left -137.7 ps on 2,472), and its hold repair was still running at -32.1 ps after more than 1,600 passes when this record was written.
+Spread pins cut the first route's overflow to a third, the fewest of any run (run 042: 599), and it left the hosts' front ends: host 7's 10 um columns carry 6 overflowing edges instead of 362. What remains lies around the page-table pair of hosts 2 and 3 and above it, where the host band meets the middle band. Setup on the first route is worse by 134 ps at SS and turned negative at FF; the paths were not read, because the run was stopped after its first route to take the next grid change (record 047) into the same global route (record 049). The run 045 pins column is a trial outside make (``BARV_THREADS=4``, from the make placement of run 045's flow at eight threads), which ran on through the repairs of the stage: setup repair left -126.6 ps at SS on 2,333 endpoints (the same step of run 049 left -137.7 ps on 2,472), and the stage ended at 01:56 by the machine's clock with 1,475 overflowing edges and 961 markers, SS -184.0 ps (TNS -92.5 ns), hold +17.7 ps at SS and -12.0 ps at FF. Run 049, with the spread pins and the macro stacks, ended the same stage at 410 edges and 330 markers, SS -139.9 ps, FF hold -21.7 ps.
 
 Run 045's overflow on the new grid (1,326) is more than twice run 042's on the old one (599); the new grid's stacks under every M8 strap, the ties and the placement all changed between them, and their shares were not separated.
 

@@ -65,7 +65,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-add_pdn_connect -grid core -layers {M5 M8}
+# Each stack from an M5 strap to an M8 strap fills the crossing with cuts, 24 rows tall, so its
+# M6 and M7 pads are as tall as the M8 strap (1.6 um). Every crossing along an M8 strap then
+# closed all the M6 tracks under it, every 2.7 um in the core and every 1.1 um over a macro,
+# and M6, the only free horizontal layer over the macros, carried 301 of the 386 overflowing
+# edges of run 049's first route, many of them at zero capacity over the lane macros. Four rows
+# of cuts in the core and two over the macros, which carry less current, leave pads that close
+# one to three tracks: the same tree database then routed with 66 overflowing edges, 21 on M6
+# (record 052).
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 4
 
 # Default via arrays between M8 and M9 break the cut spacing of the kit's rule deck.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -84,7 +92,7 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 0.540
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8}
+add_pdn_connect -grid macros -layers {M5 M8} -max_rows 2
 
 pdngen
 check_power_grid -net VDD

@@ -126,6 +126,22 @@ global_route -congestion_report_file $build_dir/route_congestion.rpt -congestion
 estimate_parasitics -global_routing
 report_corner_slack $report "global route"
 report_branches $report "global route"
+# The worst paths of each route, read by class before the next run. The stage's report alone gave
+# slack figures, and run 049's paths after repair were read only by a second route (record 052).
+proc report_route_paths {file label} {
+  set channel [open $file a]
+  puts $channel "== $label: setup at SS, worst path to each of the 60 worst endpoints"
+  close $channel
+  report_checks -corner ss -path_delay max -group_path_count 60 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $file
+  set channel [open $file a]
+  puts $channel "== $label: hold at FF, worst path to each of the 20 worst endpoints"
+  close $channel
+  report_checks -corner ff -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $file
+}
+file delete -force $build_dir/global_route_paths.rpt
+report_route_paths $build_dir/global_route_paths.rpt "first route"
 
 # repair on global-route wires
 # The wires of the route are longer than the placement's estimate, and the repairs of the tree
@@ -155,6 +171,7 @@ global_connect
 estimate_parasitics -global_routing
 report_corner_slack $report "after repair"
 report_branches $report "after repair"
+report_route_paths $build_dir/global_route_paths.rpt "after repair"
 
 set overflow 0
 if {[file exists $build_dir/route_congestion.rpt]} {

@@ -70,9 +70,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # closed all the M6 tracks under it, every 2.7 um in the core and every 1.1 um over a macro,
 # and M6, the only free horizontal layer over the macros, carried 301 of the 386 overflowing
 # edges of run 049's first route, many of them at zero capacity over the lane macros. Four rows
-# of cuts in the core and two over the macros, which carry less current, leave pads that close
-# one to three tracks: the same tree database then routed with 66 overflowing edges, 21 on M6
-# (record 052).
+# of cuts in the core and two over the SRAMs leave pads that close one to three tracks: the same
+# tree database then routed with 66 overflowing edges, 21 on M6, where the core's four rows
+# alone left the flow's static drop unchanged (record 052).
 add_pdn_connect -grid core -layers {M5 M8} -max_rows 4
 
 # Default via arrays between M8 and M9 break the cut spacing of the kit's rule deck.
@@ -87,13 +87,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # and 19.7 mV on VSS (record 047). The macros obstruct M1 to M4 only, so the stacks fit over them.
 # pdngen then leaves the core's M6 straps off the macros, which the stacks alone feed (a tag table
 # has 8 VDD and 4 VSS stacks), and those M6 tracks are free for signals.
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $halo_blank $halo_blank $halo_blank $halo_blank] -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 0.540
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -max_rows 2
-
+# The SRAMs' stacks have two rows of cuts, so that their pads close one M6 track each; the tag
+# tables, which stand in the middle band and have the fewest stacks, keep the full stacks. With
+# two rows on every macro the flow's static analysis read 5.83% on VSS at the tag tables, and
+# with the tag tables' stacks full 2.80% (record 052).
+foreach {grid masters rows} [list srams {fakeram7_256x32 fakeram7_64x256} 2 regfiles {fakeregfile_64x64} 0] {
+  define_pdn_grid -name $grid -macro -cells $masters -voltage_domains CORE \
+    -halo [list $halo_blank $halo_blank $halo_blank $halo_blank] -grid_over_boundary
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 0.540
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  if {$rows} {
+    add_pdn_connect -grid $grid -layers {M5 M8} -max_rows $rows
+  } else {
+    add_pdn_connect -grid $grid -layers {M5 M8}
+  }
+}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -59,75 +59,9 @@ foreach group [[ord::get_db_block] getGroups] {
 }
 puts "front-end cells padded: $padded"
 
-# lane completion anchors
-# Each lane's completion backlog and offer registers offer completions to all eight hosts, whose
-# completion stages stand side by side across the die's width. The bounding box of an offer net
-# spans that width wherever the register stands between them, so its length does not pull the
-# register toward the middle, and density alone placed the registers of lanes 0 and 1 at x = 3
-# to 49 um and those of lanes 2 and 3 at x = 245 to 292 um (run 049). The offer paths were then
-# the worst class on the route, and lane 1's gated branch spanned 160 um. During global placement
-# each of these registers is pulled toward a point in the middle band by a two-pin net from its
-# scan input, which the stitch stage connects only later, to a temporary block pin at that point.
-# The points stand 17 um apart around the core's centre in lane order, each on the side of its
-# lane's tag table, and 6 um below the tag tables, above the hosts' completion stages.
-proc lane_anchors {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set centre [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-  set tag_bottom ""
-  foreach inst [$block getInsts] {
-    if {[string match u_lane*.u_tag_table.u_macro [$inst getName]]} {
-      set bottom [expr {double([[$inst getBBox] yMin]) / $dbu}]
-      if {$tag_bottom eq "" || $bottom < $tag_bottom} {
-        set tag_bottom $bottom
-      }
-    }
-  }
-  if {$tag_bottom eq ""} {
-    error "place: no tag table found"
-  }
-  set y [expr {round(($tag_bottom - 6.0) * $dbu)}]
-  set layer [[[ord::get_db] getTech] findLayer M4]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^u_lane(\d)\.(backlog|offer)\\?\[} [$inst getName] -> lane]} continue
-    set si [$inst findITerm SI]
-    if {$si eq "NULL"} {
-      error "place: [$inst getName] has no scan input"
-    }
-    set x [expr {round(($centre + ($lane - 1.5) * 17.0) * $dbu)}]
-    $si disconnect
-    set net [odb::dbNet_create $block lane_anchor_$count]
-    $si connect $net
-    set bterm [odb::dbBTerm_create $net lane_anchor_$count]
-    $bterm setIoType INPUT
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer [expr {$x - 20}] [expr {$y - 20}] [expr {$x + 20}] [expr {$y + 20}]
-    $bpin setPlacementStatus PLACED
-    incr count
-  }
-  if {$count != 2376} {
-    error "place: $count lane registers anchored, 2,376 expected"
-  }
-  puts [format "lane anchors: %d registers, y = %.2f um" $count [expr {double($y) / $dbu}]]
-}
-lane_anchors
-
 # global placement
 # Timing-driven at the slow corner with ideal clocks, against the real 943.4 ps period.
 global_placement -timing_driven -routability_driven -density $place_density
-
-# The scan inputs go back to scan_en, as the swap stage left them. The anchor pins and nets stay
-# unconnected until the stage ends, since the timer still holds them.
-set scan_enable [[ord::get_db_block] findNet scan_en]
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![string match lane_anchor_* [$bterm getName]]} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    $iterm disconnect
-    $iterm connect $scan_enable
-  }
-}
 
 # tie cells
 # Synthesis maps each constant to a single tie cell (hilomap -singleton), so one TIEHI drove
@@ -190,13 +124,5 @@ report_wns
 report_tns
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $build_dir/place_timing.rpt
-
-# The anchor pins and nets go last, with no timing after them.
-foreach bterm [$block getBTerms] {
-  if {![string match lane_anchor_* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  odb::dbBTerm_destroy $bterm
-  odb::dbNet_destroy $net
-}
 
 write_db $build_dir/7_place.odb

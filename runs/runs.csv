@@ -14,7 +14,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 106,2026-12-22,6257dad+,cts,-79.5,-128.1,9.5,,,,placement of run 006 that met the clock; setup repaired on 1162 endpoints; 6894 hold buffers; worst miss on scan_out[9] from a reordered chain end; not routed
 107,2026-12-22,6257dad,cts,,,,,,,idle ratio check on the netlist of 105 with every root-level gate held open: 69.62% FAIL as it must
 008,2026-12-22,73e5792+,groute,-1093.3,-3144937,,2290,,17784.9,tag tables moved to the centre ends of their lane slices; overflow 5974 to 2290; worst path the completion crossbar from lane 3 to host 0
-108,2026-12-22,312f5c0+,route,-349.3,-170593.3,-166.6,0,0,,trial netlist; 50 congestion iterations cleared 37 places; detailed route 0 violations in 64 min at 31.9 GB peak; database lost to a bug in the figures, now written first
+108,2026-12-22,312f5c0+,route,-349.3,-170593.3,-166.6,0,0,,trial netlist; 50 congestion iterations cleared 37 places; detailed route 0 violations in 64 min at 31.9 GB peak; database lost to a bug in the figures; now written first
 009,2026-12-22,95b4bfb,place,-83.8,-1014,,,,,local copies of the gate enables; 101630 cells; design area 29449 um2 with macros; worst path the completion crossbar from lane 0 to host 7; floorplan check and early sign-off passed
 010,2026-12-22,d22a8db,place,-46.1,-1305,,,,19295.1,host completion stage and four-entry queue; 114306 cells synthesized; worst paths from lane 0 ownership table to its offer registers; floorplan check and early sign-off passed
 011,2026-12-22,d22a8db,cts,-48.9,-1210,14.0,1417,,,12 chains of 2106 and 2107; 6614 hold buffers; global route of the placement overflows 1417 beside the middle page-table pairs and misses by 693 ps on crossbar wire slew; route stage now repairs on global-route wires
@@ -56,6 +56,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 046,2026-12-24,9ae757f,groute,-444.1,,-82.1,451,,19286.2,host pins in bit order over each host's whole span; placement -35.3 ps TNS -98.0 ps densest 82%; first route 451 overflow (M6 257 M4 106) against 1326 with run 045 pins (trial); stopped after the first route for record 049
 047,2026-12-24,21bc479,pdn,,,,,,,trial outside sign-off: static drop on tree databases (TT; activity 0.1; specification macro powers); old pairs 7.69/11.00%; pairs clear of M6 6.31/6.27% at lane 1-2 tag tables; macro M5 stacked to M8 1.89/2.82%
 048,2026-12-24,c375f05,route,,,,592,,,probe: router with MALLOC_ARENA_MAX=2 on run 042 global route; pin access 45 min 38 s (run 044: 5 min 46 s); 16.4 GB at 10% of iteration 0 (16.8); stopped at 23.7 GB; arenas are not the cause
-049,2026-12-25,95e6ae1,groute,-139.9,-102131.3,-21.7,410,,,make global-route from the power grid: spread pins and macro M5-M8 stacks; placement -2.3 ps densest 82%; first route 386 (M6 301); after repair SS -139.9 FF hold -21.7; 330 markers (lane band y 140-160, middle band, hosts 2-3 pair); lane 1 branch 30-57 ps late; trial drop 1.57/2.82%
+049,2026-12-25,95e6ae1,groute,-139.9,-102131.3,-21.7,410,,,make global-route from the power grid: spread pins and macro M5-M8 stacks; placement -2.3 ps densest 82%; first route 386 (M6 301); after repair SS -139.9 FF hold -21.7; 330 markers (lane band y 140-160; middle band; hosts 2-3 pair); lane 1 branch 30-57 ps late; trial drop 1.57/2.82%
 050,2026-12-25,a21ad68,place,-110.6,-3997.8,,,,19311.3,CI (bash .ci/run) on a clean clone with an empty HOME: 5 passed 0 failed; fresh synthesis orders insbuf's alias buffers differently (two fresh runs differ too) so placement differs from run 049 (-2.3 ps): 126302 cells densest 83%
 051,2026-12-25,14421ee,place,-76.9,-314.4,,,,19605.4,trial: regions mid-die (x 95-199 y 62-82) for each lane's backlog and offer registers on run 049's netlist at 8 threads; registers moved but placement -76.9 ps TNS -314.4 ps (run 049: -2.3) 128544 cells 6 bins over 85%; not taken
+052,2026-12-25,20ccbd0,groute,-236.6,-235721.7,-64.6,130,,,trial: grid rebuilt on run 049's tree then first route only (1 thread); M5-M8 stacks at 24 rows closed M6 under every M8 strap; rows core/SRAMs/tag tables 4/2/24 (grid C): 130 edges (M6 83) vs 386 (M6 301) and own drop 2.19/2.80%; 4/2/2: 66 edges but VSS 5.83%; 4/24/24: 198; grid C taken (ca78ebd); record 052
+053,2026-12-25,20ccbd0,groute,-308.6,-450862.9,-59.8,1274,,19543.2,trial: lane backlog and offer registers pulled mid-die by temporary two-pin nets during global placement (4 threads); placement -31.7 ps TNS -1637 ps 129143 cells; first route on the old grid 1274 edges (M6 903) vs 386 and wire length +10% for SS -308.6 vs -354.4 ps; not taken; record 052

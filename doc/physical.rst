@@ -110,6 +110,8 @@ On the tree database of run 027 two causes were separated. The global-route stag
 
 The overflow left inside the front ends of hosts 5 and 7 came from the pins (record 046). The pin placer packed each host's pins from the west end of its region in name order, so hosts 4 to 7 filled 19.1 of their 24.5 um, the completion buses stood beside the page table, and each front end leaned against the table's keep-out with an empty strip at the far end. With each host's pins spread in bit order over its whole span, the first route on the same grid fell from 1,326 overflowing edges to 451, and host 7's columns from 362 edges to 6. The macro stacks of the power grid then left M6 free over the macros (M6 capacity up by 3.6%), and the first route of run 049 overflows 386 edges (M6 301, M4 48, M2 18), 410 at the end of the stage with 330 markers: in the lane band at y = 140 to 160 um, in the middle band at y = 80 to 100 um and at the top of the host band around the page-table pair of hosts 2 and 3. That is still overflow, so the class is open.
 
+Most of that M6 overflow stood under the M8 straps, whose stacks down to M5 closed M6 at every crossing (see "Power grid"). With the stacks capped, run 049's tree database routes with 130 edges (record 052). The same flow then placed the netlist anew and its first route overflowed 832 edges, 223 of them in host 5's front end, whose column beside the page-table keep-out reached 99% after the tree (run 054). The density of that column changes from placement to placement and is not yet bounded by the flow.
+
 Placement density
 -----------------
 
@@ -147,17 +149,22 @@ layer  use                 width (um)   pitch (um)   connection
 M1     rails on the rows   0.018        0.54         to M2
 M2     rails on the rows   0.018        0.54         to M5
 M5     lower straps        0.12         5.4          to M6, and to M8 through stacked V5 to V7
+                                                     of four rows of cuts
 M6     lower straps        0.288        5.4          to M5
 M7     via stacks only     none         none         part of the M5 to M8 stacks
 M8     upper mesh          1.6          16.2-21.6    to M9 (cut pitch 0.114)
 M9     upper mesh, pins    1.6          20.0         block supply pins
 M5     macro straps        0.12         2.16         over the M4 supply pins of every macro, to M6
-                                                     and to each M8 strap that crosses the macro
+                                                     and to each M8 strap that crosses the macro,
+                                                     through two rows of cuts over the SRAMs and
+                                                     full stacks over the tag tables
 =====  ==================  ===========  ===========  =============================================
 
 M6 and M8 both run east to west and never cross, so the upper mesh is reached from the M5 straps through stacks on M6 and M7. The macros cut the core M5 straps, so the strip above the lane pairs (y = 174 to 183.6 um) and the port band below the page tables reach M8 only through straps of their own. The ten M8 pairs are therefore spread from about 2 um inside the south core edge to about 5 um inside the north one, each moved to the nearest place where its straps stand clear of the other rail's M6 straps (16.2 to 21.6 um apart). With a 20 um pitch counted from the south edge the north strip had a VDD strap but no VSS strap, and sign-off run 016 read its peak VSS drop there (111 mV at x = 161.6 um, y = 182 um). Signals keep every M7 track. Each macro has its own M5 straps at 2.16 um across its horizontal M4 supply pins, joined to the core M6. On the trial route of run 044, with the pairs 19.18 um apart, only 5 of the 10 VDD M8 straps and 6 of the 10 VSS straps had via stacks down to M5: a stack lands an M6 pad as tall as the M8 strap, and pdngen leaves out every stack whose pad would cross an M6 strap of the other rail. The north strip's VDD strap was one, and sign-off read 6.97% on VDD there. Placed clear of the other rail's M6 (the VSS strap's lower edge 5.865 um plus a multiple of 5.4 um over the die's edge, 0.85 um from the nearest M6 strap of the other rail on either side), every strap gets its stacks (commit 1a510e2, pdn stage alone). Each newly joined strap takes about 25 M6 tracks along its length at the M5 crossings; that cost and the new drop are not yet measured by sign-off.
 
 The drop of the new grid was then measured outside sign-off (record 047), with the flow's own static analysis on the tree database: the typical corner, an activity of 0.1 on every net, the specification's macro powers, and the M9 straps as ideal supplies. The old pairs gave 7.69% on VDD and 11.00% on VSS; the pairs clear of M6 gave 6.31% and 6.27%, with the worst nodes of both rails at the tag tables of lanes 1 and 2 (44 mV) and no cell above 23 mV. A macro's current then left its M5 straps along M6 to the core M5 straps beyond its halo, and those two tables stand 4 um apart with no core strap between them. The macro straps now also stack up to every M8 strap that crosses the macro (the macros obstruct M1 to M4 only), which gave 1.89% on VDD (13.2 mV, cells in the north strip) and 2.82% on VSS (19.7 mV, lane 2's tag table) on the same database. That is under the 3% of sign-off but above the block's share of 1.5% below, whose uniform estimate left out the macros' current; sign-off has not measured it.
+
+A full stack fills the crossing with 24 rows of cuts, so its M6 and M7 pads are as tall as the M8 strap (1.6 um). Along each M8 strap such pads stood every 2.7 um in the core and every 1.1 um over a macro, and every M6 track under the strap was closed there. M6 is the only horizontal layer over the macros, which obstruct M1 to M4, and it carried 301 of the 386 overflowing edges of run 049's first route, many of them edges of zero capacity over the lane macros (record 052). The core's stacks now have four rows of cuts and the SRAMs' two, which leave pads that close one to three tracks. The tag tables keep their full stacks: with two rows they read 5.83% on VSS in the flow's own analysis, since a tag table has only four VSS stacks. On run 049's tree database rebuilt with this grid, the first route overflows 130 edges (M6 83, all 42 edges of zero capacity over the tag tables) against 386, and the own analysis reads 2.19% on VDD (at the 256x32 SRAMs) and 2.80% on VSS (at the tag tables).
 
 The static drop is estimated per layer from a uniform load, with the kit's layer resistances. The load taken is 100 mW of cells and macros in the core (2.0 W/mm2, 2.8 A/mm2 at 0.7 V), which is above the macros' 26.8 mW of the specification plus a standard-cell estimate. A strap that carries the current of its own band and is fed at both ends every L drops i L^2 r / 8.
 

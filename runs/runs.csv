@@ -61,3 +61,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 051,2026-12-25,14421ee,place,-76.9,-314.4,,,,19605.4,trial: regions mid-die (x 95-199 y 62-82) for each lane's backlog and offer registers on run 049's netlist at 8 threads; registers moved but placement -76.9 ps TNS -314.4 ps (run 049: -2.3) 128544 cells 6 bins over 85%; not taken
 052,2026-12-25,20ccbd0,groute,-236.6,-235721.7,-64.6,130,,,trial: grid rebuilt on run 049's tree then first route only (1 thread); M5-M8 stacks at 24 rows closed M6 under every M8 strap; rows core/SRAMs/tag tables 4/2/24 (grid C): 130 edges (M6 83) vs 386 (M6 301) and own drop 2.19/2.80%; 4/2/2: 66 edges but VSS 5.83%; 4/24/24: 198; grid C taken (ca78ebd); record 052
 053,2026-12-25,20ccbd0,groute,-308.6,-450862.9,-59.8,1274,,19543.2,trial: lane backlog and offer registers pulled mid-die by temporary two-pin nets during global placement (4 threads); placement -31.7 ps TNS -1637 ps 129143 cells; first route on the old grid 1274 edges (M6 903) vs 386 and wire length +10% for SS -308.6 vs -354.4 ps; not taken; record 052
+054,2026-12-25,ca78ebd,groute,-373.9,-1113097.8,-75.9,832,,19292.6,make global-route from the power grid with capped M5-M8 stacks (grid C); placement -3.8 ps TNS -16.6 ps; tree SS -7.1 hold +13.6/+8.5; first route 832 edges (M6 336 M2 151 M4 144) with 223 markers in host 5's front end whose column beside the page-table keep-out reads 99% after the tree; stopped after the first route; record 054
+055,2026-12-25,88f8ea0,place,-21.8,-678.0,,,,19299.4,CI (bash .ci/run) on a clean clone with an empty HOME: 5 passed 0 failed in about 25 min; fresh synthesis so placement differs from run 054: 126256 cells

@@ -63,3 +63,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 053,2026-12-25,20ccbd0,groute,-308.6,-450862.9,-59.8,1274,,19543.2,trial: lane backlog and offer registers pulled mid-die by temporary two-pin nets during global placement (4 threads); placement -31.7 ps TNS -1637 ps 129143 cells; first route on the old grid 1274 edges (M6 903) vs 386 and wire length +10% for SS -308.6 vs -354.4 ps; not taken; record 052
 054,2026-12-25,ca78ebd,groute,-373.9,-1113097.8,-75.9,832,,19292.6,make global-route from the power grid with capped M5-M8 stacks (grid C); placement -3.8 ps TNS -16.6 ps; tree SS -7.1 hold +13.6/+8.5; first route 832 edges (M6 336 M2 151 M4 144) with 223 markers in host 5's front end whose column beside the page-table keep-out reads 99% after the tree; stopped after the first route; record 054
 055,2026-12-25,88f8ea0,place,-21.8,-678.0,,,,19299.4,CI (bash .ci/run) on a clean clone with an empty HOME: 5 passed 0 failed in about 25 min; fresh synthesis so placement differs from run 054: 126256 cells
+056,2026-12-25,88f8ea0,groute,-355.4,-527854.9,-88.5,115,,19299.4,trial: CI run 055's placement (fresh synthesis; grid C) through stitch and tree (4 threads) and a first route (1 thread); 115 edges (M6 72) with 30 markers in the host band and 39 at zero capacity over the tag tables; the flow's first route spans 115 to 832 edges between placements; record 056
+057,2026-12-25,ca78ebd,groute,-386.1,-453486.1,-28.9,1042,,19268.4,trial: run 054's netlist with host request and completion pins interleaved over each span (8 threads; first route 1 thread); placement -13.0 ps; first route 1042 edges with 507 markers in the host band; not taken; record 056

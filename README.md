@@ -14,7 +14,7 @@ The databases of the figures below reach a repaired global route and an unfinish
 
 - Floorplan and placement. The page-table pairs stand on the south port band with the host front ends beside them, the host pins stay out of the pair columns, the front-end regions reach the pair tops, and the east pins other than clocks and resets stand in the middle band (physical plan, "Slices and macros", "Host regions", "Pins"). The legalizer pads every front-end cell by a site. Placement ends with no 10 um bin over 85% (densest 82%), which meets the placement aim, at -2.3 ps (TNS -8.8 ps; run 049). Each host's pins are spread in bit order over its whole span, requests nearest its page table, since the pin placer had packed hosts 4 to 7 against their page tables and left their far ends empty (record 046). Placement figures repeat at a fixed thread count only for the same synthesized netlist: synthesis names the buffers that `insbuf` puts on aliased nets in a different order on each run, so a clean build places differently. The test command on a clean clone of commit a21ad68 (run 050) placed at -110.6 ps (TNS -4.0 ns, densest bin 83%) against run 049's -2.3 ps from an older synthesis of the same RTL and scripts. The global placer still reverts at the end of its routability passes (GPL-0089). With the capped stacks the same netlist placed at -3.8 ps (TNS -16.6 ps, run 054), but on a placement in which the 10 um column beside host 5's page-table keep-out reads 85 and 88% after placement and 92 and 99% after the tree (run 049: 72 and 67% after the tree); which host's column packs changes from placement to placement, and the flow does not yet bound it (record 054). The test command on a clean clone of commit 88f8ea0 passed (run 055: 5 passed, 0 failed, placement -21.8 ps).
 - Timing. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). The tree's macro clock buffers now stand beside the tree buffer that feeds them: on run 035's tree two lane 1 macro wires hung on the lane's own gate output and left the whole lane 1 branch about 60 ps late on the estimate and 125 ps late on global-route wires (runs 039, 041). With that fixed, the twelve gated branches lie within 16 ps of each other after the tree, which ends at -1.8 ps at SS (TNS -10.9 ps) and +11.5 / +9.1 ps hold (SS / FF) after 7,557 hold buffers (run 041). On global-route wires the branches stay within about 35 ps (lane 1 the latest), and after repair SS misses by 95.6 ps (TNS -44.5 ns) with FF hold at -3.5 ps (run 042; on run 035's tree: -266.5 ps and -135.1 ps with hold repair unfinished). Resistance-aware layer assignment is in the stage. In run 049, with spread pins and the macro stacks, the stage ends at -139.9 ps at SS (TNS -102.1 ns) and -21.7 ps hold at FF (+69.4 ps setup at FF); lane 1's gated branch arrives 30 to 57 ps after the other branches on the route, and the worst endpoint of setup repair is launched there (record 049). On that placement each lane's completion backlog and offer registers stand at an outer edge of the middle band (lanes 0 and 1 at x = 3 to 49 um, lanes 2 and 3 at x = 245 to 292 um), so lane 1's gated branch spans 160 um; that fits both the offer paths as the worst class and lane 1's late branch, but it is not yet tested as their cause. In run 042 the worst classes were the host completion input ports (-121.9 ps, SS corner alone), the lane-to-host offer paths (-81.0 ps) and the lane replay-queue reads (-60.9 ps); the register stage on the offer path that the closure plan allows is not made.
-- Global routing. Clocks now route on M4 to M7 (run 027). The first route of run 035's tree database overflows 673 gcell edges (M6 259, M4 217, M2 128), against 1,379 for run 025. The crossbar traffic beside the page-table pairs that caused run 025's overflow is gone (runs 027 to 031). In run 042 what was left stood inside the front ends of hosts 5 and 7, above the pairs, beside the tag tables and along the north port band (record 033). Its cause inside those front ends was the pin placer, which packed each host's pins from the west end of its region in name order; with the pins spread, the first route overflows 451 edges against 1,326 for the old pins on the same grid (record 046), and with the M6 that the macro stacks leave free over the macros, 386 (run 049: M6 301, M4 48, M2 18). It ends the stage at 410 edges and 330 markers, now in the lane band at y = 140 to 160 um, the middle band and around the page-table pair of hosts 2 and 3, no longer in the front ends. M6 held most of it because the grid's stacks from M5 to M8 had pads as tall as the M8 straps: every M6 track under an M8 strap was closed at each crossing, every 1.1 um over a macro, where M6 is the only horizontal layer. With four rows of cuts in the core's stacks and two over the SRAMs (commit ca78ebd), run 049's tree database routes with 130 edges instead of 386 (record 052), the rest mainly over the tag tables, whose stacks stay full for their drop. On its own new placement the same flow's first route overflows 832 edges (run 054), 223 of them in host 5's front end beside its page table. Lane anchors that pulled each lane's completion backlog and offer registers mid-die during global placement gained 46 ps on the first route but tripled its overflow, and were not taken (record 052).
+- Global routing. Clocks now route on M4 to M7 (run 027). The first route of run 035's tree database overflows 673 gcell edges (M6 259, M4 217, M2 128), against 1,379 for run 025. The crossbar traffic beside the page-table pairs that caused run 025's overflow is gone (runs 027 to 031). In run 042 what was left stood inside the front ends of hosts 5 and 7, above the pairs, beside the tag tables and along the north port band (record 033). Its cause inside those front ends was the pin placer, which packed each host's pins from the west end of its region in name order; with the pins spread, the first route overflows 451 edges against 1,326 for the old pins on the same grid (record 046), and with the M6 that the macro stacks leave free over the macros, 386 (run 049: M6 301, M4 48, M2 18). It ends the stage at 410 edges and 330 markers, now in the lane band at y = 140 to 160 um, the middle band and around the page-table pair of hosts 2 and 3, no longer in the front ends. M6 held most of it because the grid's stacks from M5 to M8 had pads as tall as the M8 straps: every M6 track under an M8 strap was closed at each crossing, every 1.1 um over a macro, where M6 is the only horizontal layer. With four rows of cuts in the core's stacks and two over the SRAMs (commit ca78ebd), run 049's tree database routes with 130 edges instead of 386 (record 052), the rest mainly over the tag tables, whose stacks stay full for their drop. On its own new placement the same flow's first route overflows 832 edges (run 054), 223 of them in host 5's front end beside its page table, and on the placement of a fresh synthesis 115 edges, the fewest so far (record 056): which placement the flow reaches decides the outcome, and the density of the column beside each page-table keep-out is not yet bounded. Lane anchors that pulled each lane's completion backlog and offer registers mid-die during global placement gained 46 ps on the first route but tripled its overflow, and were not taken (record 052).
 - The repair on global-route wires completes: the whole stage took 1 h 36 min at eight threads (repair_design about 33 minutes with 1,888 buffers, setup repair about 12, hold repair about 25), where on run 035's tree it was stopped unfinished after 3 h (runs 036, 042). The incremental routes are bounded to ten iterations with overflow allowed. The ECO stage has never run on a routed database. In run 049 the stage took 2 h 17 min at eight threads, hold repair about 50 minutes of it, stalled at -27.5 ps on one arbiter register for its last several hundred passes.
 - Detailed routing. Three attempts at a global route without overflow (runs 025, 027 to 031, 033 to 035) ended at 673 edges, so that class stays open with its best figure; run 042's first route has 599 and ends its repair with 592 (412 markers, mostly M6, M4 and M2). The flow's detailed route of run 042's database (run 043, eight threads, router's own bound) counted 126,674, 45,280, 44,321, 17,976 and 13,524 violations after iterations 0 to 4 (14 to 44 minutes each) and was stopped in iteration 5 without a database, so whether it converges is still not known. It took the machine's whole 48 GB (peak 47.8 GB) with swap; a probe at four threads used the same memory, so the thread count is not the way out, and with the allocator held to two arenas it used 16.4 GB at 10% of iteration 0 against 16.8 GB (record 048), so neither is the allocator. Run 049's global route has not been routed in detail, since it still overflows.
 - Trial route (run 044). The router's 13,524 violations lie 85% in the front ends of hosts 5, 7 and 3, where one 10 um column beside each page table's pin keep-out holds the host's completion-slot store at 82% after placement and 88 to 92% after the tree and the repairs. On the extracted wires setup misses by 306.9 ps at SS (8,111 of 52,374 endpoints, worst from `u_lane1.offer_any` to `u_host5.stage_first`, whose wires through host 5's front end have slews up to 506 ps) and by 26.0 ps at FF; hold misses by 20.1 ps at SS and 27.6 ps at FF. The constants of the netlist were each one tie cell, so one TIEHI drove 267 pins with a 10 ns slew; the placement stage now gives each load its own tie cell (through the global route of run 049, not yet routed in detail).
@@ -29,7 +29,7 @@ Open items, each listed in `signoff/pending` where the sign-off command measures
 - Throughput. The workload forwards 3,710 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
 - Bench weaknesses. Two mutants of the draw survive, both faults in filter entry 6, which the ports cannot reach. They are listed in the verification document.
 - Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan, and the limits' cell ceiling is 1.5 times the synthesized count.
-- Routing. The last repaired global route overflows 410 gcell edges (330 markers, run 049 at commit 95e6ae1; run 042: 592). The current flow's first route overflows 832 edges on its own placement (run 054, stopped there) and 130 on run 049's tree database (record 052); the class stays open. The flow's detailed route stood at 13,524 violations after five iterations and was stopped (run 043); the same route bounded at iteration 4 is the only routed database of the flow, a trial (run 044).
+- Routing. The last repaired global route overflows 410 gcell edges (330 markers, run 049 at commit 95e6ae1; run 042: 592). The current flow's first route overflows 832 edges on its own placement (run 054, stopped there), 130 on run 049's tree database (record 052) and 115 on the placement of a fresh synthesis (record 056); the class stays open. The flow's detailed route stood at 13,524 violations after five iterations and was stopped (run 043); the same route bounded at iteration 4 is the only routed database of the flow, a trial (run 044).
 - Timing. The current flow misses by 1.8 ps at SS after the tree (run 041), on global-route wires after repair by 95.6 ps at SS and 3.5 ps in hold at FF (run 042), and on the extracted trial route by 306.9 ps at SS, 26.0 ps at FF and 27.6 ps in hold at FF (run 044). On run 049's global route after repair it misses by 139.9 ps at SS and 21.7 ps in hold at FF; the worst classes there are the hosts' completion-stage select, the lane-to-host offers, the request arbiters' grant return to the host queues and the hosts' completion-ready port, and the lane branches arrive about 40 ps after most host branches on route wires (records 052, 054). The ECO stage has not run on a routed database.
 - Sign-off. On the trial route of run 044 a partial run (`--only slack,clocks,electrical,power,ir,placement,grid,antenna,routing`) passed placement, power and grid and left slack, electrical, ir and clocks open (see Targets; clocks: port-register skew 56.4 ps at SS against 47.2 ps, one collar register's clock slew 82.4 ps at TT against 60 ps); its routing group had not ended after about 2 h 45 min and was stopped, so it printed no verdict; drc, lvs and the function, logic and project groups were not run on it.
 

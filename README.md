@@ -64,7 +64,7 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | idle power ratio | at most 15% | 2.48% (2.63 mW idle, of which 1.48 mW clock network, 0.85 sequential, 0.29 combinational, against 105.7 mW in the workload), TT with SS extraction, 35.9% of pins annotated, netlist of the trial route of run 044 (run 015: 2.46%) | `make check-idle-ratio` |
 | static IR drop | at most 3% per rail; the block keeps 1.5% (physical plan) | 6.97% VDD (48.8 mV, north strip), 9.74% VSS (68.2 mV, tag tables of lanes 1 and 2) (FAIL), sign-off's ir group on the trial route of run 044 (old grid) at the workload's 172 mW; run 015: 5.42% and 15.85%. Not sign-off, the flow's own static analysis (TT, activity 0.1, 116 mW, record 047's script) on run 049's tree: 1.57% VDD, 2.82% VSS with the grid of commit 95e6ae1; 2.19% VDD, 2.80% VSS with the current grid's capped stacks (commit ca78ebd, record 052) | `signoff run` |
 | clock tree, SS and FF | setup and hold met | SS -7.1 ps, TNS -21.9 ps; hold +13.6 ps SS, +8.5 ps FF, estimated wires (run 054, commit ca78ebd); run 049: SS -0.5 ps, hold +19.4 / +8.3 ps | `make cts`, records 041, 049, 054 |
-| global route | no overflow | current flow: 832 overflowing gcell edges in the first route (run 054, commit ca78ebd, stopped after it), 130 on run 049's tree database (record 052); last repaired route: 386 in the first route, 410 after repair (330 markers), SS -139.9 ps (TNS -102.1 ns) and hold -21.7 ps at FF (run 049, commit 95e6ae1) | `make global-route`, records 042, 046, 049, 052, 054 |
+| global route | no overflow | current flow: 832 overflowing gcell edges in the first route (run 054, commit ca78ebd, stopped after it), 130 on run 049's tree database (record 052), 115 on the placement of a fresh synthesis (record 056); last repaired route: 386 in the first route, 410 after repair (330 markers), SS -139.9 ps (TNS -102.1 ns) and hold -21.7 ps at FF (run 049, commit 95e6ae1) | `make global-route`, records 042, 046, 049, 052, 054 |
 | detailed route | 0 violations | no finished route of the flow; on run 042's global route: 126,674 / 45,280 / 44,321 / 17,976 / 13,524 violations after iterations 0 to 4, peak 47.8 GB at eight threads (runs 043, 044); the trial of run 044 stops there and writes its database | `make route`, record 043 |
 | setup and hold on routed wires | not negative at SS and FF | SS -306.9 ps (8,111 of 52,374 endpoints), FF -26.0 ps; hold -20.1 ps SS, -27.6 ps FF (300 endpoints), extracted wires of the trial route of run 044 | `flow/views.tcl`, sign-off `slack` |
 | slew, capacitance, fanout | within Liberty's and the SDC's limits | 1,898 pins over the slew limit at SS, worst 10.03 ns on the reset synchronizers' tied pins (one TIEHI for 267 pins; the placement stage gives each load its own tie since commit 15a143f), trial route of run 044 | sign-off `electrical` |

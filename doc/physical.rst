@@ -164,7 +164,7 @@ M6 and M8 both run east to west and never cross, so the upper mesh is reached fr
 
 The drop of the new grid was then measured outside sign-off (record 047), with the flow's own static analysis on the tree database: the typical corner, an activity of 0.1 on every net, the specification's macro powers, and the M9 straps as ideal supplies. The old pairs gave 7.69% on VDD and 11.00% on VSS; the pairs clear of M6 gave 6.31% and 6.27%, with the worst nodes of both rails at the tag tables of lanes 1 and 2 (44 mV) and no cell above 23 mV. A macro's current then left its M5 straps along M6 to the core M5 straps beyond its halo, and those two tables stand 4 um apart with no core strap between them. The macro straps now also stack up to every M8 strap that crosses the macro (the macros obstruct M1 to M4 only), which gave 1.89% on VDD (13.2 mV, cells in the north strip) and 2.82% on VSS (19.7 mV, lane 2's tag table) on the same database. That is under the 3% of sign-off but above the block's share of 1.5% below, whose uniform estimate left out the macros' current; sign-off has not measured it.
 
-A full stack fills the crossing with 24 rows of cuts, so its M6 and M7 pads are as tall as the M8 strap (1.6 um). Along each M8 strap such pads stood every 2.7 um in the core and every 1.1 um over a macro, and every M6 track under the strap was closed there. M6 is the only horizontal layer over the macros, which obstruct M1 to M4, and it carried 301 of the 386 overflowing edges of run 049's first route, many of them edges of zero capacity over the lane macros (record 052). The core's stacks now have four rows of cuts and the SRAMs' two, which leave pads that close one to three tracks. The tag tables keep their full stacks: with two rows they read 5.83% on VSS in the flow's own analysis, since a tag table has only four VSS stacks. On run 049's tree database rebuilt with this grid, the first route overflows 130 edges (M6 83, all 42 edges of zero capacity over the tag tables) against 386, and the own analysis reads 2.19% on VDD (at the 256x32 SRAMs) and 2.80% on VSS (at the tag tables).
+A full stack fills the crossing with 24 rows of cuts, so its M6 and M7 pads are as tall as the M8 strap (1.6 um). Along each M8 strap such pads stood every 2.7 um in the core and every 1.1 um over a macro, and every M6 track under the strap was closed there. M6 is the only horizontal layer over the macros, which obstruct M1 to M4, and it carried 301 of the 386 overflowing edges of run 049's first route, many of them edges of zero capacity over the lane macros (record 052). The core's stacks now have four rows of cuts and the SRAMs' two, which leave pads that close one to three tracks. The tag tables keep their full stacks: with two rows they read 5.83% on VSS in the flow's own analysis, and with eight 3.73% (record 058), since a tag table has only four VSS stacks. On run 049's tree database rebuilt with this grid, the first route overflows 130 edges (M6 83, all 42 edges of zero capacity over the tag tables) against 386, and the own analysis reads 2.19% on VDD (at the 256x32 SRAMs) and 2.80% on VSS (at the tag tables).
 
 The static drop is estimated per layer from a uniform load, with the kit's layer resistances. The load taken is 100 mW of cells and macros in the core (2.0 W/mm2, 2.8 A/mm2 at 0.7 V), which is above the macros' 26.8 mW of the specification plus a standard-cell estimate. A strap that carries the current of its own band and is fed at both ends every L drops i L^2 r / 8.
 

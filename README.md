@@ -18,7 +18,7 @@ The databases of the figures below reach a repaired global route and an unfinish
 - The repair on global-route wires completes: the whole stage took 1 h 36 min at eight threads (repair_design about 33 minutes with 1,888 buffers, setup repair about 12, hold repair about 25), where on run 035's tree it was stopped unfinished after 3 h (runs 036, 042). The incremental routes are bounded to ten iterations with overflow allowed. The ECO stage has never run on a routed database. In run 049 the stage took 2 h 17 min at eight threads, hold repair about 50 minutes of it, stalled at -27.5 ps on one arbiter register for its last several hundred passes.
 - Detailed routing. Three attempts at a global route without overflow (runs 025, 027 to 031, 033 to 035) ended at 673 edges, so that class stays open with its best figure; run 042's first route has 599 and ends its repair with 592 (412 markers, mostly M6, M4 and M2). The flow's detailed route of run 042's database (run 043, eight threads, router's own bound) counted 126,674, 45,280, 44,321, 17,976 and 13,524 violations after iterations 0 to 4 (14 to 44 minutes each) and was stopped in iteration 5 without a database, so whether it converges is still not known. It took the machine's whole 48 GB (peak 47.8 GB) with swap; a probe at four threads used the same memory, so the thread count is not the way out, and with the allocator held to two arenas it used 16.4 GB at 10% of iteration 0 against 16.8 GB (record 048), so neither is the allocator. Run 049's global route has not been routed in detail, since it still overflows.
 - Trial route (run 044). The router's 13,524 violations lie 85% in the front ends of hosts 5, 7 and 3, where one 10 um column beside each page table's pin keep-out holds the host's completion-slot store at 82% after placement and 88 to 92% after the tree and the repairs. On the extracted wires setup misses by 306.9 ps at SS (8,111 of 52,374 endpoints, worst from `u_lane1.offer_any` to `u_host5.stage_first`, whose wires through host 5's front end have slews up to 506 ps) and by 26.0 ps at FF; hold misses by 20.1 ps at SS and 27.6 ps at FF. The constants of the netlist were each one tie cell, so one TIEHI drove 267 pins with a 10 ns slew; the placement stage now gives each load its own tie cell (through the global route of run 049, not yet routed in detail).
-- Power grid. The M8 pairs run from edge to edge since run 025. On the trial route sign-off reads 6.97% static drop on VDD (48.8 mV, the strip above and between the lane macros, y = 150 to 185 um, is 45 to 49 mV across the whole width) and 9.74% on VSS (68.2 mV at the tag tables of lanes 1 and 2 in the middle band), against 3%, with most of the core at 17 to 30 mV on either rail; the grid group passes (old grid). Half the M8 straps have no via stack down to M5 (VDD 5 of 10, VSS 4 of 10, the north strip's VDD strap among them): each of them lies over an M6 strap of the other rail, since the M8 pitch (19.18 um) is no multiple of the M6 pitch (5.4 um), and pdngen leaves the stack out (record 044). The power-grid stage now places each pair clear of the other rail's M6 and gives all 20 straps their stacks (commit 1a510e2, checked on the pdn stage alone); with the flow's own static analysis on tree databases (not sign-off; record 047) that grid reads 6.31% on VDD and 6.27% on VSS, worst at the tag tables of lanes 1 and 2, whose current left sideways along M6. The macro straps now stack up to every M8 strap that crosses the macro (commit 21bc479), and the same analysis reads 1.57% on VDD and 2.82% on VSS on run 049's tree (worst cell 9.6 mV). With the stacks capped at four rows of cuts in the core and two over the SRAMs (commit ca78ebd) it reads 2.19% on VDD (at the 256x32 SRAMs) and 2.80% on VSS (at the tag tables) on the same tree; two rows over the tag tables too gave 5.83% on VSS, so they keep full stacks (record 052). Sign-off has not measured either grid.
+- Power grid. The M8 pairs run from edge to edge since run 025. On the trial route sign-off reads 6.97% static drop on VDD (48.8 mV, the strip above and between the lane macros, y = 150 to 185 um, is 45 to 49 mV across the whole width) and 9.74% on VSS (68.2 mV at the tag tables of lanes 1 and 2 in the middle band), against 3%, with most of the core at 17 to 30 mV on either rail; the grid group passes (old grid). Half the M8 straps have no via stack down to M5 (VDD 5 of 10, VSS 4 of 10, the north strip's VDD strap among them): each of them lies over an M6 strap of the other rail, since the M8 pitch (19.18 um) is no multiple of the M6 pitch (5.4 um), and pdngen leaves the stack out (record 044). The power-grid stage now places each pair clear of the other rail's M6 and gives all 20 straps their stacks (commit 1a510e2, checked on the pdn stage alone); with the flow's own static analysis on tree databases (not sign-off; record 047) that grid reads 6.31% on VDD and 6.27% on VSS, worst at the tag tables of lanes 1 and 2, whose current left sideways along M6. The macro straps now stack up to every M8 strap that crosses the macro (commit 21bc479), and the same analysis reads 1.57% on VDD and 2.82% on VSS on run 049's tree (worst cell 9.6 mV). With the stacks capped at four rows of cuts in the core and two over the SRAMs (commit ca78ebd) it reads 2.19% on VDD (at the 256x32 SRAMs) and 2.80% on VSS (at the tag tables) on the same tree; two rows over the tag tables too gave 5.83% on VSS and eight rows 3.73%, so they keep full stacks (records 052, 058), and the zero-capacity M6 edges over them remain. Sign-off has not measured either grid.
 
 The hand-off set is complete as a build: `make` writes GDS, abstract LEF, Liberty and SPEF at SS and FF, the netlist, one SDC per mode and the pin order. The pin order is committed as `doc/pin_order.txt`, regenerated for the pins of the current flow from the pin stage of commit 9ae757f (run 046; the later stages do not move pins), and held to each build by sign-off's `rebuilt` check. None of these views comes from a signed-off database yet, and release 1.0 is not declared.
 

@@ -46,11 +46,35 @@ set m8_slot [expr {($m8_low + $m8_high) / 2}]
 set m8_first 2.0
 set m8_last [expr {$core_height - 2.0 - 3 * $m8_width}]
 set m8_pitch [expr {($m8_last - $m8_first) / ($m8_pairs - 1)}]
+
+# span that every tag table covers, over the core
+set tag_y0 0.0
+set tag_y1 $core_height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  set box [$inst getBBox]
+  set tag_y0 [expr {max($tag_y0, double([$box yMin] - [$core yMin]) / $dbu)}]
+  set tag_y1 [expr {min($tag_y1, double([$box yMax] - [$core yMin]) / $dbu)}]
+}
+
 for {set pair 0} {$pair < $m8_pairs} {incr pair} {
   set nominal [expr {$m8_first + $pair * $m8_pitch}]
   set lower [expr {$m8_slot + $m6_pitch * round(($nominal - $m8_slot) / $m6_pitch)}]
   if {$lower < 0} {
     set lower [expr {$lower + $m6_pitch}]
+  }
+  # A pair with one strap over the tag tables moves by one slot, so that both cross them. Pair 4
+  # had only its VDD strap there, so a tag table had eight VDD stacks and four on VSS, and its
+  # stacks could not be thinned without VSS drop (record 058).
+  set upper [expr {$lower + 3 * $m8_width}]
+  if {$lower < $tag_y0 && $upper > $tag_y0} {
+    set lower [expr {$lower + $m6_pitch}]
+  } elseif {$lower < $tag_y1 && $upper > $tag_y1} {
+    set lower [expr {$lower - $m6_pitch}]
+  }
+  set upper [expr {$lower + 3 * $m8_width}]
+  if {($lower < $tag_y0 && $upper > $tag_y0) || ($lower < $tag_y1 && $upper > $tag_y1)} {
+    error "pdn: M8 pair $pair still has one strap over the tag tables"
   }
   # pdngen wants the offset plus the pair's whole width inside the core
   if {$lower + $m8_width / 2 + 3 * $m8_width > $core_height} {
@@ -85,23 +109,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # and 2, which stand 4 um apart, read 44 mV (6.3%) on both rails on the tree database of the new
 # grid while the cells read at most 23 mV; with the stacks the worst drop fell to 13.2 mV on VDD
 # and 19.7 mV on VSS (record 047). The macros obstruct M1 to M4 only, so the stacks fit over them.
-# pdngen then leaves the core's M6 straps off the macros, which the stacks alone feed (a tag table
-# has 8 VDD and 4 VSS stacks), and those M6 tracks are free for signals.
-# The SRAMs' stacks have two rows of cuts, so that their pads close one M6 track each; the tag
-# tables, which stand in the middle band and have the fewest stacks, keep the full stacks. With
-# two rows on every macro the flow's static analysis read 5.83% on VSS at the tag tables, and
-# with the tag tables' stacks full 2.80% (record 052).
-foreach {grid masters rows} [list srams {fakeram7_256x32 fakeram7_64x256} 2 regfiles {fakeregfile_64x64} 0] {
+# pdngen then leaves the core's M6 straps off the macros, which the stacks alone feed, and those
+# M6 tracks are free for signals.
+# Every macro's stacks are capped, at two rows of cuts over the SRAMs and four over the tag
+# tables, so that their pads close one or two M6 tracks each. Full stacks over the tag tables
+# left about 20 zero-capacity M6 edges on each in the first route (record 056). Capped at four
+# rows while a tag table had four VSS stacks, they read 4.32% on VSS there in the flow's static
+# analysis, and with the pair moved over them (eight VSS stacks) 2.22% (records 058, 059).
+foreach {grid masters rows} [list srams {fakeram7_256x32 fakeram7_64x256} 2 regfiles {fakeregfile_64x64} 4] {
   define_pdn_grid -name $grid -macro -cells $masters -voltage_domains CORE \
     -halo [list $halo_blank $halo_blank $halo_blank $halo_blank] -grid_over_boundary
   add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 0.540
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
-  if {$rows} {
-    add_pdn_connect -grid $grid -layers {M5 M8} -max_rows $rows
-  } else {
-    add_pdn_connect -grid $grid -layers {M5 M8}
-  }
+  add_pdn_connect -grid $grid -layers {M5 M8} -max_rows $rows
 }
 pdngen
 check_power_grid -net VDD

@@ -338,6 +338,43 @@ set pair_top $core_y0
 dict for {host inst} $page_tables {
   set pair_top [expr {max($pair_top, double([[$inst getBBox] yMax]) / $dbu + $halo_blank)}]
 }
+# A region is the largest box of its host's slice that no keep-out touches: the room beside the
+# page-table pair, from the core's south edge up. The global placer reads a region as one box and
+# sees no macro inside it, so with the whole slice as the region up to 168 um2 of a front end was
+# placed over its page table, and the legalizer pushed those cells into the column beside the
+# table's pins, which read up to 99% after the tree (runs 044, 054; record 059). The strip under
+# the pair is left to the cells of no region.
+proc region_boxes {box} {
+  set boxes [list $box]
+  foreach keep_out $::keep_outs {
+    lassign $keep_out kx0 ky0 kx1 ky1
+    set remaining {}
+    foreach piece $boxes {
+      lassign $piece x0 y0 x1 y1
+      if {$kx1 <= $x0 || $kx0 >= $x1 || $ky1 <= $y0 || $ky0 >= $y1} {
+        lappend remaining $piece
+        continue
+      }
+      if {$kx0 > $x0} {
+        lappend remaining [list $x0 $y0 $kx0 $y1]
+      }
+      if {$kx1 < $x1} {
+        lappend remaining [list $kx1 $y0 $x1 $y1]
+      }
+      set cx0 [expr {max($x0, $kx0)}]
+      set cx1 [expr {min($x1, $kx1)}]
+      if {$ky0 > $y0} {
+        lappend remaining [list $cx0 $y0 $cx1 $ky0]
+      }
+      if {$ky1 < $y1} {
+        lappend remaining [list $cx0 $ky1 $cx1 $y1]
+      }
+    }
+    set boxes $remaining
+  }
+  return $boxes
+}
+
 set region_lines {}
 for {set host 0} {$host < 8} {incr host} {
   set x0 [expr {$core_x0 + $host * $core_width / 8}]
@@ -346,14 +383,26 @@ for {set host 0} {$host < 8} {incr host} {
   set y1 [expr {max([region_top $x0 $core_y0 $x1 $area], $pair_top)}]
   set region [odb::dbRegion_create $block host$host]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set box {}
+  set box_area 0
+  foreach piece [region_boxes [list [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+                                    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]] {
+    lassign $piece px0 py0 px1 py1
+    set piece_area [expr {double($px1 - $px0) * ($py1 - $py0)}]
+    if {$piece_area > $box_area} {
+      set box $piece
+      set box_area $piece_area
+    }
+  }
+  odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region host$host]
   foreach inst [dict get $members host$host] {
     $group addInst $inst
   }
-  lappend region_lines [format "region host%d %6d cells %7.1f um2, y %6.2f to %6.2f, room %7.1f um2; lane side %6d cells %7.1f um2 in no region" \
-    $host [llength [dict get $members host$host]] $area $core_y0 $y1 [free_room $x0 $core_y0 $x1 $y1] \
+  lassign $box bx0 by0 bx1 by1
+  lappend region_lines [format "region host%d %6d cells %7.1f um2, x %6.2f to %6.2f, y %6.2f to %6.2f, room %7.1f um2; lane side %6d cells %7.1f um2 in no region" \
+    $host [llength [dict get $members host$host]] $area [expr {double($bx0) / $dbu}] [expr {double($bx1) / $dbu}] \
+    [expr {double($by0) / $dbu}] [expr {double($by1) / $dbu}] [expr {$box_area / $dbu / $dbu}] \
     [llength [dict get $members lanes$host]] [members_area lanes$host]]
 }
 

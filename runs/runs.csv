@@ -66,3 +66,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 056,2026-12-25,88f8ea0,groute,-355.4,-527854.9,-88.5,115,,19299.4,trial: CI run 055's placement (fresh synthesis; grid C) through stitch and tree (4 threads) and a first route (1 thread); 115 edges (M6 72) with 30 markers in the host band and 39 at zero capacity over the tag tables; the flow's first route spans 115 to 832 edges between placements; record 056
 057,2026-12-25,ca78ebd,groute,-386.1,-453486.1,-28.9,1042,,19268.4,trial: run 054's netlist with host request and completion pins interleaved over each span (8 threads; first route 1 thread); placement -13.0 ps; first route 1042 edges with 507 markers in the host band; not taken; record 056
 058,2026-12-25,88f8ea0,groute,-271.4,-484232.5,-47.9,57,,,trial: tag tables' M5-M8 stacks at 8 and 4 rows of cuts on CI run 055's tree (first route 1 thread): 83 and 57 edges against 115 with full stacks; own drop on VSS 3.73 and 4.32% against 2.80% (lane 2's tag table); not taken; record 058
+059,2026-12-25,1624879,groute,-235.0,-451275.5,-58.0,55,,,trial: M8 pair 4 moved one slot so both straps cross the tag tables and their stacks capped at 4 rows on CI run 055's tree (first route 1 thread): 55 edges against 115 and no zero-capacity markers; own drop 2.19% VDD 2.22% VSS; taken; record 059

@@ -149,13 +149,21 @@ dict for {lane inst} $tag_tables {
 # The kit macros have every signal pin on the west edge, so the 5 um keep-out is on the west at
 # R0 and on the east at MY, and 2 um elsewhere. The rows are cut here, since an instance halo
 # can only be symmetric in each direction and the placer diverges (GPL-0305) on halos anyway.
+# The keep-out of a page table reaches down to the core edge. The host pins stay out of the
+# pairs' columns, so the strip under a pair holds no port logic of its own, and once the host
+# regions stood beside the pairs it took hold buffers and lane-side registers at up to 90% and
+# overflowed in the first route (record 060).
 set keep_outs {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set west [expr {[$inst getOrient] eq "MY" ? $halo_blank : $halo_pin}]
   set east [expr {[$inst getOrient] eq "MY" ? $halo_pin : $halo_blank}]
-  lappend keep_outs [list [expr {[$box xMin] - round($west * $dbu)}] [expr {[$box yMin] - round($halo_blank * $dbu)}] \
+  set bottom [expr {[$box yMin] - round($halo_blank * $dbu)}]
+  if {$inst in [dict values $page_tables]} {
+    set bottom [$core yMin]
+  }
+  lappend keep_outs [list [expr {[$box xMin] - round($west * $dbu)}] $bottom \
                           [expr {[$box xMax] + round($east * $dbu)}] [expr {[$box yMax] + round($halo_blank * $dbu)}]]
 }
 set site_step [expr {round($site_width * $dbu)}]

@@ -67,3 +67,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 057,2026-12-25,ca78ebd,groute,-386.1,-453486.1,-28.9,1042,,19268.4,trial: run 054's netlist with host request and completion pins interleaved over each span (8 threads; first route 1 thread); placement -13.0 ps; first route 1042 edges with 507 markers in the host band; not taken; record 056
 058,2026-12-25,88f8ea0,groute,-271.4,-484232.5,-47.9,57,,,trial: tag tables' M5-M8 stacks at 8 and 4 rows of cuts on CI run 055's tree (first route 1 thread): 83 and 57 edges against 115 with full stacks; own drop on VSS 3.73 and 4.32% against 2.80% (lane 2's tag table); not taken; record 058
 059,2026-12-25,1624879,groute,-235.0,-451275.5,-58.0,55,,,trial: M8 pair 4 moved one slot so both straps cross the tag tables and their stacks capped at 4 rows on CI run 055's tree (first route 1 thread): 55 edges against 115 and no zero-capacity markers; own drop 2.19% VDD 2.22% VSS; taken; record 059
+060,2026-12-25,1624879,groute,-338.4,-349280.7,-61.0,55,,19271.7,trial: grid of record 059 with the whole-slice host regions; run 049's netlist placed at 4 threads; tree 6700 hold buffers densest bin 86%; first route 55 edges; baseline of record 060
+061,2026-12-25,91aa1e0,groute,-225.4,-250619.8,-68.7,381,,19403.7,make global-route from the macros with host regions beside the pairs (8 threads); placement densest bin 72%; first route 381 edges in the port band and the strips under the pairs; stopped after the first route; record 060
+062,2026-12-25,91aa1e0,groute,-291.0,-403339.8,-90.2,577,,19380.0,trial: fresh synthesis placed by make at 8 threads with host regions beside the pairs (stitch and tree 4 threads); first route 577 edges in the port band; record 060
+063,2026-12-25,e079d9c,place,,,,,,,trial: partial placement blockages over the host regions (85%) or beside the page tables (75%); global placement counts every blockage in every region; the first diverged (overflow 5.2) and was stopped and the second stopped with GPL-0301; not taken; record 060
+064,2026-12-25,8585d0f,groute,-325.9,-342596.6,-44.8,43,,19357.4,page-table keep-outs down to the core edge (8 threads; first route 4 threads): placement densest 71%; tree densest 81% with 4624 hold buffers; first route 43 edges (M6 12 M4 10 M2 6) and no zero-capacity marker; record 060

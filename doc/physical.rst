@@ -55,12 +55,12 @@ The tag tables stand at the ends of their lane slices nearer the die centre, so 
 
 The page-table pairs stand on the port band, their keep-outs just clear of it, so that the host front ends stand beside them and the crossbars get the whole height above them. Over a pair the macros leave only M6 to run east to west, and with the pairs raised to 22 um the crossbar logic that the placer set beside them made global routing overflow M6 there (runs 025 and 027). No host pin stands under a pair (see Pins), because with pins under the pairs, the 8 um channel below them overflowed at global route in 817 of 822 marked gcells (run 012).
 
-The keep-out around a macro is 5 um on its pin edge and 2 um on the blank edges. The pin edge is the dense one (the 64x256 has 521 signal pins on 46.8 um), and the platform's default of 10 um would leave no room for logic in a host slice. The rows are cut around each keep-out by the macro script itself, since an instance halo in the database is symmetric in each direction, and the global placer diverges (GPL-0305) when it sees halos.
+The keep-out around a macro is 5 um on its pin edge and 2 um on the blank edges, and a page table's keep-out reaches down to the core edge. The pin edge is the dense one (the 64x256 has 521 signal pins on 46.8 um), and the platform's default of 10 um would leave no room for logic in a host slice. The rows are cut around each keep-out by the macro script itself, since an instance halo in the database is symmetric in each direction, and the global placer diverges (GPL-0305) when it sees halos. The strip under a pair holds no host pin. Left open, it filled with hold buffers and lane-side stage registers once the host regions stood beside the pairs, and the port band overflowed in the first route (381 and 577 edges on two placements, record 060).
 
 ======================================  ========  ============================================================
 dimension                               value     derivation
 ======================================  ========  ============================================================
-south port band                         10 um     host port registers, beside and under the page-table pairs
+south port band                         10 um     host port registers, beside the page-table pairs
 page-table pair base (y)                15.12 um  core bottom (2.16) + port band (10) + keep-out (2), rounded up to
                                                   the 2.16 um step
 page-table pair width                   16.73 um  2 x 8.36, plus one site-grid step between the backs
@@ -77,21 +77,22 @@ tag table in the middle band            28.0 um   y = 84.24, centred between y =
 Host regions
 ------------
 
-Without guidance the crossbar draws every host's logic towards the die centre, up to 110 um from its page table and its ports (run 001). Each host's front end therefore has an inclusive placement region over its slice, from the core's south edge up to at least the top of the pairs' keep-outs, so that it has the whole pin edge of its page table and no crossbar logic stands beside a pair. The front end is every register whose name starts with ``u_host`` and the host's number, except the output queues (``lane_queue``), the completion stage (``stage_first``, ``stage_second``, ``stage_count``) and the registered takes (``lane_takes``), together with every gate whose fanout reaches only those registers. A gate that reaches both the front end and the lane side of one host stays with the front end.
+Without guidance the crossbar draws every host's logic towards the die centre, up to 110 um from its page table and its ports (run 001). Each host's front end therefore has an inclusive placement region beside its page-table pair, from the core's south edge up to at least the top of the pairs' keep-outs, so that it has the whole pin edge of its page table and no crossbar logic stands beside a pair. The region is the largest box of the host's slice that no keep-out touches (about 23 x 57 um). The global placer reads a region as one box, and inside a region it counts no macro. With the whole slice as the region it placed up to 168 um2 of a front end over its own page table, and the legalizer pushed those cells into the column beside the table's pins, which read 85 to 99% after the tree in runs 044, 049 and 054 (record 060). A region of several boxes is read as their bounding box. Partial placement blockages cannot bound the density inside a region either, since the global placer counts every partial blockage in every region. The front end is every register whose name starts with ``u_host`` and the host's number, except the output queues (``lane_queue``), the completion stage (``stage_first``, ``stage_second``, ``stage_count``) and the registered takes (``lane_takes``), together with every gate whose fanout reaches only those registers. A gate that reaches both the front end and the lane side of one host stays with the front end.
 
 The lane side of each host belongs to no region, so the placer sets it between R2 and the lane arbiters, mostly in the middle band. Each host then sends only R2's record (116 bits) up out of the south band and takes 192 bits of staged completions down, where the 464 bits of queue heads and the 768 bits of lane offers of each host left the south band before. Regions of their own for the lane side, one per host in the middle band above its slice, held a host's queues up to 180 um from the arbiter of the far lane, and placement missed by 179.3 ps (run 023).
 
-The global placer sees every region as blocked for the cells outside it, so a region that is too large starves the rest of the core. The macro script therefore sizes each region at the block's mean density: all standard cells, with every flop counted as the SDFHx1 that replaces it, over the core area outside the macros' keep-outs. A region grows from the south edge one row at a time until its room outside the keep-outs, at that density, holds its members, and then up to the pair tops if it ends below them. With the pairs on the port band every region ends at the pair tops (y = 59.12 um), at a density near 0.47. Sized at the mean density alone they ended 5 to 10 um lower, and the front ends packed beside the pairs overflowed global routing there (run 030). The regions guide global placement only. The legalizer fails on them (DPL-0036), so they are removed before it.
+The global placer sees every region as blocked for the cells outside it, so a region that is too large starves the rest of the core. The macro script therefore sizes each region at the block's mean density: all standard cells, with every flop counted as the SDFHx1 that replaces it, over the core area outside the macros' keep-outs. A region grows from the south edge one row at a time until its room outside the keep-outs, at that density, holds its members, and then up to the pair tops if it ends below them. With the pairs on the port band every region ends at or just above the pair tops (y = 59.12 to 59.94 um), at a density near 0.49. Sized at the mean density alone they ended 5 to 10 um lower, and the front ends packed beside the pairs overflowed global routing there (run 030). The regions guide global placement only. The legalizer fails on them (DPL-0036), so they are removed before it.
 
 =====================================  ==============  ==========================================================
 quantity (run 035, frozen netlist)     value           derivation
 =====================================  ==============  ==========================================================
 cells with scan flops                  18,198.9 um2    every flop at the SDFHx1 area (0.3645 um2)
-mean density                           0.535           over the core outside the keep-outs
+mean density                           0.557           over the core outside the keep-outs (0.535 before the
+                                                       strips under the pairs were closed)
 front end of a host                    about 643 um2   about 4,075 cells, flops and their private gates
 lane side of a host                    about 737 um2   about 4,210 cells, in no region
-region of a host                       35.42 x 57      from the south edge to the pair tops (y = 59.12 um),
-                                                       1,327 to 1,419 um2 outside the page table's keep-out
+region of a host                       about 23 x 57   beside the pair, from the south edge to the pair tops,
+                                                       1,305 to 1,325 um2
 cells outside the regions              13,050 um2      the rest of the core, at about 0.57
 =====================================  ==============  ==========================================================
 
@@ -110,7 +111,7 @@ On the tree database of run 027 two causes were separated. The global-route stag
 
 The overflow left inside the front ends of hosts 5 and 7 came from the pins (record 046). The pin placer packed each host's pins from the west end of its region in name order, so hosts 4 to 7 filled 19.1 of their 24.5 um, the completion buses stood beside the page table, and each front end leaned against the table's keep-out with an empty strip at the far end. With each host's pins spread in bit order over its whole span, the first route on the same grid fell from 1,326 overflowing edges to 451, and host 7's columns from 362 edges to 6. The macro stacks of the power grid then left M6 free over the macros (M6 capacity up by 3.6%), and the first route of run 049 overflows 386 edges (M6 301, M4 48, M2 18), 410 at the end of the stage with 330 markers: in the lane band at y = 140 to 160 um, in the middle band at y = 80 to 100 um and at the top of the host band around the page-table pair of hosts 2 and 3. That is still overflow, so the class is open.
 
-Most of that M6 overflow stood under the M8 straps, whose stacks down to M5 closed M6 at every crossing (see "Power grid"). With the stacks capped, run 049's tree database routes with 130 edges (record 052). The same flow then placed the netlist anew and its first route overflowed 832 edges, 223 of them in host 5's front end, whose column beside the page-table keep-out reached 99% after the tree (run 054). The density of that column changes from placement to placement and is not yet bounded by the flow.
+Most of that M6 overflow stood under the M8 straps, whose stacks down to M5 closed M6 at every crossing (see "Power grid"). With the stacks capped, run 049's tree database routes with 130 edges (record 052). The same flow then placed the netlist anew and its first route overflowed 832 edges, 223 of them in host 5's front end, whose column beside the page-table keep-out reached 99% after the tree (run 054). That column held the cells that global placement had set over the page table (see "Host regions"). With the regions beside the pairs and the strips under the pairs closed, the first route overflows 43 edges (M6 12, M4 10, M2 6), 19 of its 35 markers at the pins of the page tables of hosts 2 and 4 and none at zero capacity (record 060). That is one placement; the class stays open until a route ends with none.
 
 Placement density
 -----------------
@@ -119,7 +120,7 @@ Placement density
 
 With the front-end regions of run 024, 6 bins end over 85% and 4 over 95%, up to 100%, all in the row at y = 30 to 40 um in front of the pins of the outer page tables (hosts 0, 1, 6 and 7). The middle band from 70 to 110 um stands 50 to 70% full with the lane sides. The placer still ends its routability passes at GPL-0089 and reverts, so the aim of no bin over 85% is not met.
 
-The front ends packed against their page tables' pins and the port band, up to 98% in a bin (run 031). The legalizer now keeps one site free on each side of every front-end cell, so it spreads each front end over its region, which the global placer leaves half empty. Run 035 ends with no bin over 85% and its densest at 82%, which meets the aim. The global placer does not read this padding; padding every cell there lengthened the wires and doubled the global-route overflow (run 034).
+The front ends packed against their page tables' pins and the port band, up to 98% in a bin (run 031). The legalizer now keeps one site free on each side of every front-end cell, so it spreads each front end over its region, which the global placer leaves half empty. Run 035 ends with no bin over 85% and its densest at 82%, which meets the aim. With the regions beside the pairs, placement ends at 71% in the densest bin and the tree database at 81%, with no bin over 85% (record 060). The global placer does not read this padding; padding every cell there lengthened the wires and doubled the global-route overflow (run 034).
 
 Pins
 ----
@@ -152,12 +153,12 @@ M5     lower straps        0.12         5.4          to M6, and to M8 through st
                                                      of four rows of cuts
 M6     lower straps        0.288        5.4          to M5
 M7     via stacks only     none         none         part of the M5 to M8 stacks
-M8     upper mesh          1.6          16.2-21.6    to M9 (cut pitch 0.114)
+M8     upper mesh          1.6          10.8-27.0    to M9 (cut pitch 0.114)
 M9     upper mesh, pins    1.6          20.0         block supply pins
 M5     macro straps        0.12         2.16         over the M4 supply pins of every macro, to M6
                                                      and to each M8 strap that crosses the macro,
                                                      through two rows of cuts over the SRAMs and
-                                                     full stacks over the tag tables
+                                                     four over the tag tables
 =====  ==================  ===========  ===========  =============================================
 
 M6 and M8 both run east to west and never cross, so the upper mesh is reached from the M5 straps through stacks on M6 and M7. The macros cut the core M5 straps, so the strip above the lane pairs (y = 174 to 183.6 um) and the port band below the page tables reach M8 only through straps of their own. The ten M8 pairs are therefore spread from about 2 um inside the south core edge to about 5 um inside the north one, each moved to the nearest place where its straps stand clear of the other rail's M6 straps (16.2 to 21.6 um apart). With a 20 um pitch counted from the south edge the north strip had a VDD strap but no VSS strap, and sign-off run 016 read its peak VSS drop there (111 mV at x = 161.6 um, y = 182 um). Signals keep every M7 track. Each macro has its own M5 straps at 2.16 um across its horizontal M4 supply pins, joined to the core M6. On the trial route of run 044, with the pairs 19.18 um apart, only 5 of the 10 VDD M8 straps and 6 of the 10 VSS straps had via stacks down to M5: a stack lands an M6 pad as tall as the M8 strap, and pdngen leaves out every stack whose pad would cross an M6 strap of the other rail. The north strip's VDD strap was one, and sign-off read 6.97% on VDD there. Placed clear of the other rail's M6 (the VSS strap's lower edge 5.865 um plus a multiple of 5.4 um over the die's edge, 0.85 um from the nearest M6 strap of the other rail on either side), every strap gets its stacks (commit 1a510e2, pdn stage alone). Each newly joined strap takes about 25 M6 tracks along its length at the M5 crossings; that cost and the new drop are not yet measured by sign-off.
@@ -165,6 +166,8 @@ M6 and M8 both run east to west and never cross, so the upper mesh is reached fr
 The drop of the new grid was then measured outside sign-off (record 047), with the flow's own static analysis on the tree database: the typical corner, an activity of 0.1 on every net, the specification's macro powers, and the M9 straps as ideal supplies. The old pairs gave 7.69% on VDD and 11.00% on VSS; the pairs clear of M6 gave 6.31% and 6.27%, with the worst nodes of both rails at the tag tables of lanes 1 and 2 (44 mV) and no cell above 23 mV. A macro's current then left its M5 straps along M6 to the core M5 straps beyond its halo, and those two tables stand 4 um apart with no core strap between them. The macro straps now also stack up to every M8 strap that crosses the macro (the macros obstruct M1 to M4 only), which gave 1.89% on VDD (13.2 mV, cells in the north strip) and 2.82% on VSS (19.7 mV, lane 2's tag table) on the same database. That is under the 3% of sign-off but above the block's share of 1.5% below, whose uniform estimate left out the macros' current; sign-off has not measured it.
 
 A full stack fills the crossing with 24 rows of cuts, so its M6 and M7 pads are as tall as the M8 strap (1.6 um). Along each M8 strap such pads stood every 2.7 um in the core and every 1.1 um over a macro, and every M6 track under the strap was closed there. M6 is the only horizontal layer over the macros, which obstruct M1 to M4, and it carried 301 of the 386 overflowing edges of run 049's first route, many of them edges of zero capacity over the lane macros (record 052). The core's stacks now have four rows of cuts and the SRAMs' two, which leave pads that close one to three tracks. The tag tables keep their full stacks: with two rows they read 5.83% on VSS in the flow's own analysis, and with eight 3.73% (record 058), since a tag table has only four VSS stacks. On run 049's tree database rebuilt with this grid, the first route overflows 130 edges (M6 83, all 42 edges of zero capacity over the tag tables) against 386, and the own analysis reads 2.19% on VDD (at the 256x32 SRAMs) and 2.80% on VSS (at the tag tables).
+
+The tag tables had four VSS stacks because of where the M8 pairs fall. Over the core the tables span y = 82.08 to 110.08 um, pair 5 crosses them with both straps, and pair 4 reached them with its VDD strap alone. A pair with one strap over the tag tables now moves one 5.4 um slot towards them, so pair 4 stands at 84.705 um (its VSS strap's lower edge over the core), 27.0 um above pair 3 and 10.8 um below pair 5, and each tag table has eight stacks on each rail. Their stacks then take four rows of cuts like the core's. On CI run 055's tree database the first route overflows 55 edges against 115, with no edge of zero capacity over the tag tables, and the own analysis reads 2.19% on VDD and 2.22% on VSS (lane 2's tag table, 15.5 mV), against 2.80% on VSS with full stacks and four VSS stacks (record 059). Sign-off has not measured this grid.
 
 The static drop is estimated per layer from a uniform load, with the kit's layer resistances. The load taken is 100 mW of cells and macros in the core (2.0 W/mm2, 2.8 A/mm2 at 0.7 V), which is above the macros' 26.8 mW of the specification plus a standard-cell estimate. A strap that carries the current of its own band and is fed at both ends every L drops i L^2 r / 8.
 

@@ -113,8 +113,7 @@ foreach inst [$block getInsts] {
 # span 93.6 um, so one leaf buffer drove the gates of lanes 1, 2 and 3 across 135 um, and on the
 # first route lane 1's gate saw a 104 ps slew through 57.5 fF of unbuffered wire. Groups of at
 # most 20 um keep each leaf beside its gates: the branches then lie within 29 ps of each other
-# on the first route instead of 59 ps, and the tree needs 2,564 hold buffers instead of 4,624
-# (record 061).
+# on the first route instead of 59 ps (record 061).
 clock_tree_synthesis -root_buf $root_buffer -buf_list $buffer_list \
   -sink_clustering_enable -balance_levels -repair_clock_nets -macro_clustering_max_diameter 20
 set_propagated_clock [all_clocks]

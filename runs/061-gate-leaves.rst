@@ -25,7 +25,7 @@ The trial rebuilt the tree on run 064's stitched database at four threads and ra
 figure, run 064's stitched database   groups up to 93.6 um    groups up to 20 um
                                       (run 064, 8 threads)    (trial, 4 threads)
 ====================================  ======================  =======================
-tree: hold buffers                    4,624                   2,564
+tree: hold buffers (database)         7,287                   7,208
 tree after repair: SS; hold SS / FF   -0.8; +17.0 / +9.5 ps   -0.5; +21.8 / +8.6 ps
 tree: densest 10 um bin               81%                     81%
 first route: overflowing edges        43                      45
@@ -39,4 +39,4 @@ first route: worst path at SS         u_host4.busy_register   u_host7.u_cpl_arbi
                                                               u_host7.stage_first[32]
 ====================================  ======================  =======================
 
-The lane branches now arrive ahead of the host branches on the first route instead of up to 59 ps after them. Why the hold buffers fall by 45% was not looked into. The mean arrival of the core_clk registers on estimated wires moves by 7 ps only (419.8 against 426.9 ps). The trial tree ran at four threads and the flow's at eight, so the flow's run of this tree is the figure of record.
+The lane branches now arrive ahead of the host branches on the first route instead of up to 59 ps after them. The hold repair printed 4,624 and 2,564 inserted buffers (RSZ-0032), but the databases hold 7,287 and 7,208 instances named ``hold``, so hold buffering barely changes; the difference between the printed and the database counts was not looked into. The mean arrival of the core_clk registers on estimated wires moves by 7 ps (419.8 against 426.9 ps). The trial tree ran at four threads and the flow's at eight, so the flow's run of this tree is the figure of record.

@@ -71,7 +71,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 061,2026-12-25,91aa1e0,groute,-225.4,-250619.8,-68.7,381,,19403.7,make global-route from the macros with host regions beside the pairs (8 threads); placement densest bin 72%; first route 381 edges in the port band and the strips under the pairs; stopped after the first route; record 060
 062,2026-12-25,91aa1e0,groute,-291.0,-403339.8,-90.2,577,,19380.0,trial: fresh synthesis placed by make at 8 threads with host regions beside the pairs (stitch and tree 4 threads); first route 577 edges in the port band; record 060
 063,2026-12-25,e079d9c,place,,,,,,,trial: partial placement blockages over the host regions (85%) or beside the page tables (75%); global placement counts every blockage in every region; the first diverged (overflow 5.2) and was stopped and the second stopped with GPL-0301; not taken; record 060
-064,2026-12-25,8585d0f,groute,-325.9,-342596.6,-44.8,43,,19357.4,page-table keep-outs down to the core edge (8 threads; first route 4 threads): placement densest 71%; tree densest 81% with 4624 hold buffers; first route 43 edges (M6 12 M4 10 M2 6) and no zero-capacity marker; record 060
+064,2026-12-25,8585d0f,groute,-325.9,-342596.6,-44.8,43,,19357.4,page-table keep-outs down to the core edge (8 threads; first route 4 threads): placement densest 71%; tree densest 81% with 7287 hold buffers; first route 43 edges (M6 12 M4 10 M2 6) and no zero-capacity marker; record 060
 065,2026-12-25,8585d0f,place,-1.8,-6.1,,,,19273.8,CI (bash .ci/run) on a clean clone with an empty HOME: 5 passed 0 failed in about 19 min; fresh synthesis: 126117 cells
-066,2026-12-25,c1f8bde,groute,-216.4,-277639.8,-43.7,45,,,trial: tree rebuilt on run 064's stitched database with root-level gates grouped within 20 um (4 threads; first route 4 threads): 2564 hold buffers against 4624; branches within 29 ps on the first route (lanes 496.6 to 501.6 ps); taken; record 061
-067,2026-12-25,8585d0f,groute,-237.6,-392778.9,-23.8,48,,19273.8,trial: CI run 065's placement (fresh synthesis) through stitch and tree (4 threads) and a first route (4 threads): densest bin 71% placed and 85% after the tree; 623 hold buffers; first route 48 edges with no zero-capacity marker; record 060
+066,2026-12-25,c1f8bde,groute,-216.4,-277639.8,-43.7,45,,,trial: tree rebuilt on run 064's stitched database with root-level gates grouped within 20 um (4 threads; first route 4 threads): 7208 hold buffers against 7287; branches within 29 ps on the first route (lanes 496.6 to 501.6 ps); taken; record 061
+067,2026-12-25,8585d0f,groute,-237.6,-392778.9,-23.8,48,,19273.8,trial: CI run 065's placement (fresh synthesis) through stitch and tree (4 threads) and a first route (4 threads): densest bin 71% placed and 85% after the tree; 7015 hold buffers; first route 48 edges with no zero-capacity marker; record 060

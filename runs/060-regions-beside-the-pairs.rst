@@ -36,6 +36,6 @@ first route: FF setup, hold SS/FF  +51.9; -17.6 /    +94.9; -64.4 /    +52.3; -7
 (ps)                               -61.0             -68.7             -90.2             -44.8
 =================================  ================  ================  ================  ================
 
-The four columns are runs 060, 061, 062 and 064 of the runs table, and run 063 is the blockage trial below. All four use the grid of record 059 and run 049's netlist except the third (a fresh synthesis of the same RTL). Placement ran at four threads in the first column and at eight in the others. The stitch and the tree ran at four threads in the first and third columns. The first route is ``runs/052/route_paths.tcl`` at four threads; on the second column's tree it gave the same figures as the global-route stage itself (381 edges, -225.4 ps). Placement repeated exactly between four and eight threads on the second column's inputs (127,240 cells, -22.4 ps). With the strip closed, 35 markers remain, 12 at the pins of host 4's page table and 7 at host 2's, and none at zero capacity. The wire length falls by 5% against the whole-slice regions. The hold repair printed 4,624 inserted buffers for the last column (RSZ-0032), but its tree database holds 7,287 instances named ``hold``, so the closed strips do not reduce hold buffering; the table gives the database counts. Why the printed count falls short of the database's was not looked into. A second placement under the same floorplan, the fresh synthesis of CI run 065 on a clean clone of commit 8585d0f (stitch, tree and first route at four threads, run 067), gives the same picture: 71% in the densest bin after placement, 85% after the tree, 48 overflowing edges in the first route (M4 12, M5 12, M6 9, M2 3), 35 markers with none at zero capacity, 10 of them at host 2's page-table pins and 11 at host 4's. Its tree holds 7,015 hold buffers, although the repair printed 623.
+The four columns are runs 060, 061, 062 and 064 of the runs table, and run 063 is the blockage trial below. All four use the grid of record 059 and run 049's netlist except the third (a fresh synthesis of the same RTL). Placement ran at four threads in the first column and at eight in the others. The stitch and the tree ran at four threads in the first and third columns. The first route is ``runs/052/route_paths.tcl`` at four threads; on the second column's tree it gave the same figures as the global-route stage itself (381 edges, -225.4 ps). Placement repeated exactly between four and eight threads on the second column's inputs (127,240 cells, -22.4 ps). With the strip closed, 35 markers remain, 12 at the pins of host 4's page table and 7 at host 2's, and none at zero capacity. The wire length falls by 5% against the whole-slice regions. The hold repair printed 4,624 inserted buffers for the last column (RSZ-0032), but its tree database holds 7,287 instances named ``hold``, so the closed strips do not reduce hold buffering. The table gives the database counts. Why the printed count falls short of the database's was not looked into. A second placement under the same floorplan, the fresh synthesis of CI run 065 on a clean clone of commit 8585d0f (stitch, tree and first route at four threads, run 067), gives the same picture: 71% in the densest bin after placement, 85% after the tree, 48 overflowing edges in the first route (M4 12, M5 12, M6 9, M2 3), 35 markers with none at zero capacity, 10 of them at host 2's page-table pins and 11 at host 4's. Its tree holds 7,015 hold buffers, although the repair printed 623.
 
 Partial placement blockages were tried first to bound the density of the front ends (``runs/060/make_blockage_trials.sh``, on the flow of commit e079d9c, four threads). Global placement counts the blocked share of every partial blockage in every region, wherever the blockage lies: a single blockage at 40% over host 5's column added 318.6 um2 of fixed area to host 0's region too. With one blockage at 85% over each region, every region read 2,484.5 um2 of fixed area on 2,067.4 um2 (utilization -170.7%), and the overflow of the regions rose to 5.2 by iteration 310, so the run was stopped. A 15 um column at 75% beside each page table stopped at once (GPL-0301, utilization 203.0%). Neither is taken.

@@ -39,4 +39,4 @@ first route: worst path at SS         u_host4.busy_register   u_host7.u_cpl_arbi
                                                               u_host7.stage_first[32]
 ====================================  ======================  =======================
 
-The lane branches now arrive ahead of the host branches on the first route instead of up to 59 ps after them. The hold repair printed 4,624 and 2,564 inserted buffers (RSZ-0032), but the databases hold 7,287 and 7,208 instances named ``hold``, so hold buffering barely changes; the difference between the printed and the database counts was not looked into. The mean arrival of the core_clk registers on estimated wires moves by 7 ps (419.8 against 426.9 ps). The trial tree ran at four threads and the flow's at eight, so the flow's run of this tree is the figure of record.
+The lane branches now arrive ahead of the host branches on the first route instead of up to 59 ps after them. The hold repair printed 4,624 and 2,564 inserted buffers (RSZ-0032), but the databases hold 7,287 and 7,208 instances named ``hold``, so hold buffering barely changes. The difference between the printed and the database counts was not looked into. The mean arrival of the core_clk registers on estimated wires moves by 7 ps (419.8 against 426.9 ps). The trial tree ran at four threads and the flow's at eight, so the flow's run of this tree is the figure of record.

@@ -75,3 +75,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 065,2026-12-25,8585d0f,place,-1.8,-6.1,,,,19273.8,CI (bash .ci/run) on a clean clone with an empty HOME: 5 passed 0 failed in about 19 min; fresh synthesis: 126117 cells
 066,2026-12-25,c1f8bde,groute,-216.4,-277639.8,-43.7,45,,,trial: tree rebuilt on run 064's stitched database with root-level gates grouped within 20 um (4 threads; first route 4 threads): 7208 hold buffers against 7287; branches within 29 ps on the first route (lanes 496.6 to 501.6 ps); taken; record 061
 067,2026-12-25,8585d0f,groute,-237.6,-392778.9,-23.8,48,,19273.8,trial: CI run 065's placement (fresh synthesis) through stitch and tree (4 threads) and a first route (4 threads): densest bin 71% placed and 85% after the tree; 7015 hold buffers; first route 48 edges with no zero-capacity marker; record 060
+068,2026-12-25,8585d0f,groute,-237.6,-392778.9,-23.8,48,,,trial: run 067's tree (default gate groups) routed again with the branch report (2 threads): branches 493.1 to 510.2 ps; record 061
+069,2026-12-25,c1f8bde,groute,-226.6,-247259.0,-59.6,45,,,trial: CI run 065's stitched database with root-level gates grouped within 20 um (tree and first route 4 threads): branches 497.8 to 561.4 ps with host 7 late; hold SS -45.8 ps; the gain of run 066 does not repeat; record 061

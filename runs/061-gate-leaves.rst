@@ -43,13 +43,13 @@ The lane branches now arrive ahead of the host branches on the first route inste
 
 A second placement does not repeat the gain. On CI run 065's stitched database (a fresh synthesis, run 067) the builder's default had not joined distant gates: the lane gates of 0 and 1 and of 2 and 3 shared leaves beside them, and the branches already lay within 17 ps on the first route (run 068, the default tree rerun with the branch report at two threads). With the 20 um groups (run 069, four threads) the lanes stay within 26 ps of each other, but host 7's branch arrives at a mean of 561.4 ps (up to 640.4 ps) against 504.4 ps with the default tree, and the branches spread over 64 ps:
 
-=====================================  =====================  =====================
-figure, CI run 065's stitched database  default groups (68)   20 um groups (69)
-=====================================  =====================  =====================
-first route: overflowing edges         48                     45
-first route: branch means at SS        493.1 to 510.2 ps      497.8 to 561.4 ps
-first route: SS WNS / TNS              -237.6 ps / -392.8 ns  -226.6 ps / -247.3 ns
-first route: hold SS / FF              -2.5 / -23.8 ps        -45.8 / -59.6 ps
-=====================================  =====================  =====================
+========================================  =======================  =======================
+figure, CI run 065's stitched database    default groups (068)     20 um groups (069)
+========================================  =======================  =======================
+first route: overflowing edges            48                       45
+first route: branch means at SS           493.1 to 510.2 ps        497.8 to 561.4 ps
+first route: SS WNS / TNS                 -237.6 ps / -392.8 ns    -226.6 ps / -247.3 ns
+first route: hold SS / FF                 -2.5 / -23.8 ps          -45.8 / -59.6 ps
+========================================  =======================  =======================
 
-Host 7's gate stands at the same place in both trees (x = 160 um, about 100 um west of its registers) on a leaf buffer 1.5 um away, so its late branch comes from below the gate, not from the grouping; that was not traced further. The 20 um groups stay in the flow because they remove a 135 um unbuffered clock wire that the default can build, but the gain in slack rests on one placement, and the spread of the branches on route wires is still open.
+Host 7's gate stands at the same place in both trees (x = 160 um, 60 um west of the middle of its registers) on a leaf buffer 1.5 um away, so its late branch comes from below the gate, not from the grouping. The tree stage sets each gate at the middle of its registers (x = 225.8 um for host 7, ``cts.rpt``), yet in both tree databases the host gates stand between x = 103 and 173 um; what moves them was not traced. The 20 um groups stay in the flow because they remove a 135 um unbuffered clock wire that the default can build, but the gain in slack rests on one placement, and the spread of the branches on route wires is still open.

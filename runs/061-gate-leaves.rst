@@ -52,4 +52,4 @@ first route: SS WNS / TNS                 -237.6 ps / -392.8 ns    -226.6 ps / -
 first route: hold SS / FF                 -2.5 / -23.8 ps          -45.8 / -59.6 ps
 ========================================  =======================  =======================
 
-Host 7's gate stands at the same place in both trees (x = 160 um, 60 um west of the middle of its registers) on a leaf buffer 1.5 um away, so its late branch comes from below the gate, not from the grouping. The tree stage sets each gate at the middle of its registers (x = 225.8 um for host 7, ``cts.rpt``), yet in both tree databases the host gates stand between x = 103 and 173 um. The builder itself moves them: read before and after ``clock_tree_synthesis`` on CI run 065's stitched database, host 7's gate went from (225.8, 66.2) to (160.1, 63.2) um. Holding the gates where the stage sets them was not tried. The 20 um groups stay in the flow because they remove a 135 um unbuffered clock wire that the default can build, but the gain in slack rests on one placement, and the spread of the branches on route wires is still open.
+Host 7's gate stands at the same place in both trees (x = 160 um, 60 um west of the middle of its registers) on a leaf buffer 1.5 um away, so its late branch comes from below the gate, not from the grouping. The tree stage sets each gate at the middle of its registers (x = 225.8 um for host 7, ``cts.rpt``), yet in both tree databases the host gates stand between x = 103 and 173 um. The builder itself moves them: read before and after ``clock_tree_synthesis`` on CI run 065's stitched database, host 7's gate went from (225.8, 66.2) to (160.1, 63.2) um. Holding them there was tried on the same database (run 071: the gates set FIRM after the stage's legalization, four threads, with the 20 um groups). The host gates then stayed at the middle of their registers, but every branch arrived later on the first route (means 564.1 to 650.2 ps, hosts 0 and 7 the latest, against 497.8 to 561.4 ps), setup at SS fell to -316.1 ps and hold to -87.0 ps at SS and -73.1 ps at FF, with 55 overflowing edges. The builder's own placement of the gates is kept. The same trial on run 064's database was stopped before its tree was done. The 20 um groups stay in the flow because they remove a 135 um unbuffered clock wire that the default can build, but the gain in slack rests on one placement, and the spread of the branches on route wires is still open.

@@ -78,3 +78,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 068,2026-12-25,8585d0f,groute,-237.6,-392778.9,-23.8,48,,,trial: run 067's tree (default gate groups) routed again with the branch report (2 threads): branches 493.1 to 510.2 ps; record 061
 069,2026-12-25,c1f8bde,groute,-226.6,-247259.0,-59.6,45,,,trial: CI run 065's stitched database with root-level gates grouped within 20 um (tree and first route 4 threads): branches 497.8 to 561.4 ps with host 7 late; hold SS -45.8 ps; the gain of run 066 does not repeat; record 061
 070,2026-12-25,c1f8bde,groute,-87.0,-7622.1,-3.7,41,,,tree and global-route stage of commit c1f8bde on run 064's stitched database (8 threads): first route 32 edges SS -252.0; after repair SS -87.0 ps (scan link lockup latch of chain 2 into u_cfg) FF setup +47.0 hold +21.4/-3.7; 41 edges 25 markers; stage 1 h 33 min; record 062
+071,2026-12-25,c1f8bde,groute,-316.1,-385560.1,-87.0,55,,,trial: CI run 065's stitched database with the root-level gates held FIRM at the middle of their registers (tree and first route 4 threads): branches 564.1 to 650.2 ps; worse on every figure; not taken; the same trial on run 064's database stopped unfinished; record 061

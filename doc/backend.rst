@@ -37,7 +37,7 @@ SDFHx1 has only an inverted output, so every flop inverts the shifted bit. ``sca
 Clock tree
 ----------
 
-The ``core_clk`` root feeds the 12 root-level gates (one per host slice and one per lane slice) and the always-on registers. Before the tree is built, each gate is placed at the centre of the registers and macros that it clocks, so the builder grows a balanced subtree below it and one trunk reaches it from the root. The tree uses BUFx4, BUFx8 and BUFx12 with a BUFx12 root. Its wires are estimated on M5 and routed on M4 to M7.
+The ``core_clk`` root feeds the 12 root-level gates (one per host slice and one per lane slice) and the always-on registers. Before the tree is built, each gate is placed at the centre of the registers and macros that it clocks, so the builder grows a balanced subtree below it and one trunk reaches it from the root. The builder then moves the gates itself, towards its own trunk (host 7's by 66 um on CI run 065's placement), and drives them in groups of at most four within 20 um, since with its default of 93.6 um one leaf buffer drove three lane gates across 135 um of unbuffered wire (record 061). Held at the centre of their registers, the gates made every branch later on route wires (run 071). The tree uses BUFx4, BUFx8 and BUFx12 with a BUFx12 root. Its wires are estimated on M5 and routed on M4 to M7.
 
 The builder leaves 60 to 100 ps between the earliest and the latest register of ``core_clk``. Every leaf net whose registers arrive more than 12 ps ahead of the clock's mean therefore gets a chain of BUFx4 in front of its registers, one buffer for each 18 ps of lead. The port budgets count from the mean arrival, and the port registers must lie within 47.2 ps of it (the larger of 5% of 943.4 ps and 30 ps), so the remaining spread must stay inside that.
 
@@ -54,7 +54,7 @@ Repair in every stage works on the paths of all three modes at once. The case an
 Routing
 -------
 
-Signals route on M2 to M7, and clocks on M4 to M7, where the resistance per micron is less than half of M2's. Held to M5 to M7, the clocks had M6 alone for their horizontal wires and more than doubled its overflow (run 027). The global-route stage first removes the buffers that the scan reorder cut loose, and takes the tree's non-default rules off every net, because the router otherwise drops them one net at a time and runs all its congestion iterations again after each. Global routing uses the per-layer capacity reductions of the physical plan, the same ones that the placement stage judges congestion with, 10 congestion iterations, and resistance-aware layer assignment, which puts long critical nets on the upper layers (M6 has a quarter of M2's resistance per micron; run 037). On the global-route parasitics it then repairs slew and load (10% margin), setup, and hold (10 ps margin), each followed by legalization and an incremental route of the moved nets. ``global_route.rpt`` records the slack at both corners before and after the repair and the number of congested places, and detailed routing is started only from a route without any. An incremental route takes the router's defaults unless it is given its own: fifty congestion iterations and an error where overflow is left. Left so, it ran for over an hour and a half after repair_design on run 025 and was stopped. Each incremental route of the stage, and the one of the ECO stage, now gets ten iterations and leave to end with overflow, and finishes in minutes (run 036). The repairs themselves run on one thread and are the stage's cost: on run 035's tree, about 55 minutes for repair_design, 28 for setup repair and over 79 for hold repair, which was stopped unfinished (run 036). On run 041's tree, whose lane branches no longer run late, the whole stage took 1 h 36 min and ended at -95.6 ps at SS and -3.5 ps hold at FF (run 042). ``global_route.rpt`` also gives the mean, earliest and latest register clock arrival at SS of each tree branch (each root-level gate, and the clock ports for the ungated registers) after the first route and after repair, and hold repair prints its passes.
+Signals route on M2 to M7, and clocks on M4 to M7, where the resistance per micron is less than half of M2's. Held to M5 to M7, the clocks had M6 alone for their horizontal wires and more than doubled its overflow (run 027). The global-route stage first removes the buffers that the scan reorder cut loose, and takes the tree's non-default rules off every net, because the router otherwise drops them one net at a time and runs all its congestion iterations again after each. Global routing uses the per-layer capacity reductions of the physical plan, the same ones that the placement stage judges congestion with, 10 congestion iterations, and resistance-aware layer assignment, which puts long critical nets on the upper layers (M6 has a quarter of M2's resistance per micron; run 037). On the global-route parasitics it then repairs slew and load (10% margin), setup, and hold (10 ps margin), each followed by legalization and an incremental route of the moved nets. ``global_route.rpt`` records the slack at both corners before and after the repair and the number of congested places, and detailed routing is started only from a route without any. An incremental route takes the router's defaults unless it is given its own: fifty congestion iterations and an error where overflow is left. Left so, it ran for over an hour and a half after repair_design on run 025 and was stopped. Each incremental route of the stage, and the one of the ECO stage, now gets ten iterations and leave to end with overflow, and finishes in minutes (run 036). The repairs themselves run on one thread and are the stage's cost: on run 035's tree, about 55 minutes for repair_design, 28 for setup repair and over 79 for hold repair, which was stopped unfinished (run 036). On run 041's tree, whose lane branches no longer run late, the whole stage took 1 h 36 min and ended at -95.6 ps at SS and -3.5 ps hold at FF (run 042). On the tree of commit c1f8bde it took 1 h 33 min and ended at -87.0 ps at SS and -3.7 ps hold at FF, with 41 overflowing edges (run 070, record 062). ``global_route.rpt`` also gives the mean, earliest and latest register clock arrival at SS of each tree branch (each root-level gate, and the clock ports for the ungated registers) after the first route and after repair, and hold repair prints its passes.
 
 The routing stage reads ``11_groute.odb`` with its guides. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on 8 threads to the router's own bound. Run 015 stopped it after two iterations (48 and 80 minutes, up to 47.8 GB) with 267,468 markers, which could not be signed off. A trial on the first global route of run 035 (run 038) and the flow's route of run 042's database (run 043) also peaked at 47.8 GB at eight threads, the whole memory of the design machine; a probe at four threads grew just as fast, so the memory does not follow the thread count. A trial with the iterations bounded at 4 (``BARV_DRT_END_ITER``, which make never sets) wrote the first routed database of the current flow, with 13,524 violations, 85% of them in the front ends of hosts 5, 7 and 3 (run 044). ``route.rpt`` records the count of entries in the router's report, which holds at most 10,000 entries of each violation type, and the router's own lines in the log give the violation count of each iteration and the wire length per layer.
 

@@ -11,8 +11,8 @@ first route: SS WNS                       -354.4 ps                   -252.0 ps
 after repair_design: SS WNS               not kept                    -168.5 ps (4,272 endpoints)
 after setup repair: SS WNS / TNS          not kept                    -87.0 ps / -95.5 ns
                                                                       (repair's own count)
-hold repair                               about 50 min, stalled at    488 endpoints, 17 buffers,
-                                          -27.5 ps                    -3.7 ps left
+hold repair                               about 50 min, stalled at    about 25 min, 488 endpoints,
+                                          -27.5 ps                    17 buffers, -3.7 ps left
 end of stage: overflowing edges, markers  410, 330                    41, 25
 end of stage: M4 / M6 / M5 / M2           not kept                    15 / 9 / 5 / 4
 end of stage: SS setup WNS / TNS          -139.9 ps / -102.1 ns       -87.0 ps / -7.6 ns

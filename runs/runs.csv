@@ -79,3 +79,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 069,2026-12-25,c1f8bde,groute,-226.6,-247259.0,-59.6,45,,,trial: CI run 065's stitched database with root-level gates grouped within 20 um (tree and first route 4 threads): branches 497.8 to 561.4 ps with host 7 late; hold SS -45.8 ps; the gain of run 066 does not repeat; record 061
 070,2026-12-25,c1f8bde,groute,-87.0,-7622.1,-3.7,41,,,tree and global-route stage of commit c1f8bde on run 064's stitched database (8 threads): first route 32 edges SS -252.0; after repair SS -87.0 ps (scan link lockup latch of chain 2 into u_cfg) FF setup +47.0 hold +21.4/-3.7; 41 edges 25 markers; stage 1 h 33 min; record 062
 071,2026-12-25,c1f8bde,groute,-316.1,-385560.1,-87.0,55,,,trial: CI run 065's stitched database with the root-level gates held FIRM at the middle of their registers (tree and first route 4 threads): branches 564.1 to 650.2 ps; worse on every figure; not taken; the same trial on run 064's database stopped unfinished; record 061
+072,2026-12-25,dd59253,place,-1.8,-6.1,,,,19273.8,CI (bash .ci/run) on a clean clone with an empty HOME: 5 passed 0 failed in about 22 min; same placement as run 065 (126117 cells)

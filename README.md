@@ -12,7 +12,7 @@ The block is not signed off. The flow's detailed route still does not end within
 
 The stages of the current flow are those of commit c1f8bde; later commits change comments and documents only. Its databases reach a repaired global route (run 070), and the detailed route and the later stages have not run on it. The trial route of run 044 is still the only routed database:
 
-- Floorplan and placement. Each host's front end has a placement region beside its page-table pair, the largest box of its slice that no keep-out touches, and the page tables' keep-outs reach down to the core edge (physical plan, "Slices and macros", "Host regions"). The global placer reads a region as one box and counts no macro inside it, so with the whole slice as the region it had set up to 168 um2 of a front end over its page table, and the legalizer pushed those cells into the column beside the table's pins: that was the 85 to 99% column of runs 044, 049 and 054, which moved from host to host between placements (record 060). Placement of run 064 ends at -14.9 ps (TNS -279.1 ps) with 71% in the densest 10 um bin and 81% after the tree, and CI run 065 (a fresh synthesis) at -1.8 ps, 71% and 85%, so no bin is over 85% on either. Placement figures repeat at a fixed thread count only for the same synthesized netlist, since synthesis names the buffers that `insbuf` puts on aliased nets in a different order on each run. The global placer still reverts at the end of its routability passes (GPL-0089). The test command on a clean clone of commit 8585d0f passed (run 065: 5 passed, 0 failed).
+- Floorplan and placement. Each host's front end has a placement region beside its page-table pair, the largest box of its slice that no keep-out touches, and the page tables' keep-outs reach down to the core edge (physical plan, "Slices and macros", "Host regions"). The global placer reads a region as one box and counts no macro inside it, so with the whole slice as the region it had set up to 168 um2 of a front end over its page table, and the legalizer pushed those cells into the column beside the table's pins: that was the 85 to 99% column of runs 044, 049 and 054, which moved from host to host between placements (record 060). Placement of run 064 ends at -14.9 ps (TNS -279.1 ps) with 71% in the densest 10 um bin and 81% after the tree, and CI run 065 (a fresh synthesis) at -1.8 ps, 71% and 85%, so no bin is over 85% on either. Placement figures repeat at a fixed thread count only for the same synthesized netlist, since synthesis names the buffers that `insbuf` puts on aliased nets in a different order on each run. The global placer still reverts at the end of its routability passes (GPL-0089). The test command on clean clones of commits 8585d0f and dd59253 passed (runs 065 and 072: 5 passed, 0 failed).
 - Global routing. The first route of run 064 overflows 43 gcell edges (M6 12, M4 10, M2 6) and that of run 067 (CI run 065's placement) 48, with no edge of zero capacity, against 55 to 832 under the earlier floorplan (records 056, 060). The rest lies at the page-table pins of hosts 2 and 4 and in the middle band. The steps that led here were the host pins spread over each host's span (record 046), the caps on the grid's M5-to-M8 stacks, which had closed every M6 track under an M8 strap (record 052), an M8 pair moved over the tag tables so that their stacks could be capped too (record 059), and the regions of record 060. The current flow's stage (run 070, commit c1f8bde, eight threads) routes first with 32 edges (M6 11, M4 5, M5 5, M2 4) and 2,195,845 um of wire. After repair it ends with 41 edges and 25 markers, in the middle band and at host 2's page-table pins (record 062), against 410 edges and 330 markers in run 049, the last repaired route before. The whole stage took about 1 h 33 min at eight threads, hold repair about 25 minutes of it (17 buffers, most passes at -22.6 ps on one arbiter register before it ended at -3.7 ps), where run 049's took about 50 minutes.
 - Timing. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). The tree groups the root-level clock gates within 20 um: with the builder's default of 93.6 um one leaf buffer drove three lane gates across 135 um of unbuffered wire, and on the first route the branches spread over 59 ps with the lane branches latest; grouped within 20 um they lie within 29 ps and the lane branches arrive first (record 061). On run 070's tree (SS -0.5 ps, TNS -0.8 ps, hold +21.8 / +8.6 ps at SS / FF, 7,208 hold buffers) the first route misses by 252.0 ps at SS (TNS -311.7 ns) and holds +71.1 ps of setup at FF, with hold at -20.2 ps at SS and -46.6 ps at FF; the branch means lie from 495.5 to 528.4 ps (host 7 the latest). On CI run 065's placement the 20 um groups did not help: the branches spread over 64 ps against 17 ps with the default, host 7's the latest, and the builder itself moves every host gate up to 66 um from the middle of its registers (record 061). After the stage's repair run 070 misses by 87.0 ps at SS (TNS -7.6 ns) and 3.7 ps in hold at FF, with +47.0 ps of setup at FF and +21.4 ps of hold at SS (record 062; run 049: -139.9 ps, TNS -102.1 ns, hold -21.7 ps). After repair the worst paths are a scan link timed in the functional mode (chain 2's lockup latch into `u_cfg.write_data[5]`, -87.0 ps), the lane offers into host 1's completion stage (`u_lane2.offer_any[1]` to `u_host1.stage_first`, -69.0 ps), the hosts' completion-stage select (`u_host7.u_cpl_arbiter.prefer_upper` to `u_host7.stage_first`, -64.4 ps) and a request arbiter's grant return (-45.2 ps). The register stage that the closure plan allows on such paths is not made.
 - Detailed routing. The flow's detailed route of run 042's database (run 043, eight threads, router's own bound) counted 126,674, 45,280, 44,321, 17,976 and 13,524 violations after iterations 0 to 4 (14 to 44 minutes each) and was stopped in iteration 5 without a database, so whether it converges is not known. It took the machine's whole 48 GB (peak 47.8 GB) with swap; neither the thread count nor the allocator changes that (record 048). No global route of the current flow is free of overflow (run 070 ends with 41 edges), so none has been routed in detail.

@@ -181,7 +181,7 @@ vias and stacks         none                          under 1     0.1%
 total per rail                                        about 6     0.9%
 ======================  ============================  ==========  ========
 
-The drops of the block and of the switch's grid above its M9 straps add, so the 3% limit is shared out between them. The block keeps 1.5% per rail (10.5 mV at 0.7 V): the uniform estimate of 0.9% and 0.6% for its uneven load, since the lane macros and the crossbar draw more than the mean. The switch's grid, from its bumps to the block's M9 straps, gets the other 1.5%. Sign-off measures the block's own drop with the M9 straps as ideal supplies, at the specification's macro powers and the workload's cell power, and judges it against the full 3%, so the block's share is a target of this plan that the sign-off figure is compared with.
+The drops of the block and of the switch's grid above its M9 straps add, so the 3% limit is shared out between them. The block keeps 1.5% per rail (10.5 mV at 0.7 V): the uniform estimate of 0.9% and 0.6% for its uneven load, since the lane macros and the crossbar draw more than the mean. The switch's grid, from its bumps to the block's M9 straps, gets the other 1.5%. Sign-off measures the block's own drop with the M9 straps as ideal supplies, at the specification's macro powers and the workload's cell power, and judges it against the block's share of 1.5% per rail.
 
 Clocking and constraints
 ------------------------

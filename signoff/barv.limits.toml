@@ -3,7 +3,8 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-ir_drop_pct = 3
+# the block's share of the 3% per rail; the switch grid from its bumps to the M9 straps takes the other 1.5%
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"

@@ -17,7 +17,7 @@ The stages of the current flow are those of commit c1f8bde; later commits change
 - Timing. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). The tree groups the root-level clock gates within 20 um: with the builder's default of 93.6 um one leaf buffer drove three lane gates across 135 um of unbuffered wire, and on the first route the branches spread over 59 ps with the lane branches latest; grouped within 20 um they lie within 29 ps and the lane branches arrive first (record 061). On run 070's tree (SS -0.5 ps, TNS -0.8 ps, hold +21.8 / +8.6 ps at SS / FF, 7,208 hold buffers) the first route misses by 252.0 ps at SS (TNS -311.7 ns) and holds +71.1 ps of setup at FF, with hold at -20.2 ps at SS and -46.6 ps at FF; the branch means lie from 495.5 to 528.4 ps (host 7 the latest). On CI run 065's placement the 20 um groups did not help: the branches spread over 64 ps against 17 ps with the default, host 7's the latest, and the builder itself moves every host gate up to 66 um from the middle of its registers (record 061). After the stage's repair run 070 misses by 87.0 ps at SS (TNS -7.6 ns) and 3.7 ps in hold at FF, with +47.0 ps of setup at FF and +21.4 ps of hold at SS (record 062; run 049: -139.9 ps, TNS -102.1 ns, hold -21.7 ps). After repair the worst paths are a scan link timed in the functional mode (chain 2's lockup latch into `u_cfg.write_data[5]`, -87.0 ps), the lane offers into host 1's completion stage (`u_lane2.offer_any[1]` to `u_host1.stage_first`, -69.0 ps), the hosts' completion-stage select (`u_host7.u_cpl_arbiter.prefer_upper` to `u_host7.stage_first`, -64.4 ps) and a request arbiter's grant return (-45.2 ps). The register stage that the closure plan allows on such paths is not made.
 - Detailed routing. The flow's detailed route of run 042's database (run 043, eight threads, router's own bound) counted 126,674, 45,280, 44,321, 17,976 and 13,524 violations after iterations 0 to 4 (14 to 44 minutes each) and was stopped in iteration 5 without a database, so whether it converges is not known. It took the machine's whole 48 GB (peak 47.8 GB) with swap; neither the thread count nor the allocator changes that (record 048). No global route of the current flow is free of overflow (run 070 ends with 41 edges), so none has been routed in detail.
 - Trial route (run 044). The router's 13,524 violations lay 85% in the front ends of hosts 5, 7 and 3, in the packed column beside each page table's pins that record 060 traces to the regions. On the extracted wires setup missed by 306.9 ps at SS and 26.0 ps at FF, and hold by 20.1 ps at SS and 27.6 ps at FF. One TIEHI drove 267 pins with a 10 ns slew; the placement stage now gives each load its own tie cell.
-- Power grid. On the trial route of run 044 (old grid) sign-off read 6.97% static drop on VDD and 9.74% on VSS against 3%. Since then every M8 strap has its stacks (commit 1a510e2), the macro straps stack up to every M8 strap over the macro (commit 21bc479), the stacks are capped at four rows of cuts in the core and over the tag tables and two over the SRAMs (records 052, 059), and pair 4 stands over the tag tables, which gives each of them eight stacks on VSS as on VDD. The flow's own static analysis (not sign-off; TT, activity 0.1, record 047's script) reads 2.19% on VDD (lane 3's ownership table) and 2.22% on VSS (lane 2's tag table) on CI run 055's tree database rebuilt with the current grid (record 059). Sign-off has not measured the current grid.
+- Power grid. On the trial route of run 044 (old grid) sign-off read 6.97% static drop on VDD and 9.74% on VSS (then judged against 3%; the limit is now the block's share, 1.5% per rail). Since then every M8 strap has its stacks (commit 1a510e2), the macro straps stack up to every M8 strap over the macro (commit 21bc479), the stacks are capped at four rows of cuts in the core and over the tag tables and two over the SRAMs (records 052, 059), and pair 4 stands over the tag tables, which gives each of them eight stacks on VSS as on VDD. The flow's own static analysis (not sign-off; TT, activity 0.1, record 047's script) reads 2.19% on VDD (lane 3's ownership table) and 2.22% on VSS (lane 2's tag table) on CI run 055's tree database rebuilt with the current grid (record 059). Sign-off has not measured the current grid.
 
 The hand-off set is complete as a build: `make` writes GDS, abstract LEF, Liberty and SPEF at SS and FF, the netlist, one SDC per mode and the pin order. The pin order is committed as `doc/pin_order.txt`, regenerated for the pins of the current flow from the pin stage of commit 9ae757f (run 046; the later stages do not move pins), and held to each build by sign-off's `rebuilt` check. None of these views comes from a signed-off database yet, and release 1.0 is not declared.
 
@@ -61,7 +61,7 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | protocol models | no error | messages 4,537,399 states, pipeline 565,976 states, no error | `make model` |
 | constraints, taps (early sign-off) | pass | lock, placement, constrained (26 of 26), sdc (30 of 30) and exceptions pass, none fails (SIGNOFF PARTIAL, 5 groups), on the placement of run 035; the floorplan check passes on it (58.6% placed) | `signoff --early`, `make check-floorplan` |
 | idle power ratio | at most 15% | 2.48% (2.63 mW idle, of which 1.48 mW clock network, 0.85 sequential, 0.29 combinational, against 105.7 mW in the workload), TT with SS extraction, 35.9% of pins annotated, netlist of the trial route of run 044 (run 015: 2.46%) | `make check-idle-ratio` |
-| static IR drop | at most 3% per rail; the block keeps 1.5% (physical plan) | 6.97% VDD (48.8 mV, north strip), 9.74% VSS (68.2 mV, tag tables of lanes 1 and 2) (FAIL), sign-off's ir group on the trial route of run 044 (old grid) at the workload's 172 mW; run 015: 5.42% and 15.85%. Not sign-off, the flow's own static analysis (TT, activity 0.1, record 047's script): 2.19% VDD (lane 3's ownership table), 2.22% VSS (lane 2's tag table) with the current grid (commit 1624879) on CI run 055's tree database (record 059) | `signoff run` |
+| static IR drop | at most 1.5% per rail, the block's share of the 3% (physical plan) | 6.97% VDD (48.8 mV, north strip), 9.74% VSS (68.2 mV, tag tables of lanes 1 and 2) (FAIL), sign-off's ir group on the trial route of run 044 (old grid) at the workload's 172 mW; run 015: 5.42% and 15.85%. Not sign-off, the flow's own static analysis (TT, activity 0.1, record 047's script): 2.19% VDD (lane 3's ownership table), 2.22% VSS (lane 2's tag table) with the current grid (commit 1624879) on CI run 055's tree database (record 059) | `signoff run` |
 | clock tree, SS and FF | setup and hold met | SS -0.5 ps, TNS -0.8 ps; hold +21.8 ps SS, +8.6 ps FF, estimated wires, 7,208 hold buffers (run 070, commit c1f8bde) | `make cts`, records 041, 061 |
 | global route | no overflow | current flow: 32 overflowing gcell edges in the first route, 41 edges and 25 markers after repair with SS -87.0 ps (TNS -7.6 ns), FF +47.0 ps, hold +21.4 ps SS and -3.7 ps FF (run 070, commit c1f8bde); 43 and 48 in the first route on two placements of commit 8585d0f (runs 064, 067); last repaired route before: 410 after repair (330 markers), SS -139.9 ps and hold -21.7 ps at FF (run 049, commit 95e6ae1) | `make global-route`, records 049, 059, 060, 061 |
 | detailed route | 0 violations | no finished route of the flow; on run 042's global route: 126,674 / 45,280 / 44,321 / 17,976 / 13,524 violations after iterations 0 to 4, peak 47.8 GB at eight threads (runs 043, 044); the trial of run 044 stops there and writes its database | `make route`, record 043 |

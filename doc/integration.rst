@@ -38,14 +38,14 @@ In the ``shift`` mode both ports run at 10 ns (100 MHz) with their rising edges 
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each enters a two-flop synchronizer on ``core_clk``, and every other flop takes its reset on a clock edge, so both clocks must run while a reset is asserted. The testbench holds a reset low for 4 to 12 ``core_clk`` cycles. Either reset may be asserted alone, with the effects given in the interface document, and no port accepts a transfer while the logic behind it is in reset.
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each enters a two-flop synchronizer on ``core_clk``, and every other flop takes its reset on a clock edge, so both clocks must run while a reset is asserted. The testbench holds a reset low for 4 to 12 ``core_clk`` cycles. Either reset may be asserted alone, with the effects given in the interface document, and no port accepts a transfer while the logic behind it is in reset. A core reset or a cfg reset used alone must not overlap the other or begin within one ``core_clk`` cycle of its end.
 
-Asserting both together is the block's power-on reset, which a third synchronizer detects while both pins are low at once. It clears the lane tags and their epoch, so the endpoint and the lane port logic must be reset at the same time. Otherwise an endpoint completion of an earlier read could match a new one. After a power-on reset the block zeroes its page and ownership tables for 256 cycles before it accepts requests, and software must then program them.
+Asserting both together is the block's power-on reset. A third synchronizer detects it while both pins are low at once, so any overlap of the two, however short, is a power-on reset. It clears the lane tags and their epoch, so the endpoint and the lane port logic must be reset at the same time. Otherwise an endpoint completion of an earlier read could match a new one. After overlapping resets the epoch is free. After a power-on reset the block zeroes its page and ownership tables for 256 cycles before it accepts requests, and software must then program them.
 
 Supplies
 --------
 
-The supply pins are the block's M9 straps. In the abstract of run 015 there are 15 straps of each net, 1.6 um wide at a pitch of 20 um, running north to south from y = 2.151 to 183.609 um. The VSS straps start at x = 3.36 um and the VDD straps at x = 6.56 um. The level above must connect every strap. Signals and clocks inside the block stay on M7 and below, and the abstract obstructs M1 to M9 over the whole block.
+The supply pins are the block's M9 straps. In the abstract of run 015 there are 15 straps of each net, 1.6 um wide at a pitch of 20 um, running north to south from y = 2.151 to 183.609 um. The VSS straps start at x = 3.36 um and the VDD straps at x = 6.56 um. The level above must connect every strap. Signals and clocks inside the block stay on M7 and below. The abstract covers M1 to M7 over the whole block and keeps the M8 straps as obstructions.
 
 The specification limits the static drop to 3% per rail, and the drops of the levels add. The physical plan keeps 1.5% per rail for the block (its uniform estimate of 0.9% and 0.6% for uneven load) and leaves 1.5% (10.5 mV at 0.7 V) to the switch's grid from its bumps to the block's M9 straps. Sign-off measures the block's drop with its M9 straps as ideal supplies, at the specification's macro powers and the standard-cell power of the workload, and judges it against the block's share of 1.5% per rail. Sign-off run 016 measured 5.42% on VDD and 15.85% on VSS on the routed database of run 015, which has VDD-to-VSS shorts from its unfinished route and lacked a VSS strap on M8 over the north strip, so the block's share is not yet shown to hold.
 

@@ -161,7 +161,7 @@ R6     lane output register drives ``lane_req_valid``
 
 Cycle n below is the cycle in which valid and ready are both high. A request accepted in cycle n appears on ``lane_req_valid`` in cycle n+6 when the lane is awake and uncontended, and n+7 when the lane must first be woken. The limit is 8.
 
-A lane completion accepted in cycle n appears on ``host_cpl_valid`` in cycle n+5, or n+6 when the host must first be woken. The limit is 6. Without contention, a host error completion (codes 1 to 4) appears on ``host_cpl_valid`` 5 cycles after the request was accepted, and a lane error completion (codes 5 and 6) 8 cycles after.
+A lane completion accepted in cycle n appears on ``host_cpl_valid`` in cycle n+5, or n+6 when the host must first be woken. The limit is 6. Without contention, a host error completion (codes 1 to 4) appears on ``host_cpl_valid`` 5 cycles after the request was accepted, and a lane error completion (codes 5 and 6) 8 cycles after, or 9 when the lane must first be woken.
 
 Each host keeps an output queue of two entries for each lane. A host stops accepting (``host_req_ready`` low) when a request at R2 finds its lane's queue full. The lane arbiters grant round-robin among the hosts. Each lane forwards at most one request a cycle, and each host completion queue accepts up to two completions a cycle, at most one from lanes 0 and 1 and one from lanes 2 and 3. A host returns at most one completion a cycle.
 
@@ -186,6 +186,9 @@ Two hosts map pages to one device page        Both are forwarded, each checked a
 A request to a page under reassignment        Held in the lane's replay queue in arrival order from the
                                               moment the reassignment starts, then replayed in order after
                                               the new ownership entry is written and checked against it.
+                                              A request is held when its filter compare at R4 follows the
+                                              hold, and one that reaches R4 after the release is checked
+                                              against the ownership entry in place then.
 A read issued just before the reassignment    The reassignment waits for its completion before it writes the
                                               new ownership entry.
 A second reassignment of the same page        Waits until the first has released the page and its held
@@ -270,14 +273,16 @@ A BIST run tests all 20 macros with March C- over a checkerboard background and 
 A run starts in one of two ways.
 
 * In the ``mbist`` mode (``mbist_mode`` high), on a rising edge of ``mbist_start``. The hosts must be idle.
-* In the functional mode, by writing 1 to ``BIST_CTRL.start``. Every ``host_req_ready`` drops at once. The run begins when nothing is in flight: no request in any host input register, pipeline stage, output queue or completion queue, no lane stage, filter entry, replay entry or allocated tag, and no table access. Completions already owed are returned first, so the lanes must keep answering.
+* In the functional mode, by writing 1 to ``BIST_CTRL.start``. Every ``host_req_ready`` is low from cycle m+2, where m is the first cycle in which ``axi_bvalid`` of the ``BIST_CTRL`` write is high. The run begins when nothing is in flight: no request in any host input register, pipeline stage, output queue or completion queue, no lane stage, filter entry, replay entry or allocated tag, and no table access. Completions already owed are returned first, so the lanes must keep answering.
+
+A start written while ``BIST_STATUS.running`` is set or ``STATUS.tables_clean`` is clear gives one more run afterwards, or none.
 
 When the run ends, ``mbist_done`` and ``BIST_STATUS.done`` rise, ``BIST_FAIL`` holds the macros that failed, ``mbist_fail`` and ``BIST_STATUS.fail`` show whether any did, and ``BIST_CYCLES`` holds the length of the run. A run takes less than 20,000 cycles. ``host_req_ready`` rises again once the run has ended. ``mbist_done`` stays high until the next start or a core reset.
 
 Resets
 ------
 
-Both resets are asynchronous at the port and synchronized inside. No port accepts a transfer while the logic behind it is in reset: ``host_req_ready`` and ``lane_cpl_ready`` are low while the core domain is in reset, and ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the configuration domain is in reset.
+Both resets are asynchronous at the port and synchronized inside. No port accepts a transfer while the logic behind it is in reset: ``host_req_ready`` and ``lane_cpl_ready`` are low while the core domain is in reset, and ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the configuration domain is in reset. A transfer may still complete in cycle f, in which a reset pin falls, and in cycle f+1. From cycle f+2 until the reset ends, no port accepts one.
 
 ============================  ===================================================================
 reset                         effect
@@ -286,18 +291,28 @@ reset                         effect
                               replay queue, and drops the requests and reads in flight. Lane tags
                               that were allocated stay allocated and are marked stale, and the
                               completion of a stale tag is discarded when it arrives. The lane
-                              tag's epoch advances by one at the end of the reset. Table contents
+                              tag's epoch advances by one at the end of the reset. A core reset
+                              that begins within two cycles after ``core_rst_n`` rises may join
+                              the previous one, and the epoch then advances once. Table contents
                               and the configuration registers are kept. A table-window access in
-                              flight ends with ``SLVERR``. A BIST run in progress is abandoned and
-                              the tables are then zeroed before any host is served.
+                              flight ends with ``SLVERR``. A reassignment in progress is
+                              abandoned. Its ownership entry then holds the old or the new value,
+                              and ``REASSIGN_STATUS`` shows neither busy nor done. A BIST run in
+                              progress is abandoned and the tables are then zeroed before any
+                              host is served.
 ``cfg_rst_n`` alone           Ends any AXI4-Lite transaction in progress without a response and
-                              returns the configuration registers to their reset values. Traffic
-                              continues with the tables as they are. A reassignment in progress
-                              completes.
+                              returns the configuration registers to their reset values.
+                              ``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES`` keep showing the
+                              core's BIST state. Traffic continues with the tables as they are. A
+                              reassignment in progress completes without setting
+                              ``REASSIGN_STATUS.done``, and ``REASSIGN_STATUS.busy`` shows it
+                              until then.
 both together                 Power-on reset. Everything above, and the lane tags and the epoch
                               are cleared. The endpoint and the lane port logic must be reset at
-                              the same time, since a completion of an earlier read could otherwise
-                              match a new one.
+                              the same time, since a completion of an earlier read could
+                              otherwise match a new one. A core reset or a cfg reset used alone
+                              must not overlap the other or begin within one ``core_clk`` cycle
+                              of its end. After overlapping resets the epoch is free.
 ============================  ===================================================================
 
 After power-on, and after a core reset that interrupted a BIST run, the block writes zero to all page and ownership tables (256 cycles) before ``host_req_ready`` rises. ``STATUS.tables_clean`` is 0 meanwhile. A core reset alone does not clear the record that the tables need zeroing. A request accepted in the first cycle after a reset ends is handled as usual.

@@ -20,7 +20,7 @@ R3     output queue head            ``slot_valid`` and ``slot_data`` offered to 
 
 A request accepted in cycle n is at the head of its output queue in cycle n+3, so it can be granted in n+3 and appear on ``lane_req_valid`` in n+6. ``host_req_ready`` is a register. It is high when the skid register will be empty and neither ``block`` nor the reset is asserted, so a request accepted while the input register is held waits in the skid register and no request is lost. The skid register follows the port in every cycle in which it is empty, so its load enable is a register and does not wait on the R2 hold.
 
-The checks follow the order of the status codes: window (1), invalid (2), parity (3) and permission (4). The parity tree, the other checks and the lane decode work side by side on the read data, and only the valid bits of the output queues and of the error register wait for the refusal. A refused request writes a completion with zero read data into the error register, from which the completion arbiter takes it in the next cycle. A host error completion therefore reaches ``host_cpl_valid`` four cycles after acceptance.
+The checks follow the order of the status codes: window (1), invalid (2), parity (3) and permission (4). The parity tree, the other checks and the lane decode work side by side on the read data, and only the valid bits of the output queues and of the error register wait for the refusal. A refused request writes a completion with zero read data into the error register, from which the completion arbiter takes it in the next cycle. A host error completion therefore reaches ``host_cpl_valid`` five cycles after acceptance.
 
 R2 holds its request when the output queue of the request's lane has both entries valid or the error register is occupied. The hold looks at the lane bits of the read data and at registered queue state only, not at the result of the checks or at a pop in the same cycle, because it gates the page-table enable at the end of the SRAM read cycle. While R2 holds, the page table is not enabled, so the macro keeps its read data for the held request.
 
@@ -92,7 +92,7 @@ clear      ``clear_go`` in the first cycle, gates open and collars selected, unt
            controller has reported done
 =========  ==================================================================================
 
-A start from ``BIST_CTRL`` is seen as a change of the configuration block's toggle. A rising edge of ``mbist_start`` while ``mbist_mode`` is high starts a run at once, without the wait. Starts that arrive during a run or a clearing are kept and taken afterwards. The toggle follows its reset value through a reset of either domain without being taken as a start.
+A start from ``BIST_CTRL`` is seen as a change of the configuration block's toggle. A rising edge of ``mbist_start`` while ``mbist_mode`` is high starts a run at once, without the wait. A ``BIST_CTRL`` start that arrives during the wait, a run or a clearing is taken afterwards, but a second one returns the toggle to its old value and cancels it. An ``mbist_start`` edge in that time is kept and taken afterwards. The toggle follows its reset value through a reset of either domain without being taken as a start.
 
 The wait needs two quiet cycles because a host may still accept a request in the first cycle of the wait, and its busy flag rises one cycle later. Each controller's done is taken on its rising edge, so a level held from the previous run is not counted.
 

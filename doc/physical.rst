@@ -149,25 +149,28 @@ layer  use                 width (um)   pitch (um)   connection
 =====  ==================  ===========  ===========  =============================================
 M1     rails on the rows   0.018        0.54         to M2
 M2     rails on the rows   0.018        0.54         to M5
-M5     lower straps        0.12         5.4          to M6, and to M8 through stacked V5 to V7
+M5     lower straps        0.12         2.7          to M6, and to M8 through stacked V5 to V7
                                                      of four rows of cuts
 M6     lower straps        0.288        5.4          to M5
 M7     via stacks only     none         none         part of the M5 to M8 stacks
-M8     upper mesh          1.6          10.8-27.0    to M9 (cut pitch 0.114)
+M8     upper mesh          1.6          10.8-16.2    to M9 (cut pitch 0.114)
 M9     upper mesh, pins    1.6          20.0         block supply pins
-M5     macro straps        0.12         2.16         over the M4 supply pins of every macro, to M6
+M5     macro straps        0.12         2.16, 1.08   over the M4 supply pins of every macro, to M6
                                                      and to each M8 strap that crosses the macro,
-                                                     through two rows of cuts over the SRAMs and
-                                                     four over the tag tables
+                                                     through four rows of cuts over the SRAMs and
+                                                     eight over the tag tables, whose straps stand
+                                                     at the smaller pitch
 =====  ==================  ===========  ===========  =============================================
 
-M6 and M8 both run east to west and never cross, so the upper mesh is reached from the M5 straps through stacks on M6 and M7. The macros cut the core M5 straps, so the strip above the lane pairs (y = 174 to 183.6 um) and the port band below the page tables reach M8 only through straps of their own. The ten M8 pairs are therefore spread from about 2 um inside the south core edge to about 5 um inside the north one, each moved to the nearest place where its straps stand clear of the other rail's M6 straps (16.2 to 21.6 um apart). With a 20 um pitch counted from the south edge the north strip had a VDD strap but no VSS strap, and sign-off run 016 read its peak VSS drop there (111 mV at x = 161.6 um, y = 182 um). Signals keep every M7 track. Each macro has its own M5 straps at 2.16 um across its horizontal M4 supply pins, joined to the core M6. On the trial route of run 044, with the pairs 19.18 um apart, only 5 of the 10 VDD M8 straps and 6 of the 10 VSS straps had via stacks down to M5: a stack lands an M6 pad as tall as the M8 strap, and pdngen leaves out every stack whose pad would cross an M6 strap of the other rail. The north strip's VDD strap was one, and sign-off read 6.97% on VDD there. Placed clear of the other rail's M6 (the VSS strap's lower edge 5.865 um plus a multiple of 5.4 um over the die's edge, 0.85 um from the nearest M6 strap of the other rail on either side), every strap gets its stacks (commit 1a510e2, pdn stage alone). Each newly joined strap takes about 25 M6 tracks along its length at the M5 crossings; that cost and the new drop are not yet measured by sign-off.
+M6 and M8 both run east to west and never cross, so the upper mesh is reached from the M5 straps through stacks on M6 and M7. The macros cut the core M5 straps, so the strip above the lane pairs (y = 174 to 183.6 um) and the port band below the page tables reach M8 only through straps of their own. The fourteen M8 pairs are therefore spread from about 2 um inside the south core edge to about 5 um inside the north one, each moved to the nearest place where its straps stand clear of the other rail's M6 straps (10.8 to 16.2 um apart). Two pairs must stand at least two such slots (10.8 um) apart, since pdngen leaves out the VSS strap of a pair one slot above another, and the pdn stage stops with an error otherwise. With a 20 um pitch counted from the south edge the north strip had a VDD strap but no VSS strap, and sign-off run 016 read its peak VSS drop there (111 mV at x = 161.6 um, y = 182 um). Signals keep every M7 track. Each macro has its own M5 straps at 2.16 um across its horizontal M4 supply pins, joined to the core M6. On the trial route of run 044, with the pairs 19.18 um apart, only 5 of the 10 VDD M8 straps and 6 of the 10 VSS straps had via stacks down to M5: a stack lands an M6 pad as tall as the M8 strap, and pdngen leaves out every stack whose pad would cross an M6 strap of the other rail. The north strip's VDD strap was one, and sign-off read 6.97% on VDD there. Placed clear of the other rail's M6 (the VSS strap's lower edge 5.865 um plus a multiple of 5.4 um over the die's edge, 0.85 um from the nearest M6 strap of the other rail on either side), every strap gets its stacks (commit 1a510e2, pdn stage alone). Each newly joined strap takes about 25 M6 tracks along its length at the M5 crossings; that cost and the new drop are not yet measured by sign-off.
 
 The drop of the new grid was then measured outside sign-off (record 047), with the flow's own static analysis on the tree database: the typical corner, an activity of 0.1 on every net, the specification's macro powers, and the M9 straps as ideal supplies. The old pairs gave 7.69% on VDD and 11.00% on VSS; the pairs clear of M6 gave 6.31% and 6.27%, with the worst nodes of both rails at the tag tables of lanes 1 and 2 (44 mV) and no cell above 23 mV. A macro's current then left its M5 straps along M6 to the core M5 straps beyond its halo, and those two tables stand 4 um apart with no core strap between them. The macro straps now also stack up to every M8 strap that crosses the macro (the macros obstruct M1 to M4 only), which gave 1.89% on VDD (13.2 mV, cells in the north strip) and 2.82% on VSS (19.7 mV, lane 2's tag table) on the same database. That is under the 3% of sign-off but above the block's share of 1.5% below, whose uniform estimate left out the macros' current; sign-off has not measured it.
 
 A full stack fills the crossing with 24 rows of cuts, so its M6 and M7 pads are as tall as the M8 strap (1.6 um). Along each M8 strap such pads stood every 2.7 um in the core and every 1.1 um over a macro, and every M6 track under the strap was closed there. M6 is the only horizontal layer over the macros, which obstruct M1 to M4, and it carried 301 of the 386 overflowing edges of run 049's first route, many of them edges of zero capacity over the lane macros (record 052). The core's stacks now have four rows of cuts and the SRAMs' two, which leave pads that close one to three tracks. The tag tables keep their full stacks: with two rows they read 5.83% on VSS in the flow's own analysis, and with eight 3.73% (record 058), since a tag table has only four VSS stacks. On run 049's tree database rebuilt with this grid, the first route overflows 130 edges (M6 83, all 42 edges of zero capacity over the tag tables) against 386, and the own analysis reads 2.19% on VDD (at the 256x32 SRAMs) and 2.80% on VSS (at the tag tables).
 
-The tag tables had four VSS stacks because of where the M8 pairs fall. Over the core the tables span y = 82.08 to 110.08 um, pair 5 crosses them with both straps, and pair 4 reached them with its VDD strap alone. A pair with one strap over the tag tables now moves one 5.4 um slot towards them, so pair 4 stands at 84.705 um (its VSS strap's lower edge over the core), 27.0 um above pair 3 and 10.8 um below pair 5, and each tag table has eight stacks on each rail. Their stacks then take four rows of cuts like the core's. On CI run 055's tree database the first route overflows 55 edges against 115, with no edge of zero capacity over the tag tables, and the own analysis reads 2.19% on VDD and 2.22% on VSS (lane 2's tag table, 15.5 mV), against 2.80% on VSS with full stacks and four VSS stacks (record 059). Sign-off has not measured this grid.
+The tag tables had four VSS stacks because of where the M8 pairs fall. Over the core the tables span y = 82.08 to 110.08 um, pair 5 crosses them with both straps, and pair 4 reached them with its VDD strap alone. A pair with one strap over the tag tables now moves one 5.4 um slot towards them, so pair 4 stands at 84.705 um (its VSS strap's lower edge over the core), 27.0 um above pair 3 and 10.8 um below pair 5, and each tag table has eight stacks on each rail. Their stacks then take four rows of cuts like the core's. On CI run 055's tree database the first route overflows 55 edges against 115, with no edge of zero capacity over the tag tables, and the own analysis reads 2.19% on VDD and 2.22% on VSS (lane 2's tag table, 15.5 mV), against 2.80% on VSS with full stacks and four VSS stacks (record 059). 
+
+The block's share of 1.5% (10.5 mV) needs more than that grid gave. On the tree database of run 073 (162 mW in the flow's own analysis) it read 13.0 mV on VDD at the cells of the north strip, 15.3 mV at lane 3's ownership table and 15.5 mV on VSS at lane 2's tag table, and every SRAM stood near 15 mV (record 063). Three causes were found. Each macro's stacks had two rows of cuts, so its current met a few cuts at every M8 crossing; with four rows the SRAMs read 10.7 mV. The core's rails ran up to 2.7 um from a strap to a via, which the clusters of clock buffers in the north strip and above the tag tables load most. And the tag tables, which sit in the crossbar, were fed by four straps per rail. The grid now has fourteen pairs, core M5 straps at 2.7 um, four rows over the SRAMs, and over the tag tables eight rows and straps at 1.08 um. On the same database the flow's own analysis reads 9.9 mV on VDD (1.41%, cells in the north strip) and 9.4 mV on VSS (1.34%, lane 2's tag table). Its first route overflows 60 edges against 45 with the old grid, with 1.4% more wire (run 075). Sign-off has not measured either grid, and its figure is taken at the workload's power, which was 172 mW in run 044, so the margin to 1.5% is small.
 
 The static drop is estimated per layer from a uniform load, with the kit's layer resistances. The load taken is 100 mW of cells and macros in the core (2.0 W/mm2, 2.8 A/mm2 at 0.7 V), which is above the macros' 26.8 mW of the specification plus a standard-cell estimate. A strap that carries the current of its own band and is fed at both ends every L drops i L^2 r / 8.
 

@@ -57,6 +57,7 @@ foreach inst [$block getInsts] {
   set tag_y1 [expr {min($tag_y1, double([$box yMax] - [$core yMin]) / $dbu)}]
 }
 
+set previous -100.0
 for {set pair 0} {$pair < $m8_pairs} {incr pair} {
   set nominal [expr {$m8_first + $pair * $m8_pitch}]
   set lower [expr {$m8_slot + $m6_pitch * round(($nominal - $m8_slot) / $m6_pitch)}]
@@ -65,13 +66,19 @@ for {set pair 0} {$pair < $m8_pairs} {incr pair} {
   }
   # A pair with one strap over the tag tables moves by one slot, so that both cross them. Pair 4
   # had only its VDD strap there, so a tag table had eight VDD stacks and four on VSS, and its
-  # stacks could not be thinned without VSS drop (record 058).
+  # stacks could not be thinned without VSS drop (record 058). Where that slot lies one slot
+  # above the pair below, the pair moves off the tables instead.
   set upper [expr {$lower + 3 * $m8_width}]
+  set step 0.0
   if {$lower < $tag_y0 && $upper > $tag_y0} {
-    set lower [expr {$lower + $m6_pitch}]
+    set step $m6_pitch
   } elseif {$lower < $tag_y1 && $upper > $tag_y1} {
-    set lower [expr {$lower - $m6_pitch}]
+    set step [expr {-$m6_pitch}]
   }
+  if {$lower + $step - $previous < 2 * $m6_pitch - 0.001} {
+    set step [expr {-$step}]
+  }
+  set lower [expr {$lower + $step}]
   set upper [expr {$lower + 3 * $m8_width}]
   if {($lower < $tag_y0 && $upper > $tag_y0) || ($lower < $tag_y1 && $upper > $tag_y1)} {
     error "pdn: M8 pair $pair still has one strap over the tag tables"
@@ -80,6 +87,11 @@ for {set pair 0} {$pair < $m8_pairs} {incr pair} {
   if {$lower + $m8_width / 2 + 3 * $m8_width > $core_height} {
     set lower [expr {$lower - $m6_pitch}]
   }
+  # pdngen leaves out the VSS strap of a pair one slot (5.4 um) above the pair below
+  if {$lower - $previous < 2 * $m6_pitch - 0.001} {
+    error "pdn: M8 pair $pair stands less than two slots above pair [expr {$pair - 1}]"
+  }
+  set previous $lower
   puts [format "pdn: M8 pair %d, VSS strap from %.3f um over the core" $pair $lower]
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_width -pitch $core_height \
     -offset [expr {$lower + $m8_width / 2}]
@@ -111,15 +123,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # and 19.7 mV on VSS (record 047). The macros obstruct M1 to M4 only, so the stacks fit over them.
 # pdngen then leaves the core's M6 straps off the macros, which the stacks alone feed, and those
 # M6 tracks are free for signals.
-# Every macro's stacks are capped, at two rows of cuts over the SRAMs and four over the tag
-# tables, so that their pads close one or two M6 tracks each. Full stacks over the tag tables
-# left about 20 zero-capacity M6 edges on each in the first route (record 056). Capped at four
-# rows while a tag table had four VSS stacks, they read 4.32% on VSS there in the flow's static
-# analysis, and with the pair moved over them (eight VSS stacks) 2.22% (records 058, 059).
-foreach {grid masters rows} [list srams {fakeram7_256x32 fakeram7_64x256} 2 regfiles {fakeregfile_64x64} 4] {
+# The stacks over the SRAMs have four rows of cuts and those over the tag tables eight, and the
+# tag tables' straps stand at half the SRAMs' pitch. A tag table sits in the crossbar, whose
+# cells load the same straps, and with four rows at 2.16 um it read 15.5 mV on VSS in the flow's
+# static analysis, against the block's 10.5 mV. Full stacks left about 20 zero-capacity M6 edges
+# on each tag table in the first route (record 056), so the rows stay capped (record 063).
+foreach {grid masters rows pitch} [list srams {fakeram7_256x32 fakeram7_64x256} 4 2.16 regfiles {fakeregfile_64x64} 8 1.08] {
   define_pdn_grid -name $grid -macro -cells $masters -voltage_domains CORE \
     -halo [list $halo_blank $halo_blank $halo_blank $halo_blank] -grid_over_boundary
-  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 0.540
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing 0.072 -pitch $pitch -offset 0.540
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
   add_pdn_connect -grid $grid -layers {M5 M8} -max_rows $rows

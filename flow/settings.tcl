@@ -119,11 +119,11 @@ set tap_distance 25
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_width 0.12
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m6_width 0.288
 set m6_pitch 5.4
 set m8_width 1.6
-set m8_pairs 10
+set m8_pairs 14
 set m9_width 1.6
 set m9_pitch 20.0
 

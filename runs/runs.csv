@@ -80,3 +80,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 070,2026-12-25,c1f8bde,groute,-87.0,-7622.1,-3.7,41,,,tree and global-route stage of commit c1f8bde on run 064's stitched database (8 threads): first route 32 edges SS -252.0; after repair SS -87.0 ps (scan link lockup latch of chain 2 into u_cfg) FF setup +47.0 hold +21.4/-3.7; 41 edges 25 markers; stage 1 h 33 min; record 062
 071,2026-12-25,c1f8bde,groute,-316.1,-385560.1,-87.0,55,,,trial: CI run 065's stitched database with the root-level gates held FIRM at the middle of their registers (tree and first route 4 threads): branches 564.1 to 650.2 ps; worse on every figure; not taken; the same trial on run 064's database stopped unfinished; record 061
 072,2026-12-25,dd59253,place,-1.8,-6.1,,,,19273.8,CI (bash .ci/run) on a clean clone with an empty HOME: 5 passed 0 failed in about 22 min; same placement as run 065 (126117 cells)
+073,2026-12-25,9b28a9a,cts,-0.5,-0.8,8.6,,,,make place and make cts (8 threads) on a clean build folder: placement SS -14.9 ps TNS -279.1 ps as run 064; tree after repair SS -0.5 FF +155.4 hold SS +21.8 FF +8.6; tree database for record 063
+074,2026-12-25,9b28a9a,cts,,,,,,,trial: eleven grids rebuilt on run 073's tree with the flow's own static analysis (TT activity 0.1 162 mW): commit 86c8643's grid 15.3 mV VDD 15.5 mV VSS; 14 pairs with core M5 at 2.7 um and tag-table straps at 1.08 um 9.9 and 9.4 mV; pdngen drops the VSS strap of a pair one slot above another; record 063
+075,2026-12-25,9b28a9a,groute,-403.5,-321341.7,-42.9,60,,,trial: first route of run 073's tree (4 threads) with the grid of record 063: 60 edges against 45 (SS -215.9 ps) with commit 86c8643's grid; record 063

@@ -128,9 +128,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # cells load the same straps, and with four rows at 2.16 um it read 15.5 mV on VSS in the flow's
 # static analysis, against the block's 10.5 mV. Full stacks left about 20 zero-capacity M6 edges
 # on each tag table in the first route (record 056), so the rows stay capped (record 063).
+# The core straps stop 1.8 um above and below a macro. At 2 um the core M5 straps began at
+# y = 174.132 um over the lane macros, and pdngen removed every M2-to-M5 via of the first VDD rail
+# above them at y = 174.155 um (PDN-0195), so that row drew its current along the rail (record 063).
 foreach {grid masters rows pitch} [list srams {fakeram7_256x32 fakeram7_64x256} 4 2.16 regfiles {fakeregfile_64x64} 8 1.08] {
   define_pdn_grid -name $grid -macro -cells $masters -voltage_domains CORE \
-    -halo [list $halo_blank $halo_blank $halo_blank $halo_blank] -grid_over_boundary
+    -halo [list $halo_blank 1.8 $halo_blank 1.8] -grid_over_boundary
   add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing 0.072 -pitch $pitch -offset 0.540
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}

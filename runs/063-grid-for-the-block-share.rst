@@ -55,15 +55,33 @@ Run 075 routed run 073's tree database with the base grid and with F14, once eac
 
 The worst path of F14's first route runs from host 4's busy register to host 3's gate enable, whose output drove 27 fF at 352 ps of slew before any repair. The global-route stage, with its repair, has not run on this grid and this netlist apart from run 076.
 
+North strip rail
+----------------
+
+Run 076 built the grid of commit 7f28e5a with the changed RTL, and on its tree database the same analysis read 10.6 mV on VDD (1.51%) at a flop of lane 1 at x = 98.3 um, y = 174.2 um, the first row above the lane macros. pdngen had warned there 56 times in the pdn stage, every time for the same rail::
+
+    [WARNING PDN-0195] Removing 7 via(s) between M2 and M5 at (18.8520 um, 174.1550 um) for VDD
+
+The core M5 straps stop at the macro grid's halo, 2 um from the macro, and so began at y = 174.132 um, too close to the rail at 174.155 um for its vias. That row's VDD rail drew its current along the rail from the ends of the strip. The base grid had the same 28 warnings, and its 13.0 mV in the north strip came from this row too. With the halo at 1.8 um above and below the macros (trial H18, against H20 with the committed grid, both on run 076's tree, run 077) pdngen removes no via and the worst VDD cell reads 4.5 mV.
+
+======  ==================================  ==================================
+trial   VDD cells / macros                  VSS cells / macros
+======  ==================================  ==================================
+H20     10.6 north strip / 8.9 tag table 1  4.2 / 9.4 tag table 2
+H18     4.5 / 8.9 tag table 1               4.2 / 9.4 tag table 2
+======  ==================================  ==================================
+
 Result
 ------
 
-============  ==================  ==================
-              grid of 86c8643     grid of this record
-============  ==================  ==================
-VDD, worst    15.3 mV (2.19%)     9.9 mV (1.41%)
-VSS, worst    15.5 mV (2.21%)     9.4 mV (1.34%)
-first route   45 edges            60 edges
-============  ==================  ==================
+The first two columns are run 073's tree, the third run 076's tree (a new netlist and placement).
 
-Not checked: sign-off's ir group, which needs a routed database and runs at the workload's power (172 mW in run 044, 6% above this analysis), has measured neither grid. The readings rest on one tree database and on activity 0.1 on every net. The trial with core M5 straps twice as wide (m5w) did not run, since 0.24 um is not a legal M5 width. F14's routing cost is one first route without repair.
+============  ==================  ==================  ======================
+              grid of 86c8643     F14                 F14 with 1.8 um halo
+============  ==================  ==================  ======================
+VDD, worst    15.3 mV (2.19%)     9.9 mV (1.41%)      8.9 mV (1.27%)
+VSS, worst    15.5 mV (2.21%)     9.4 mV (1.34%)      9.4 mV (1.34%)
+first route   45 edges            60 edges            not run
+============  ==================  ==================  ======================
+
+Not checked: the 1.8 um halo has not been through a flow run, so its routing cost is not measured. Sign-off's ir group, which needs a routed database and runs at the workload's power (172 mW in run 044, 6% above this analysis), has measured neither grid. The readings rest on one tree database and on activity 0.1 on every net. The trial with core M5 straps twice as wide (m5w) did not run, since 0.24 um is not a legal M5 width. F14's routing cost is one first route without repair.

@@ -83,3 +83,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 073,2026-12-25,9b28a9a,cts,-0.5,-0.8,8.6,,,,make place and make cts (8 threads) on a clean build folder: placement SS -14.9 ps TNS -279.1 ps as run 064; tree after repair SS -0.5 FF +155.4 hold SS +21.8 FF +8.6; tree database for record 063
 074,2026-12-25,9b28a9a,cts,,,,,,,trial: eleven grids rebuilt on run 073's tree with the flow's own static analysis (TT activity 0.1 162 mW): commit 86c8643's grid 15.3 mV VDD 15.5 mV VSS; 14 pairs with core M5 at 2.7 um and tag-table straps at 1.08 um 9.9 and 9.4 mV; pdngen drops the VSS strap of a pair one slot above another; record 063
 075,2026-12-25,9b28a9a,groute,-403.5,-321341.7,-42.9,60,,,trial: first route of run 073's tree (4 threads) with the grid of record 063: 60 edges against 45 (SS -215.9 ps) with commit 86c8643's grid; record 063
+077,2026-12-26,7f28e5a,cts,,,,,,,trial: run 076's tree with its own grid rebuilt (H20) and with the core straps stopped 1.8 um from the macros (H18): own static drop VDD 10.6 mV (first row above the lane macros whose VDD vias pdngen removed) against 4.5 mV cells and 8.9 mV at lane 1's tag table; VSS 9.4 mV both; taken; record 063

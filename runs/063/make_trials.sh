@@ -10,6 +10,8 @@
 #   A14, C14, E14, F14     with the pair spacing check of this record: 14 pairs, SRAM stacks at
 #          4 rows and tag-table stacks at 8 rows (A14), the same with core M5 at 5.4 um (C14),
 #          A14 with full tag-table stacks (E14), A14 with tag-table straps at 1.08 um (F14, taken)
+#   H20, H18   the pdn stages of commit 7f28e5a and of the commit that stops the core straps
+#          1.8 um from the macros, unchanged, for run 076's tree database
 set -e
 out=$1
 mkdir -p "$out"
@@ -59,4 +61,20 @@ write A14   "$fixed" 14 2.7 1 4 8 2.16
 write C14   "$fixed" 14 5.4 1 4 8 2.16
 write E14   "$fixed" 14 2.7 1 4 24 2.16
 write F14   "$fixed" 14 2.7 1 4 8 1.08
+
+# whole pdn stages, as committed
+stage() {
+  {
+    echo 'source flow/settings.tcl'
+    echo 'set_thread_count $thread_count'
+    echo 'read_db $::env(T_IN)'
+    echo 'foreach n {VDD VSS} { foreach sw [[[ord::get_db_block] findNet $n] getSWires] { odb::dbSWire_destroy $sw } }'
+    git show "$2:flow/pdn.tcl" | sed -n '/^# supplies/,/^check_power_grid -net VSS/p'
+    echo 'write_db $::env(T_OUT)'
+  } > "$out/grid_$1.tcl"
+  grep -q '^pdngen' "$out/grid_$1.tcl" || { echo "make_trials: $1: no pdngen in $2"; exit 1; }
+}
+stage H20 7f28e5a
+stage H18 HEAD
+grep -q -- '-halo \[list $halo_blank 1.8 $halo_blank 1.8\]' "$out/grid_H18.tcl" || { echo "make_trials: H18: HEAD's pdn stage has no 1.8 um halo"; exit 1; }
 rm -f "$old" "$fixed"

@@ -10,8 +10,8 @@
 #   A14, C14, E14, F14     with the pair spacing check of this record: 14 pairs, SRAM stacks at
 #          4 rows and tag-table stacks at 8 rows (A14), the same with core M5 at 5.4 um (C14),
 #          A14 with full tag-table stacks (E14), A14 with tag-table straps at 1.08 um (F14, taken)
-#   H20, H18   the pdn stages of commit 7f28e5a and of the commit that stops the core straps
-#          1.8 um from the macros, unchanged, for run 076's tree database
+#   H20, H18   the pdn stages of commits 7f28e5a and c3e0ecd (core straps stopped
+#          1.8 um from the macros), unchanged, for run 076's tree database
 set -e
 out=$1
 mkdir -p "$out"
@@ -75,6 +75,6 @@ stage() {
   grep -q '^pdngen' "$out/grid_$1.tcl" || { echo "make_trials: $1: no pdngen in $2"; exit 1; }
 }
 stage H20 7f28e5a
-stage H18 HEAD
-grep -q -- '-halo \[list $halo_blank 1.8 $halo_blank 1.8\]' "$out/grid_H18.tcl" || { echo "make_trials: H18: HEAD's pdn stage has no 1.8 um halo"; exit 1; }
+stage H18 c3e0ecd
+grep -q -- '-halo \[list $halo_blank 1.8 $halo_blank 1.8\]' "$out/grid_H18.tcl" || { echo "make_trials: H18: no 1.8 um halo in c3e0ecd"; exit 1; }
 rm -f "$old" "$fixed"

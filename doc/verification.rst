@@ -129,6 +129,11 @@ a second               the tag table of lane 3 stuck (bits 6, 13 and 19), so tha
                        offered in the first cycle after the reset, and requests offered in
                        that cycle. An indirect read that spans a core reset, four core resets
                        in a row with one read unanswered, and a core reset during BIST.
+                       ``core_rst_n`` falling between two edges while reads flow, after
+                       which no ready or valid output may move before the next edge.
+                       Page-table and ownership-table writes with a core reset starting at
+                       every cycle from the write's handshake to its response: ``SLVERR``
+                       must leave the entry as it was and ``OKAY`` must mean it was written.
 ``idle``               All hosts idle with the clocks running for 3,000 cycles after a short    --
                        burst. ``CLOCK_STATUS`` must show every gate closed and no output may
                        move. Then eight core resets with nothing in flight, of varied length,

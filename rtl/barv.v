@@ -85,6 +85,14 @@ module barv #(
     .rst         (por)
   );
 
+  // The clock control and the local copies of the gate enables take the core reset from one
+  // register, so that no gate enable sees the synchronizer's asynchronous assert.
+  (* keep *) reg control_reset;
+
+  always @(posedge core_clk) begin
+    control_reset <= rst;
+  end
+
   // clock control and gates
   wire [7:0]   host_clk_en;
   wire [3:0]   lane_clk_en;
@@ -120,7 +128,7 @@ module barv #(
 
   barv_clock_control u_clock_control (
     .clk               (core_clk),
-    .rst               (rst),
+    .rst               (control_reset),
     .por               (por),
     .cfg_rst           (cfg_rst),
     .test_mode         (test_mode),
@@ -606,15 +614,18 @@ module barv #(
 
   // Local copies of the gate enables. Each slice and each request arbiter keeps its own copy of
   // the awake state, on the always-on clock, with the same next value and the same reset as the
-  // clock control's enable register, so that every copy equals that register in every cycle while
+  // clock control's enable register, so that the copy equals that register in every cycle while
   // the placer puts it beside the logic that reads it. The enable registers themselves drive only
   // the root-level gates and the status register. keep stops synthesis from merging the copies.
+  // The lane's own copy only masks lane_cpl_ready, and a core reset clears it instead. A lane
+  // whose gate was closed clears its ready register only at its second edge after the reset
+  // opens the gate, and until then the register holds its value from before the gate closed.
   generate
     for (host = 0; host < 8; host = host + 1) begin : host_awake_copy
       (* keep *) reg awake_q;
       always @(posedge core_clk) begin
-        if (rst) awake_q <= 1'b1;
-        else     awake_q <= host_clk_en_next[host];
+        if (control_reset) awake_q <= 1'b1;
+        else               awake_q <= host_clk_en_next[host];
       end
       assign host_awake_local[host] = awake_q;
     end
@@ -623,8 +634,8 @@ module barv #(
       (* keep *) reg       arbiter_awake_q;
       (* keep *) reg [7:0] arbiter_host_awake_q;
       always @(posedge core_clk) begin
-        if (rst) begin
-          awake_q <= 1'b1;
+        if (control_reset) begin
+          awake_q <= 1'b0;
           arbiter_awake_q <= 1'b1;
           arbiter_host_awake_q <= 8'hff;
         end else begin
@@ -914,6 +925,8 @@ module barv #(
   wire         seq_ack;
   wire [31:0]  seq_rdata;
   wire         seq_err;
+  wire         seq_written;
+  wire         seq_in_reset;
   wire         reassign_busy;
 
   barv_sequencer #(
@@ -930,6 +943,8 @@ module barv #(
     .cfg_ack        (seq_ack),
     .cfg_rdata      (seq_rdata),
     .cfg_err        (seq_err),
+    .cfg_written    (seq_written),
+    .in_reset       (seq_in_reset),
     .reassign_busy  (reassign_busy),
     .table_block    (table_block),
     .host_tbl_req   (host_tbl_req),
@@ -987,8 +1002,9 @@ module barv #(
     .seq_ack           (seq_ack),
     .seq_rdata         (seq_rdata),
     .seq_err           (seq_err),
+    .seq_written       (seq_written),
     .reassign_busy     (reassign_busy),
-    .core_in_reset     (rst),
+    .core_in_reset     (seq_in_reset),
     .tables_clean      (tables_clean),
     .table_block       (table_block),
     .gate_open         ({lane_clk_en, host_clk_en}),

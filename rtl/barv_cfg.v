@@ -31,10 +31,11 @@ module barv_cfg (
   input  wire          seq_ack,
   input  wire [31:0]   seq_rdata,
   input  wire          seq_err,
+  input  wire          seq_written,      // the sequencer's record of the current table write
   input  wire          reassign_busy,
 
   // core-domain status, read as it stands (core_clk registers)
-  input  wire          core_in_reset,
+  input  wire          core_in_reset,    // the sequencer's registered core reset
   input  wire          tables_clean,
   input  wire          table_block,      // table accesses end with SLVERR at once
   input  wire [11:0]   gate_open,
@@ -75,6 +76,7 @@ module barv_cfg (
   localparam [1:0] SIDE_IDLE = 2'd0;
   localparam [1:0] SIDE_WAIT = 2'd1;
   localparam [1:0] SIDE_RESPOND = 2'd2;
+  localparam [1:0] SIDE_SETTLE = 2'd3;
 
   // sequencer channel states and owners
   localparam [1:0] CHANNEL_IDLE = 2'd0;
@@ -294,10 +296,22 @@ module barv_cfg (
             write_state <= SIDE_RESPOND;
             bvalid_q <= 1'b1;
             bresp_q <= seq_err && !write_reassign ? SLVERR : OKAY;
+          end else if (write_granted && channel_abort && !write_reassign) begin
+            write_state <= SIDE_SETTLE;
           end else if (write_granted ? channel_abort : write_blocked) begin
             write_state <= SIDE_RESPOND;
             bvalid_q <= 1'b1;
             bresp_q <= write_reassign ? OKAY : SLVERR;
+          end
+        end
+        // A table write that a core reset cuts short may already be in the table. It is answered
+        // once the channel is free again, at least two cycles after the abort, when the
+        // sequencer's record holds every write that the slices made for it.
+        SIDE_SETTLE: begin
+          if (channel_state == CHANNEL_IDLE) begin
+            write_state <= SIDE_RESPOND;
+            bvalid_q <= 1'b1;
+            bresp_q <= seq_written ? OKAY : SLVERR;
           end
         end
         default: begin

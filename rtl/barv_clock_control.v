@@ -1,6 +1,6 @@
 module barv_clock_control (
   input  wire          clk,              // always-on core clock
-  input  wire          rst,              // core reset from the synchronizer, used without a stage
+  input  wire          rst,              // core reset, registered once on this clock
   input  wire          por,              // power-on reset (both resets together)
   input  wire          cfg_rst,          // configuration reset, on this clock
   input  wire          test_mode,
@@ -63,7 +63,14 @@ module barv_clock_control (
   reg        mbist_start_seen;
   reg        mbist_request;
 
-  wire axi_request = bist_start_toggle != toggle_seen && !cfg_rst;
+  // the configuration reset from a clock edge, like the core reset
+  reg        cfg_reset;
+
+  always @(posedge clk) begin
+    cfg_reset <= cfg_rst;
+  end
+
+  wire axi_request = bist_start_toggle != toggle_seen && !cfg_reset;
   wire mbist_rise = mbist_mode && mbist_start && !mbist_start_seen;
 
   // Quiet must hold for two cycles inside the wait, because a host may still accept a request in
@@ -154,10 +161,10 @@ module barv_clock_control (
     end
   end
 
-  // Starts arriving during a run or clearing wait for it to end. A reset of either domain drops
-  // them, since the toggle in the configuration block returns to its reset value then.
+  // Starts arriving during a run or clearing wait for it to end. While either domain is in reset
+  // the seen value follows the toggle, so a start pending then is dropped.
   always @(posedge clk) begin
-    if (rst || cfg_rst || (state == STATE_IDLE && !need_clear && !mbist_request && axi_request)) begin
+    if (rst || cfg_reset || (state == STATE_IDLE && !need_clear && !mbist_request && axi_request)) begin
       toggle_seen <= bist_start_toggle;
     end
   end
@@ -233,9 +240,9 @@ module barv_clock_control (
     lane_completion_seen <= lane_cpl_valid;
   end
 
-  // Gates stay open through a reset, a run and clearing. This unit takes the synchronizer's reset
-  // without a stage of its own, so that even the shortest reset opens every gate one edge before
-  // the slices register it, and every slice sees it.
+  // Gates stay open through a reset, a run and clearing. The reset comes through a register, so a
+  // slice whose gate was closed first registers the synchronizer's output at the third edge after
+  // it asserts, and a reset pin held low for two cycles still reaches every slice.
   wire force_open = running_next;
 
   wire [7:0] host_activity = host_request_seen | host_cpl_pending | host_busy | host_tbl_wake;

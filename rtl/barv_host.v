@@ -2,7 +2,7 @@ module barv_host #(
   parameter HOST_ID = 0
 ) (
   input  wire          clk,              // host slice gated clock
-  input  wire          rst,              // core reset from the synchronizer, synchronous, active high
+  input  wire          rst,              // core reset from the synchronizer, active high
   input  wire          awake,            // host gate enable register (clock control)
   input  wire          block,            // drop host_req_ready (bist, clearing, reset)
 
@@ -58,7 +58,7 @@ module barv_host #(
   localparam [1:0] TABLE_ACK = 2'd2;
 
   // The core reset is registered in the slice and only control state is reset, so that the
-  // synchronizer drives a dozen slice registers and no long reset net crosses the die.
+  // synchronizer drives one register per slice and no long reset net crosses the die.
   (* keep *) reg slice_reset;
 
   always @(posedge clk) begin
@@ -125,10 +125,8 @@ module barv_host #(
   assign req_ready = ready;
 
   // page table port: a table access goes ahead of the pipeline
-  // The write is also masked with the synchronizer's reset, which is asserted at once, so that a
-  // table write in flight when a core reset starts has no effect.
   wire       ram_enable = !slice_reset && (table_access || advance);
-  wire       ram_write = table_port && tbl_we && !rst;
+  wire       ram_write = table_port && tbl_we;
   wire [7:0] ram_address = table_port ? tbl_index : input_request[19:12];
 
   barv_sram_256x32 u_page_table (
@@ -168,7 +166,6 @@ module barv_host #(
   always @(posedge clk) begin
     if (slice_reset) begin
       table_state <= TABLE_IDLE;
-      table_ack <= 1'b0;
     end else begin
       case (table_state)
         TABLE_IDLE: begin
@@ -183,8 +180,13 @@ module barv_host #(
           table_state <= TABLE_IDLE;
         end
       endcase
-      table_ack <= table_state == TABLE_CAPTURE;
     end
+  end
+
+  // The acknowledge has no reset, so that a write made just before a core reset is still
+  // reported. The sequencer keeps that report for the write response.
+  always @(posedge clk) begin
+    table_ack <= table_state == TABLE_CAPTURE;
   end
 
   always @(posedge clk) begin

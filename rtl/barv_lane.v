@@ -3,7 +3,7 @@ module barv_lane #(
   parameter FILTER_DEPTH = 16
 ) (
   input  wire          clk,              // lane slice gated clock
-  input  wire          rst,              // core reset from the synchronizer, synchronous, active high
+  input  wire          rst,              // core reset from the synchronizer, active high
   input  wire          por,              // power-on reset (both resets together): clears tags and epoch
   input  wire          awake,
 
@@ -121,7 +121,7 @@ module barv_lane #(
   reg          busy_reg;
 
   // The core reset and the power-on reset are registered in the slice, and only control state is
-  // reset, so that the synchronizers drive a dozen slice registers and no long reset net.
+  // reset, so that the synchronizers drive one register per slice and no long reset net.
   (* keep *) reg slice_reset;
   (* keep *) reg slice_power_reset;
 
@@ -309,10 +309,8 @@ module barv_lane #(
 
   wire [7:0] r4_page = inject ? head_record[105:98] : r3_data[105:98];
 
-  // The write is also masked with the synchronizer's reset, which is asserted at once, so that a
-  // table write in flight when a core reset starts has no effect.
   assign own_ce   = tbl_go | r4_advance;
-  assign own_we   = tbl_go & tbl_we & ~rst;
+  assign own_we   = tbl_go & tbl_we;
   assign own_addr = tbl_go ? tbl_index : r4_page;
 
   assign fresh_at_r4  = hit & {FILTER_DEPTH{r3_valid}};
@@ -433,9 +431,9 @@ module barv_lane #(
 
   // R6: lane output
 
-  // The port side uses the synchronizer's reset, which is asserted at once, so that no request
-  // leaves while the slice waits for its own reset register.
-  wire out_pop = out_valid & req_ready & ~rst;
+  // The port is masked by the slice's reset register in the cycle that ends with the output
+  // entries cleared, so that a read whose tag is freed with them never reached the endpoint.
+  wire out_pop = out_valid & req_ready & ~slice_reset;
 
   always @(posedge clk) begin
     if (slice_reset) begin
@@ -476,7 +474,7 @@ module barv_lane #(
   assign older_in_flight = (r5_valid & r5_older)
                          | (out_valid & out_older) | (spare_valid & spare_older);
 
-  assign req_valid = out_valid & ~rst;
+  assign req_valid = out_valid & ~slice_reset;
   assign req_data  = out_data;
 
   // tags
@@ -842,9 +840,10 @@ module barv_lane #(
     end
   end
 
-  // A ready register holds its value while the gate is closed, so the gate enable masks it.
-  // The synchronizer's reset masks it from the start of a reset, before the slice has seen it.
-  assign cpl_ready = cpl_ready_reg & awake & ~rst;
+  // A ready register holds its value while the gate is closed, so the local copy of the gate
+  // enable masks it. That copy is also cleared through a core reset, which covers the cycles in
+  // which a slice woken by the reset has not yet cleared the register.
+  assign cpl_ready = cpl_ready_reg & awake;
 
   assign cq_host  = {offer_hosts[1], offer_hosts[0]};
   assign cq_any   = offer_any;

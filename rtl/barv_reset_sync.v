@@ -1,7 +1,7 @@
 module barv_reset_sync (
   input  wire          clk,
   input  wire          rst_n_async,
-  output wire          rst                // synchronous, active high
+  output wire          rst                // asserted at once, released on clk, active high
 );
 
   // asserts at once, releases on the second clock edge

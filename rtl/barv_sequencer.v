@@ -14,6 +14,8 @@ module barv_sequencer #(
   output wire          cfg_ack,
   output wire [31:0]   cfg_rdata,
   output wire          cfg_err,          // with cfg_ack: SLVERR
+  output wire          cfg_written,      // a table write of the current request was made
+  output wire          in_reset,         // registered core reset of this unit
   output wire          reassign_busy,
 
   input  wire          table_block,      // bist or clearing pending or running: table accesses fail
@@ -224,28 +226,45 @@ module barv_sequencer #(
   // ownership-table port, shared by table accesses and the reassignment write
   always @(posedge clk) begin
     if (unit_reset) begin
-      lane_req_reg   <= 4'd0;
-      lane_port_move <= 1'b0;
+      lane_req_reg <= 4'd0;
     end else if (access_claim) begin
-      lane_req_reg   <= 4'd1 << access_lane;
-      lane_port_move <= 1'b0;
+      lane_req_reg <= 4'd1 << access_lane;
     end else if (move_claim) begin
-      lane_req_reg   <= move_lane_select;
-      lane_port_move <= 1'b1;
+      lane_req_reg <= move_lane_select;
     end else if ((lane_tbl_ack & lane_req_reg) != 4'd0) begin
-      lane_req_reg   <= 4'd0;
+      lane_req_reg <= 4'd0;
     end
   end
 
+  // The owner of the port is kept through a core reset, so that an acknowledge that arrives after
+  // the reset is still told apart.
   always @(posedge clk) begin
     if (access_claim) begin
+      lane_port_move  <= 1'b0;
       lane_port_we    <= access_we;
       lane_port_index <= access_index;
       lane_port_wdata <= access_wdata;
     end else if (move_claim) begin
+      lane_port_move  <= 1'b1;
       lane_port_we    <= 1'b1;
       lane_port_index <= move_page;
       lane_port_wdata <= move_owner;
+    end
+  end
+
+  // Record of the current request's table write. A slice acknowledges every write that it has
+  // made, also when a core reset follows at once, and this record has no reset, so that the
+  // configuration block can answer a write that a reset cut short. The record is cleared when
+  // the next request is raised.
+  reg request_seen;
+  reg written;
+
+  always @(posedge clk) begin
+    request_seen <= cfg_req;
+    if (cfg_req && !request_seen) begin
+      written <= 1'b0;
+    end else if (access_we && ((host_tbl_ack != 8'd0) || (!lane_port_move && lane_tbl_ack != 4'd0))) begin
+      written <= 1'b1;
     end
   end
 
@@ -317,6 +336,8 @@ module barv_sequencer #(
   assign cfg_ack       = ack_reg;
   assign cfg_rdata     = rdata_reg;
   assign cfg_err       = err_reg;
+  assign cfg_written   = written;
+  assign in_reset      = unit_reset;
   assign reassign_busy = (move_state != MOVE_IDLE);
 
   assign host_tbl_req   = host_req_reg;

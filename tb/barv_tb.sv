@@ -2012,6 +2012,142 @@ module barv_tb;
     drain(500, "requests after table writes");
   endtask
 
+  // core_rst_n falls at a fraction of the cycle after a rising edge
+  task automatic core_reset_between_edges(real fraction, int low_cycles);
+    realtime edge_time;
+    realtime period;
+    longint start;
+    bit [7:0] host_ready;
+    bit [3:0] lane_ready;
+    bit [2:0] axi_ready;
+    bit [3:0] lane_valid;
+    bit [7:0] host_valid;
+
+    // a cycle with completions offered to awake lanes
+    @(posedge core_clk);
+    edge_time = $realtime;
+    @(posedge core_clk);
+    period = $realtime - edge_time;
+    start = cycle;
+    forever begin
+      edge_time = $realtime;
+      #(fraction * period);
+      if (lane_cpl_ready != 4'b0 && lane_cpl_valid != 4'b0)
+        break;
+      check(cycle - start < 200, "no completion offered to an awake lane for a core reset between clock edges");
+      @(posedge core_clk);
+    end
+    host_ready = host_req_ready;
+    lane_ready = lane_cpl_ready;
+    axi_ready = {axi_awready, axi_wready, axi_arready};
+    lane_valid = lane_req_valid;
+    host_valid = host_cpl_valid;
+    core_rst_n = 1'b0;
+
+    // registered outputs hold until the next rising edge
+    while ($realtime < edge_time + period - 0.01) begin
+      #0.005;
+      if (host_req_ready != host_ready || lane_cpl_ready != lane_ready || lane_req_valid != lane_valid ||
+          host_cpl_valid != host_valid || {axi_awready, axi_wready, axi_arready} != axi_ready)
+        fail($sformatf("output moved before the next edge after core_rst_n fell at %0.2f of the cycle: %s", fraction,
+                       $sformatf("host_req_ready %b to %b, lane_cpl_ready %b to %b, lane_req_valid %b to %b, host_cpl_valid %b to %b, axi ready %b to %b",
+                                 host_ready, host_req_ready, lane_ready, lane_cpl_ready, lane_valid, lane_req_valid,
+                                 host_valid, host_cpl_valid, axi_ready, {axi_awready, axi_wready, axi_arready})));
+    end
+
+    // Transfers may complete at the next two edges and at none after.
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    model.drop_open();
+    @(posedge core_clk);
+    check(host_req_ready == 8'b0 && lane_cpl_ready == 4'b0,
+          $sformatf("host_req_ready %b lane_cpl_ready %b in the second cycle after core_rst_n fell", host_req_ready, lane_cpl_ready));
+    cycles(low_cycles - 2);
+    core_rst_n = 1'b1;
+    model.advance_epoch();
+  endtask
+
+  // table write with core_rst_n falling a given number of cycles after the write is offered
+  task automatic table_write_across_reset(bit [15:0] address, bit [31:0] entry, int offset, int low_cycles,
+                                          output bit [1:0] response);
+    fork
+      axi_write(address, entry, response);
+      begin
+        wait (axi_awvalid && axi_wvalid);
+        repeat (offset) @(negedge core_clk);
+        core_rst_n = 1'b0;
+        cycles(3);
+        model.drop_open();
+        cycles(low_cycles - 3);
+        core_rst_n = 1'b1;
+        model.advance_epoch();
+      end
+    join
+  endtask
+
+  // A core reset falls in every cycle from the write's offer to its response. SLVERR must leave
+  // the old entry and OKAY the new one, so every trial writes a value not used before.
+  task automatic table_write_reset_sweep(bit [15:0] address, bit [31:0] first_entry);
+    bit [31:0] entry;
+    bit [31:0] previous;
+    bit [31:0] read_back;
+    bit [31:0] status;
+    bit [1:0] response;
+    longint start;
+    int span;
+    int refused;
+
+    entry = first_entry;
+    fork
+      write_register(address, entry);
+      begin
+        wait (axi_awvalid && axi_wvalid);
+        start = cycle;
+        wait (axi_bvalid);
+        span = int'(cycle - start);
+      end
+    join
+    expect_register(address, 32'hffffffff, entry, "table entry before the reset sweep");
+    previous = entry;
+    refused = 0;
+
+    for (int offset = 0; offset <= span + 1; offset++) begin
+      bit [1:0] read_response;
+      entry = with_parity(entry + 32'd1);
+      table_write_across_reset(address, entry, offset, 5 + 3 * (offset % 4), response);
+
+      // the core out of reset and the tables clean before the read-back
+      start = cycle;
+      do begin
+        read_register(STATUS_REGISTER, status);
+        check(cycle - start < 200, "core still in reset or tables not clean after a core reset");
+      end while (status[1:0] != 2'b01);
+      axi_read(address, read_back, read_response);
+      check(read_response == OKAY, $sformatf("read of %h after a core reset returned response %0d", address, read_response));
+
+      if (response == OKAY)
+        check(read_back == entry,
+              $sformatf("write of %h to %h with core_rst_n falling %0d cycles after the offer: OKAY, and the entry reads %h",
+                        entry, address, offset, read_back));
+      else if (response == SLVERR)
+        check(read_back == previous,
+              $sformatf("write of %h to %h with core_rst_n falling %0d cycles after the offer: SLVERR, and the entry reads %h, was %h",
+                        entry, address, offset, read_back, previous));
+      else
+        fail($sformatf("write of %h to %h with core_rst_n falling %0d cycles after the offer: response %0d",
+                       entry, address, offset, response));
+      refused += response == SLVERR;
+      previous = read_back;
+    end
+    check(refused > 0 && refused <= span + 1,
+          $sformatf("%0d of %0d table writes to %h across a core reset returned SLVERR", refused, span + 2, address));
+    if (address >= 16'h4000)
+      model.set_owner({address[9:2], address[11:10]}, previous);
+    else
+      model.set_page(int'(address[12:10]), int'(address[9:2]), previous);
+  endtask
+
   task automatic run_core_reset();
     bit [31:0] value;
     bit [31:0] kept;
@@ -2045,6 +2181,16 @@ module barv_tb;
     generators_off();
     drain(1000, "traffic after a core reset");
     check(model.stale_discarded > 0, "no late completion reached the block");
+
+    // core_rst_n falling between clock edges under traffic
+    shared_read_generators(50);
+    for (int i = 0; i < 4; i++) begin
+      cycles(100);
+      core_reset_between_edges(0.1 + 0.25 * i, 4 + 2 * i);
+    end
+    cycles(100);
+    generators_off();
+    drain(1000, "traffic after core resets between clock edges");
 
     // an indirect read spanning a core reset
     reads_before = axi_ar_count;
@@ -2091,6 +2237,10 @@ module barv_tb;
     generators_off();
     drain(1000, "traffic after four core resets");
     check(endpoint_backlog() == 0, "the endpoint still holds answers");
+
+    // table writes with a core reset in every cycle up to the response
+    table_write_reset_sweep(page_address(5, 200), page_entry(device_page(200, 1), 1'b1, 1'b1, 1'b1));
+    table_write_reset_sweep(owner_address(device_page(200, 3)), owner_entry(3'd5, 1'b1, 8'h20));
 
     // a reset during BIST leaves the tables to be zeroed
     clear_generators();

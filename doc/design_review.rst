@@ -45,7 +45,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - DR7
      - A read is outstanding when ``core_rst_n`` is asserted. The reset frees its tag, another host's read takes it, and the late answer is delivered to that host. An indirect table read in flight never answers.
      - high
-     - Two-bit epoch in the lane tag, allocated tags kept and marked stale through a core reset (see DR13), and ``SLVERR`` for an indirect access cut by a core reset.
+     - Two-bit epoch in the lane tag, allocated tags kept and marked stale through a core reset (see DR13), and a response for every indirect access cut by a core reset, which is ``OKAY`` for a write only if the entry was written.
      - ``resets``
    * - DR8
      - BIST started over AXI4-Lite during traffic rewrites the tag tables, replay entries and page tables, so completions go to wrong hosts and held writes become writes that no host issued. If the collar select were ``mbist_mode`` alone, an AXI4-Lite start would never switch the collars.

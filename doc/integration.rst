@@ -38,7 +38,7 @@ In the ``shift`` mode both ports run at 10 ns (100 MHz) with their rising edges 
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each enters a two-flop synchronizer on ``core_clk``, and every other flop takes its reset on a clock edge, so both clocks must run while a reset is asserted. The testbench holds a reset low for 4 to 12 ``core_clk`` cycles. Either reset may be asserted alone, with the effects given in the interface document, and no port accepts a transfer while the logic behind it is in reset. A core reset or a cfg reset used alone must not overlap the other or begin within one ``core_clk`` cycle of its end.
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each enters a two-flop synchronizer on ``core_clk``, and every other flop takes its reset on a clock edge, so both clocks must run while a reset is asserted. ``core_rst_n`` must stay low for at least two ``core_clk`` cycles, because a slice whose clock gate was closed registers the reset only after the clock control has opened the gate. The testbench holds a reset low for 4 to 12 ``core_clk`` cycles. Either reset may be asserted alone, with the effects given in the interface document, and no port accepts a transfer while the logic behind it is in reset. A core reset or a cfg reset used alone must not overlap the other or begin within one ``core_clk`` cycle of its end.
 
 Asserting both together is the block's power-on reset. A third synchronizer detects it while both pins are low at once, so any overlap of the two, however short, is a power-on reset. It clears the lane tags and their epoch, so the endpoint and the lane port logic must be reset at the same time. Otherwise an endpoint completion of an earlier read could match a new one. After overlapping resets the epoch is free. After a power-on reset the block zeroes its page and ownership tables for 256 cycles before it accepts requests, and software must then program them.
 

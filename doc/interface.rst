@@ -183,12 +183,16 @@ case                                          outcome
 ============================================  ===============================================================
 Two hosts map pages to one device page        Both are forwarded, each checked against the same ownership
                                               entry. The order between the two hosts is free.
-A request to a page under reassignment        Held in the lane's replay queue in arrival order from the
-                                              moment the reassignment starts, then replayed in order after
-                                              the new ownership entry is written and checked against it.
-                                              A request is held when its filter compare at R4 follows the
-                                              hold, and one that reaches R4 after the release is checked
-                                              against the ownership entry in place then.
+A request to a page under reassignment        Held in the lane's replay queue in arrival order, then replayed
+                                              in order after the new ownership entry is written and checked
+                                              against it. A request is held when its filter compare at R4
+                                              follows the hold. The hold is in place for every request
+                                              accepted from the first cycle in which ``axi_bvalid`` of the
+                                              ``REASSIGN_CTRL`` write is high, or, while the page's previous
+                                              reassignment still replays or the lane's filter is full, from
+                                              the first cycle in which the filter has a free entry and no
+                                              entry for the page. A request that reaches R4 after the release
+                                              is checked against the ownership entry in place then.
 A read issued just before the reassignment    The reassignment waits for its completion before it writes the
                                               new ownership entry.
 A second reassignment of the same page        Waits until the first has released the page and its held
@@ -245,7 +249,7 @@ offset  register             type  reset       function
 
 The read-only registers ignore writes. ``REASSIGN_CTRL`` and ``BIST_CTRL`` read as zero.
 
-Table windows. An access to a table window is carried to the core clock domain, waits for the table's SRAM port, and is answered when the core has read or written the entry. It takes at most 12 core cycles without contention. The access returns ``SLVERR`` with no effect while the core is in reset, while a BIST run or table clearing is running or waiting to start, and when a core reset starts while the access is in flight.
+Table windows. An access to a table window is carried to the core clock domain, waits for the table's SRAM port, and is answered when the core has read or written the entry. It takes at most 12 core cycles without contention. The access returns ``SLVERR`` with no effect while the core is in reset and while a BIST run or table clearing is running or waiting to start. A read that a core reset cuts short returns ``SLVERR``. A write that a core reset cuts short returns ``OKAY`` if the entry was written, and otherwise ``SLVERR`` with the entry unchanged.
 
 BIST fail bits:
 
@@ -282,7 +286,7 @@ When the run ends, ``mbist_done`` and ``BIST_STATUS.done`` rise, ``BIST_FAIL`` h
 Resets
 ------
 
-Both resets are asynchronous at the port and synchronized inside. No port accepts a transfer while the logic behind it is in reset: ``host_req_ready`` and ``lane_cpl_ready`` are low while the core domain is in reset, and ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the configuration domain is in reset. A transfer may still complete in cycle f, in which a reset pin falls, and in cycle f+1. From cycle f+2 until the reset ends, no port accepts one.
+Both resets are asynchronous at the port and synchronized inside. ``core_rst_n`` must be held low for at least two ``core_clk`` cycles. No port accepts a transfer while the logic behind it is in reset: ``host_req_ready`` and ``lane_cpl_ready`` are low while the core domain is in reset, and ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the configuration domain is in reset. A transfer may still complete in cycle f, in which a reset pin falls, and in cycle f+1. From cycle f+2 until the reset ends, no port accepts one.
 
 ============================  ===================================================================
 reset                         effect
@@ -295,11 +299,17 @@ reset                         effect
                               that begins within two cycles after ``core_rst_n`` rises may join
                               the previous one, and the epoch then advances once. Table contents
                               and the configuration registers are kept. A table-window access in
-                              flight ends with ``SLVERR``. A reassignment in progress is
-                              abandoned. Its ownership entry then holds the old or the new value,
-                              and ``REASSIGN_STATUS`` shows neither busy nor done. A BIST run in
-                              progress is abandoned and the tables are then zeroed before any
-                              host is served.
+                              flight is answered as given under Table windows. A reassignment in
+                              progress is abandoned. Its ownership entry then holds the old or
+                              the new value, and ``REASSIGN_STATUS`` shows neither busy nor done.
+                              A BIST run in progress is abandoned and the tables are then zeroed
+                              before any host is served. A ``REASSIGN_CTRL`` or ``BIST_CTRL``
+                              write while the core is in reset is answered ``OKAY`` and starts
+                              nothing. A ``REASSIGN_CTRL`` start still clears
+                              ``REASSIGN_STATUS.done`` and ``error``. In the first ``cfg_clk``
+                              cycle of the reset ``busy`` can still show the abandoned
+                              reassignment, and a start then sets ``error`` instead. A write in
+                              the last ``cfg_clk`` cycle of the reset may take effect.
 ``cfg_rst_n`` alone           Ends any AXI4-Lite transaction in progress without a response and
                               returns the configuration registers to their reset values.
                               ``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES`` keep showing the

@@ -49,7 +49,7 @@ Each host returns one completion a cycle and receives about half a completion a 
 Table access
 ------------
 
-A page-table access from the sequencer takes the SRAM port in the cycle in which ``tbl_req`` is first seen, unless R2 is holding a request, and R1 waits for that cycle. The read data is captured at the end of the following cycle, and ``tbl_ack`` and ``tbl_rdata`` come from registers in the cycle after that, two cycles after the request was first seen when the slice is awake. The slice ignores ``tbl_req`` during the acknowledge cycle, because the sequencer drops the request only after it.
+A page-table access from the sequencer takes the SRAM port in the cycle in which ``tbl_req`` is first seen, unless R2 is holding a request, and R1 waits for that cycle. The read data is captured at the end of the following cycle, and ``tbl_ack`` and ``tbl_rdata`` come from registers in the cycle after that, two cycles after the request was first seen when the slice is awake. ``tbl_ack`` has no reset, so a write made just before the slice registers a core reset is still acknowledged. The slice ignores ``tbl_req`` during the acknowledge cycle, because the sequencer drops the request only after it.
 
 Busy
 ----
@@ -59,7 +59,7 @@ Busy
 Clock gating
 ------------
 
-The clock control keeps an idle count for each slice and closes the gate after eight consecutive cycles with no wake source. Every enable is a register, and every gate is open while the core is in reset and while a BIST run or table clearing is running. ``test_mode`` opens the gates through the gates' test enables.
+The clock control keeps an idle count for each slice and closes the gate after eight consecutive cycles with no wake source. Every enable is a register. Every gate is open while a BIST run or table clearing is running, and from the second edge after the core reset asserts until the reset ends. ``test_mode`` opens the gates through the gates' test enables.
 
 ==============  ===================================================================================
 slice           wake sources
@@ -92,7 +92,7 @@ clear      ``clear_go`` in the first cycle, gates open and collars selected, unt
            controller has reported done
 =========  ==================================================================================
 
-A start from ``BIST_CTRL`` is seen as a change of the configuration block's toggle. A rising edge of ``mbist_start`` while ``mbist_mode`` is high starts a run at once, without the wait. A ``BIST_CTRL`` start that arrives during the wait, a run or a clearing is taken afterwards, but a second one returns the toggle to its old value and cancels it. An ``mbist_start`` edge in that time is kept and taken afterwards. The toggle follows its reset value through a reset of either domain without being taken as a start.
+A start from ``BIST_CTRL`` is seen as a change of the configuration block's toggle. A rising edge of ``mbist_start`` while ``mbist_mode`` is high starts a run at once, without the wait. A ``BIST_CTRL`` start that arrives during the wait, a run or a clearing is taken afterwards, but a second one returns the toggle to its old value and cancels it. An ``mbist_start`` edge in that time is kept and taken afterwards. While either domain is in reset the clock control follows the toggle without taking a change as a start, so a start pending at a reset or written during a core reset is dropped.
 
 The wait needs two quiet cycles because a host may still accept a request in the first cycle of the wait, and its busy flag rises one cycle later. Each controller's done is taken on its rising edge, so a level held from the previous run is not counted.
 
@@ -103,12 +103,12 @@ The flag that asks for clearing is set by the power-on reset and at the start of
 Resets and wrappers
 -------------------
 
-Each reset synchronizer is two flops on the always-on branch of ``core_clk`` with an asynchronous assert, and its output is the synchronous active-high reset of its domain. The power-on reset synchronizer sees ``core_rst_n | cfg_rst_n``, so it is asserted only while both port resets are low. The configuration reset is synchronized on ``core_clk`` as well. Because ``cfg_clk`` rises with every second ``core_clk`` edge, its release reaches the configuration block as an ordinary single-cycle path.
+Each reset synchronizer is two flops on the always-on branch of ``core_clk``. Its active-high output asserts as soon as the pin falls, between clock edges, and is released at the second clock edge after the pin rises. The power-on reset synchronizer sees ``core_rst_n | cfg_rst_n``, so it is asserted only while both port resets are low. The configuration reset is synchronized on ``core_clk`` as well. Because ``cfg_clk`` rises with every second ``core_clk`` edge, its release reaches the configuration block as an ordinary single-cycle path. The clock control registers the configuration reset once more before its start logic.
 
-The core reset does not go to the flops directly. Every host slice, lane slice, request arbiter, the sequencer and each March controller registers it once in a flop of its own (``slice_reset`` or ``unit_reset``, kept through synthesis), and only control state is reset from that flop: valid bits, pointers, counters and state machines. Queue data, pipeline records and read data carry no reset. The lanes register the power-on reset in the same way. The synchronizer thus drives about twenty registers instead of every flop of the block.
+The core reset does not go to the flops directly. Every host slice, lane slice, request arbiter, the sequencer and each March controller registers it once in a flop of its own (``slice_reset`` or ``unit_reset``, kept through synthesis), and only control state is reset from that flop: valid bits, pointers, counters and state machines. Queue data, pipeline records and read data carry no reset. The lanes register the power-on reset in the same way. The top registers the core reset once more in ``control_reset``, which resets the clock control and the local copies of the gate enables. The synchronizer thus drives about twenty registers instead of every flop of the block.
 
-The clock control takes the synchronizer's output without a stage. It opens every gate for the reset, and it must do so one edge before the slices register the reset, so that even a reset of two cycles reaches every slice. Three other uses also take the synchronizer's output, because it is asserted at once while the slice's flop follows an edge later: the write enables of the page tables and ownership tables, so that a table write in flight when a core reset starts has no effect, and ``lane_req_valid`` and ``lane_cpl_ready`` with the lane output's pop.
+No other logic takes the synchronizer's output, because its assert falls anywhere in the cycle and would change a ready, a valid or a table write enable before the next edge. ``lane_req_valid`` and the lane output's pop are masked by the lane's ``slice_reset``, and ``lane_cpl_ready`` by the lane's own copy of its gate enable, which ``control_reset`` clears. The write enables of the page tables and ownership tables take the reset only from ``slice_reset``, so a table write made in the cycle in which the reset asserts completes and is acknowledged, and the sequencer keeps a record of it for the write response.
 
-A slice's control state is therefore cleared at the second ``core_clk`` edge after the synchronizer asserts, or the third when the slice's gate was closed, and the slice leaves the reset one edge after the synchronizer. ``host_req_ready`` rises in the same cycle as before, since the clock control's ``block`` already holds it low one cycle longer, and ``lane_cpl_ready`` rises one cycle later.
+A slice's control state is therefore cleared at the second ``core_clk`` edge after the synchronizer asserts. The clock control opens every gate at the second edge as well, so a slice whose gate was closed registers the reset at the third edge and clears its state at the fourth. ``core_rst_n`` must stay low for two cycles so that the synchronizer is still asserted at the third edge. Every slice leaves the reset one edge after the synchronizer is released. ``lane_cpl_ready`` can rise at the second edge after the release, and ``host_req_ready`` at the third when no clearing follows, because ``block`` follows ``control_reset`` through one more register.
 
 Each clock gate wraps one ``ICGx2_ASAP7_75t_L``, with the enable on ``ENA`` and ``test_mode`` on ``SE``. The testbench uses a behavioural model of that cell, a latch that is open while the clock is low.

@@ -101,7 +101,7 @@ The lane completion queue holds six entries: the two offered entries, which are 
 
 The refusal at R5 comes late as well, from the ownership parity. The occupancy, the read pointer and the host bits are therefore prepared from registers for each of the four pop cases and both outcomes of R5, and the pops and the refusal meet only in one final select among these eight values. The error entry's data is written as if R5 refused, so the refusal reaches no data select.
 
-``lane_cpl_ready`` is a register masked by the gate enable and by the core reset. It is set while the queue, C0, C1, this cycle's ``lane_cpl_ready`` and error room, less this cycle's pops, leave room for two more entries. The error room for R5 is set while they leave room for one, so an error completion never waits behind the endpoint.
+``lane_cpl_ready`` is a register masked by the lane's own copy of its gate enable, which a core reset clears. It is set while the queue, C0, C1, this cycle's ``lane_cpl_ready`` and error room, less this cycle's pops, leave room for two more entries. The error room for R5 is set while they leave room for one, so an error completion never waits behind the endpoint.
 
 Request arbiter
 ---------------
@@ -128,6 +128,8 @@ move       ``cfg_ack`` at once and ``reassign_busy`` set, then ``hold_req`` unti
 =========  ===================================================================================
 
 A table number from 12 to 15 is answered without error and without access. A move while another is running is answered with ``cfg_err``. Table accesses and the ownership write of a move share the lane table port, and a table access that arrives during a move's drain is served at once. ``host_wake`` follows ``host_tbl_req``, and ``lane_wake`` follows ``lane_tbl_req`` and stays high for the lane of a move from the start to the release, because the hold, the drain and the release all need the lane's clock. ``busy`` covers a table access and a move.
+
+The sequencer registers the core reset in ``unit_reset`` and gives that register to the configuration block as ``in_reset``, which the block reads as ``core_in_reset``. A slice acknowledges every table write that it has made, also when a core reset follows at once. The sequencer keeps a record of the current request's write, ``written``, which has no reset. It is set by the acknowledge of a table write, not by that of a move's ownership write, and cleared when the next ``cfg_req`` rises. It leaves as ``cfg_written``, from which the configuration block answers a table write that a core reset cut short. The owner of the lane table port, a table access or a move, is kept through a core reset, so that an acknowledge arriving after the reset is still told apart.
 
 Busy
 ----

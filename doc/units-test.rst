@@ -17,7 +17,8 @@ Registers
 offset  register             implementation
 ======  ===================  ===============================================================
 0x0000  ``ID``               constant 0x42415256
-0x0004  ``STATUS``           ``tables_clean`` and ``core_in_reset``, read as they stand
+0x0004  ``STATUS``           ``tables_clean`` and ``core_in_reset``, the sequencer's registered
+                             core reset, read as they stand
 0x0010  ``REASSIGN_PAGE``    10-bit register, drives ``seq_page`` directly
 0x0014  ``REASSIGN_OWNER``   32-bit register, sent as ``seq_wdata`` with a command
 0x0018  ``REASSIGN_CTRL``    a write with bit 0 set starts a reassignment, reads zero
@@ -51,11 +52,17 @@ table access while ``core_in_reset`` is high           ``SLVERR`` at once, no re
 table access while ``table_block`` is high             ``SLVERR`` at once, no request to the sequencer
 either of these rises while the access waits for the   ``SLVERR`` at once
 channel
-``core_in_reset`` rises while ``seq_req`` is high      ``SLVERR``, ``seq_req`` falls
+``core_in_reset`` rises while a table read's           ``SLVERR``, ``seq_req`` falls
+``seq_req`` is high
+``core_in_reset`` rises while a table write's          ``seq_req`` falls, and once the channel is
+``seq_req`` is high                                    idle the response is ``OKAY`` if
+                                                       ``seq_written`` is set and ``SLVERR`` if not
 the sequencer answers with ``seq_err``                 ``SLVERR``
 =====================================================  ==============================================
 
 A table read that ends with ``SLVERR`` returns zero data.
+
+A table write that a core reset cuts short may already be in the table, because the slice writes the entry cycles before its acknowledge reaches the channel. The write side therefore waits until the channel is idle again, at least two ``cfg_clk`` cycles after the abort, when the sequencer's record holds every write that the slices made for the request. A write answered with ``SLVERR`` is not made later, since the reset has cleared the request in the sequencer and in the slice.
 
 Reassignment
 ------------
@@ -65,7 +72,7 @@ A write of 1 to ``REASSIGN_CTRL`` while ``REASSIGN_STATUS.busy`` is clear clears
 Resets
 ------
 
-A cfg reset returns every register and both sides to their reset values, drops ``seq_req``, and ends any transaction without a response. ``bist_start_toggle`` keeps its value through a cfg reset alone, so the clock control sees no change, and is cleared only in a cycle in which both the cfg reset and ``core_in_reset`` are high. A core reset alone leaves the registers as they are and ends a pending table access with ``SLVERR``.
+A cfg reset returns every register and both sides to their reset values, drops ``seq_req``, and ends any transaction without a response. ``bist_start_toggle`` keeps its value through a cfg reset alone, so the clock control sees no change, and is cleared only in a cycle in which both the cfg reset and ``core_in_reset`` are high. A core reset alone leaves the registers as they are, and a pending table access ends as given under Error responses.
 
 Memory collar
 -------------

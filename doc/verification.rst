@@ -154,7 +154,7 @@ DR10 and DR11 concern the floorplan and the cell count and are covered by the fl
 
 The case of a full filter, in which a reassignment waits for a free entry, is not reached. A filter entry stays in use only while requests to its page wait in the replay queue, a hold lasts only until every read that was outstanding on the lane at the hold has returned, and only one reassignment runs at a time. The bench has no sequence of port events that keeps more than two entries in use under these rules.
 
-Mutation testing of the present RTL and bench (``signoff run --only mutants``) catches 28 of the 30 mutants of the draw and all 20 of the control-logic draw, and the command proves two more equivalent. The ``program`` run catches the host gate 5 enable held at 1, because the clocked slice drops ``host_req_ready[5]`` one cycle early after a table access. Two survive, and each is a known weakness of the bench:
+Mutation testing of the RTL and bench of commit 19760a8 (``signoff run --only mutants``) catches 27 of the 30 mutants of the draw (90.0%) and all of the control-logic draw. The ``program`` run catches the host gate 5 enable held at 1, because the clocked slice drops ``host_req_ready[5]`` one cycle early after a table access. Three survive. The first is a known weakness of the bench, and the other two are not yet analysed and still need a test that catches them:
 
 =================================================  ==========================================================
 mutant                                             reason it survives
@@ -162,7 +162,10 @@ mutant                                             reason it survives
 lane 2 filter entry 6, queued flag                 Entry 6 is used only with entries 0 to 5 busy, which needs
                                                    six released pages with replays waiting, and that state is
                                                    not reached (above).
-lane 3 filter entry 6, stored page bit 1           The same.
+``u_sequencer.move_page[1]`` held at 1 in the      Not analysed.
+write data of lane 3's filter page store
+lane 0 ``r5_replay`` held at 1 after an R3 take    Not analysed.
+(``barv_lane.v``, ``if (inject)``)
 =================================================  ==========================================================
 
 The ``mbist`` run also catches a solid-pattern flag held at 1 in BIST controller 3, a survivor of an earlier draw, which the current draw proves equivalent in its only drawn form.

@@ -21,12 +21,12 @@ The stages of the current flow are those of commit c1f8bde; later commits change
 
 The hand-off set is complete as a build: `make` writes GDS, abstract LEF, Liberty and SPEF at SS and FF, the netlist, one SDC per mode and the pin order. The pin order is committed as `doc/pin_order.txt`, regenerated for the pins of the current flow from the pin stage of commit 9ae757f (run 046; the later stages do not move pins), and held to each build by sign-off's `rebuilt` check. None of these views comes from a signed-off database yet, and release 1.0 is not declared.
 
-RTL freeze: the RTL is frozen at commit d22a8db. Its netlist gives the outline by the rule of the physical plan, (16,355.9 um2 of cells + 11,374.2 um2 of macros) / 0.53 at 1.6:1: a core of 290.358 x 181.44 um and a die of 294.678 x 185.76 um (54,740 um2, now also a goal of the limits). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+RTL freeze: the RTL was frozen at commit d22a8db and changed since only for failing tests: commit 19760a8 takes every use of the core reset, and of the configuration reset in the clock control, from a clock edge (before, `lane_cpl_ready` and `lane_req_valid` fell within the cycle in which `core_rst_n` fell, and the table write enables took the reset through logic), and answers a table write cut short by a core reset by whether the entry was written. The outline stays as frozen. The netlist of d22a8db gives the outline by the rule of the physical plan, (16,355.9 um2 of cells + 11,374.2 um2 of macros) / 0.53 at 1.6:1: a core of 290.358 x 181.44 um and a die of 294.678 x 185.76 um (54,740 um2, now also a goal of the limits). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 Open items, each listed in `signoff/pending` where the sign-off command measures it:
 
-- Throughput. The workload forwards 3,710 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
-- Bench weaknesses. Two mutants of the draw survive, both faults in filter entry 6, which the ports cannot reach. They are listed in the verification document.
+- Throughput. The workload forwards 3,728 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
+- Bench weaknesses. Three mutants of the draw survive: a fault in filter entry 6, which the ports cannot reach, and two that are not yet analysed (a sequencer page bit in lane 3's filter store, lane 0's replay select after an R3 take), which still need tests. They are listed in the verification document.
 - Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan, and the limits' cell ceiling is 1.5 times the synthesized count.
 - Routing. The current flow's first route overflows 32 gcell edges (run 070, commit c1f8bde), and 43 and 48 on two placements of commit 8585d0f (runs 064, 067), against 832 for the flow of run 054; the stage of run 070 ends with 41 edges and 25 markers (record 062). The class stays open until a global route ends with none. The flow's detailed route stood at 13,524 violations after five iterations and was stopped (run 043); the same route bounded at iteration 4 is the only routed database of the flow, a trial (run 044).
 - Timing. The tree of run 070 ends at -0.5 ps at SS with hold met at both corners on estimated wires; on its first route setup misses by 252.0 ps at SS and hold by 20.2 ps at SS and 46.6 ps at FF. After the stage's repair it misses by 87.0 ps at SS and 3.7 ps in hold at FF (run 070): the worst path is a scan link from chain 2's lockup latch into `u_cfg.write_data[5]`, timed in the functional mode with `scan_en` held at 0 and covered by no exception, then the lane offers into host 1's completion stage (-69.0 ps), the completion-stage select (-64.4 ps) and a request arbiter's grant return (-45.2 ps). On the extracted trial route of run 044 it missed by 306.9 ps at SS, 26.0 ps at FF and 27.6 ps in hold at FF. The ECO stage has not run on a routed database.
@@ -36,18 +36,18 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-Bench figures come from commit d22a8db (`signoff run --only bench`, the same workload and BIST figures as 727cc99); other figures name their run or commit.
+Bench, coverage and mutant figures come from commit 19760a8 (`signoff run --only lock,design,bench,coverage,mutants`, 5 groups pass, about 11 minutes at six jobs); other figures name their run or commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | bench runs | all pass | 16 of 16 pass, run 015 | `signoff run` |
-| lane requests per 1,000 cycles | at least 3,990 | 3,710 (open) | bench `workload` |
-| host completions per 1,000 cycles | at least 3,990 | 3,714 (open) | bench `workload` |
+| lane requests per 1,000 cycles | at least 3,990 | 3,728 (open) | bench `workload` |
+| host completions per 1,000 cycles | at least 3,990 | 3,726 (open) | bench `workload` |
 | request latency, worst | at most 8 cycles | 7 with a lane wake, 6 awake | bench `latency`, `timing` |
-| completion latency, worst | at most 6 cycles | 5, commit d22a8db | bench `latency`, `timing` |
+| completion latency, worst | at most 6 cycles | 5 | bench `latency`, `timing` |
 | BIST run, all 20 macros | under 20,000 cycles | 7,686 | bench `mbist` |
-| mutants caught | 85% of the draw | 28 of 30 (93.3%), all 20 of the control-logic draw, 2 more proved equivalent, on the RTL and bench of the commit that adds the table-access ready check | `signoff --only mutants` |
-| line and branch coverage | 90% | 98.6% of lines, 97.4% of branches, commit d22a8db | `signoff --only coverage` |
+| mutants caught | 85% of the draw | 27 of 30 (90.0%), all of the control-logic draw; two of the three survivors are new with this draw and not yet analysed (verification document) | `signoff --only mutants` |
+| line and branch coverage | 90% | 98.6% of lines, 97.4% of branches | `signoff --only coverage` |
 | cells | at most 100,000 (limits: 1.5 times the synthesized count); about 50,000 first estimated | 114,306 synthesized; 125,847 placed and 140,201 after the tree, run 035; 139,936 in the routed netlist of run 015 | `flow/synth.tcl`, placement, `make check-slvt` |
 | setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS -14.9 ps, TNS -279.1 ps, run 064 (commit 8585d0f); CI run 065 (fresh synthesis, same commit): -1.8 ps, TNS -6.1 ps | `make place` |
 | core utilization | 53% at the floorplan, at most 65% placed | 59% placed (cells and macros over the core, run 064); 63.37% on the trial route of run 044 (cells, taps and macros over the core) | floorplan check, `make check-utilization` |
@@ -55,7 +55,7 @@ Bench figures come from commit d22a8db (`signoff run --only bench`, the same wor
 | SLVT cells | at most 28% | 1,142 of 145,295 cells (0.79%) in the netlist of the trial route, run 044; 185 of 140,201 after the tree, run 035 | `make check-slvt`, database count |
 | scan chains | 12, within 5% | 12 chains of 2,106 and 2,107 flops, 0.05% apart, traced on the netlist of the trial route (run 044, finish of commit cd5a61b); shift simulation through every chain passes on the same netlist | `make check-chains`, `make check-scan-shift` |
 | port-register clock skew | at most 5% of the period from the mean | 56.4 ps at SS against 47.2 ps (FAIL) on the trial route of run 044: lane registers up to 56.4 ps (`u_lane1.c0_read_data`), test-pin registers on core_clk up to 55.2 ps; host 28.5 ps, AXI 4.9 ps (run 015: 92.4 ps) | `make check-port-skew` |
-| no unknown control output after reset | 0 | 0 (four-state Icarus run on the RTL of d22a8db) | `make check-xcheck` |
+| no unknown control output after reset | 0 | 0 (four-state Icarus run on the RTL of commit 19760a8) | `make check-xcheck` |
 | collar mux levels on functional SRAM paths | at most 1 | 1 on every pin type of the three macro types, trial route of run 044 with SS SPEF | `make check-collar` |
 | pin order | equal to the committed table | equal on the trial route of run 044 (2,890 ports), written by `scripts/pin_order.tcl`; a copy with one pin moved fails | `signoff run --only rebuilt` |
 | protocol models | no error | messages 4,537,399 states, pipeline 565,976 states, no error | `make model` |

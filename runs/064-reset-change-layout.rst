@@ -23,6 +23,9 @@ first route: hold SS / FF                  -20.2 / -46.6 ps            -2.8 / -1
 branch means at SS, first route            495.5 to 528.4 ps           484.3 to 505.1 ps
 after repair_design: overflowing edges     not kept                    80 (M4 37, M6 18, M5 10)
 setup repair, start                        -168.5 ps, 4,272 endpoints  -239.3 ps, 3,972 endpoints
+setup repair, end (repair's own count)     -87.0 ps                    -51.4 ps, 1,440 endpoints
+hold repair                                -3.7 ps left after about    from -35.9 ps; stopped at
+                                           25 min                      -22.5 ps (iteration 20)
 =========================================  ==========================  ==========================
 
 The worst endpoint at the start of setup repair is host 3's gate enable in the clock control (``u_clock_control.host_gate[3].enable/D``), as in the first route of the new grid on run 073's tree (record 063), where host 4's busy register drove 27 fF at 352 ps of slew before repair. The busy flags of all twelve slices meet in the clock control, beside the clock root, and their wires cross the middle band.
@@ -37,4 +40,6 @@ The flow's own analysis (``runs/047/ir.tcl``, TT, activity 0.1, 162 mW) on the t
 Not done
 --------
 
-The stage's setup repair on the global-route wires runs on one thread. It had not printed its first iteration 1 h 38 min into the stage, when this record was written; see the runs table for how the stage ended. No detailed route, no sign-off run and no static drop by sign-off were made on this run.
+Setup repair on the global-route wires runs on one thread. It had started by 02:07 by the machine's clock and had ended by 02:46. It ended at -51.4 ps by its own count (``[WARNING RSZ-0062] Unable to repair all setup violations``), with the worst endpoint in host 5's completion stage (``u_host5.stage_first[1]``), the class of the lane offers and the completion-stage select of record 062. Hold repair then found 611 endpoints and stood at -22.5 ps (``u_lane1.own_saved[3]/SI``, a scan input, TNS from -408.5 to -152.7 ps) after twenty iterations when the stage was stopped, to end the session between runs. The stage wrote no database, so there are no end-of-stage figures (overflow and timing after repair). No detailed route, no sign-off run and no static drop by sign-off were made on this run.
+
+While the stage ran, ``make layout-image`` was started on the build folder. Its prerequisite is the placed database, whose inputs had changed with commit c3e0ecd, so it rebuilt the pdn and scan stages and was stopped in placement. The build folder therefore holds the grid of c3e0ecd up to the scan stage, run 076's placed and tree databases, and no global-route database, and the next make rebuilds from placement.

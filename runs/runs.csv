@@ -84,4 +84,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 074,2026-12-25,9b28a9a,cts,,,,,,,trial: eleven grids rebuilt on run 073's tree with the flow's own static analysis (TT activity 0.1 162 mW): commit 86c8643's grid 15.3 mV VDD 15.5 mV VSS; 14 pairs with core M5 at 2.7 um and tag-table straps at 1.08 um 9.9 and 9.4 mV; pdngen drops the VSS strap of a pair one slot above another; record 063
 075,2026-12-25,9b28a9a,groute,-403.5,-321341.7,-42.9,60,,,trial: first route of run 073's tree (4 threads) with the grid of record 063: 60 edges against 45 (SS -215.9 ps) with commit 86c8643's grid; record 063
 077,2026-12-26,7f28e5a,cts,,,,,,,trial: run 076's tree with its own grid rebuilt (H20) and with the core straps stopped 1.8 um from the macros (H18): own static drop VDD 10.6 mV (first row above the lane macros whose VDD vias pdngen removed) against 4.5 mV cells and 8.9 mV at lane 1's tag table; VSS 9.4 mV both; taken; record 063
-076,2026-12-26,19760a8,groute,-264.2,-254073.7,-19.0,66,,19394.8,make global-route from synthesis (8 threads) with the RTL of 19760a8 and the grid of 7f28e5a: placement SS +0.9 ps 127039 cells; tree SS -9.3 hold +12.3/+9.5; first route 66 edges SS -264.2 FF +121.0 hold -2.8/-19.0; 80 edges after repair_design; setup repair from -239.3 ps; record 064
+076,2026-12-26,19760a8,groute,-264.2,-254073.7,-19.0,66,,19394.8,make global-route from synthesis (8 threads) with the RTL of 19760a8 and the grid of 7f28e5a: placement SS +0.9 ps 127039 cells; tree SS -9.3 hold +12.3/+9.5; first route 66 edges SS -264.2 FF +121.0 hold -2.8/-19.0; 80 edges after repair_design; setup repair from -239.3 to -51.4 ps (1440 endpoints); stopped in hold repair at -22.5 ps to end the session, no database written; record 064

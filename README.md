@@ -28,7 +28,7 @@ Open items, each listed in `signoff/pending` where the sign-off command measures
 - Throughput. The workload forwards 3,728 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
 - Bench weaknesses. Three mutants of the draw survive: a fault in filter entry 6, which the ports cannot reach, and two that are not yet analysed (a sequencer page bit in lane 3's filter store, lane 0's replay select after an R3 take), which still need tests. They are listed in the verification document.
 - Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan, and the limits' cell ceiling is 1.5 times the synthesized count.
-- Routing. With the RTL of 19760a8 and the grid of record 063 the first route overflows 66 gcell edges and 80 after repair_design (run 076, record 064); the previous RTL and grid's first route overflowed 32 gcell edges (run 070, commit c1f8bde), and 43 and 48 on two placements of commit 8585d0f (runs 064, 067), against 832 for the flow of run 054; the stage of run 070 ends with 41 edges and 25 markers (record 062). The class stays open until a global route ends with none. The flow's detailed route stood at 13,524 violations after five iterations and was stopped (run 043); the same route bounded at iteration 4 is the only routed database of the flow, a trial (run 044).
+- Routing. With the RTL of 19760a8 and the grid of record 063 the first route overflows 66 gcell edges and 80 after repair_design, and the stage was stopped in hold repair without a database (run 076, record 064); the previous RTL and grid's first route overflowed 32 gcell edges (run 070, commit c1f8bde), and 43 and 48 on two placements of commit 8585d0f (runs 064, 067), against 832 for the flow of run 054; the stage of run 070 ends with 41 edges and 25 markers (record 062). The class stays open until a global route ends with none. The flow's detailed route stood at 13,524 violations after five iterations and was stopped (run 043); the same route bounded at iteration 4 is the only routed database of the flow, a trial (run 044).
 - Timing. The tree of run 070 ends at -0.5 ps at SS with hold met at both corners on estimated wires; on its first route setup misses by 252.0 ps at SS and hold by 20.2 ps at SS and 46.6 ps at FF. After the stage's repair it misses by 87.0 ps at SS and 3.7 ps in hold at FF (run 070): the worst path is a scan link from chain 2's lockup latch into `u_cfg.write_data[5]`, timed in the functional mode with `scan_en` held at 0 and covered by no exception, then the lane offers into host 1's completion stage (-69.0 ps), the completion-stage select (-64.4 ps) and a request arbiter's grant return (-45.2 ps). On the extracted trial route of run 044 it missed by 306.9 ps at SS, 26.0 ps at FF and 27.6 ps in hold at FF. The ECO stage has not run on a routed database.
 - Sign-off. On the trial route of run 044 a partial run (`--only slack,clocks,electrical,power,ir,placement,grid,antenna,routing`) passed placement, power and grid and left slack, electrical, ir and clocks open (see Targets; clocks: port-register skew 56.4 ps at SS against 47.2 ps, one collar register's clock slew 82.4 ps at TT against 60 ps); its routing group had not ended after about 2 h 45 min and was stopped, so it printed no verdict; drc, lvs and the function, logic and project groups were not run on it.
 
@@ -63,7 +63,7 @@ Bench, coverage and mutant figures come from commit 19760a8 (`signoff run --only
 | idle power ratio | at most 15% | 2.48% (2.63 mW idle, of which 1.48 mW clock network, 0.85 sequential, 0.29 combinational, against 105.7 mW in the workload), TT with SS extraction, 35.9% of pins annotated, netlist of the trial route of run 044 (run 015: 2.46%) | `make check-idle-ratio` |
 | static IR drop | at most 1.5% per rail, the block's share of the 3% (physical plan) | 6.97% VDD (48.8 mV, north strip), 9.74% VSS (68.2 mV, tag tables of lanes 1 and 2) (FAIL), sign-off's ir group on the trial route of run 044 (old grid) at the workload's 172 mW. Not sign-off, the flow's own static analysis (TT, activity 0.1, 162 mW, record 047's script) with the current grid (commit c3e0ecd) on run 076's tree: 1.27% VDD (8.9 mV, lane 1's tag table), 1.34% VSS (9.4 mV, lane 2's tag table) (record 063); not measured by sign-off | `signoff run` |
 | clock tree, SS and FF | setup and hold met | SS -9.3 ps, TNS -62.3 ps; hold +12.3 ps SS, +9.5 ps FF, estimated wires (run 076); SS -0.5 ps, hold +21.8 / +8.6 ps (run 070, commit c1f8bde) | `make cts`, records 041, 061 |
-| global route | no overflow | run 076 (RTL of 19760a8, grid of 7f28e5a): 66 overflowing gcell edges in the first route (M6 25, M4 22), SS -264.2 ps, FF +121.0 ps, hold -2.8 ps SS and -19.0 ps FF, 80 edges after repair_design (record 064); previous RTL and grid: 32 overflowing gcell edges in the first route, 41 edges and 25 markers after repair with SS -87.0 ps (TNS -7.6 ns), FF +47.0 ps, hold +21.4 ps SS and -3.7 ps FF (run 070, commit c1f8bde); 43 and 48 in the first route on two placements of commit 8585d0f (runs 064, 067); last repaired route before: 410 after repair (330 markers), SS -139.9 ps and hold -21.7 ps at FF (run 049, commit 95e6ae1) | `make global-route`, records 049, 059, 060, 061 |
+| global route | no overflow | run 076 (RTL of 19760a8, grid of 7f28e5a): 66 overflowing gcell edges in the first route (M6 25, M4 22), SS -264.2 ps, FF +121.0 ps, hold -2.8 ps SS and -19.0 ps FF, 80 edges after repair_design, setup repair to -51.4 ps by its own count, stopped in hold repair at -22.5 ps without a database (record 064); previous RTL and grid: 32 overflowing gcell edges in the first route, 41 edges and 25 markers after repair with SS -87.0 ps (TNS -7.6 ns), FF +47.0 ps, hold +21.4 ps SS and -3.7 ps FF (run 070, commit c1f8bde); 43 and 48 in the first route on two placements of commit 8585d0f (runs 064, 067); last repaired route before: 410 after repair (330 markers), SS -139.9 ps and hold -21.7 ps at FF (run 049, commit 95e6ae1) | `make global-route`, records 049, 059, 060, 061 |
 | detailed route | 0 violations | no finished route of the flow; on run 042's global route: 126,674 / 45,280 / 44,321 / 17,976 / 13,524 violations after iterations 0 to 4, peak 47.8 GB at eight threads (runs 043, 044); the trial of run 044 stops there and writes its database | `make route`, record 043 |
 | setup and hold on routed wires | not negative at SS and FF | SS -306.9 ps (8,111 of 52,374 endpoints), FF -26.0 ps; hold -20.1 ps SS, -27.6 ps FF (300 endpoints), extracted wires of the trial route of run 044 | `flow/views.tcl`, sign-off `slack` |
 | slew, capacitance, fanout | within Liberty's and the SDC's limits | 1,898 pins over the slew limit at SS, worst 10.03 ns on the reset synchronizers' tied pins (one TIEHI for 267 pins; the placement stage gives each load its own tie since commit 15a143f), trial route of run 044 | sign-off `electrical` |

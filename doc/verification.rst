@@ -105,7 +105,14 @@ a second               the tag table of lane 3 stuck (bits 6, 13 and 19), so tha
                        ``lane_req_ready``. A move with two older writes to the moved page
                        there must stay busy until both leave. Then
                        each directed case at every offset of a 16 to 20-cycle window around
-                       the hold, the ownership write or the release.
+                       the hold, the ownership write or the release. Last, on each lane,
+                       every filter entry in use. The first move is held while 52 writes
+                       queue behind it, seven more moves follow, and each of the eight is
+                       released with the lane output stopped, so that earlier replays still
+                       wait. No held write may leave or be refused before its release.
+                       While the seventh page (index bit 1 clear) is held, a read to the
+                       page that differs only in index bit 1 must leave within 40 cycles,
+                       and a ninth move must stay busy while the filter is full.
 ``errors``             Every status code from two host slices, directed and in random order     DR2
                        with completion and lane back-pressure. A refused write followed by
                        1,000 quiet cycles on that host while another host reads on the same
@@ -152,20 +159,20 @@ a second               the tag table of lane 3 stuck (bits 6, 13 and 19), so tha
 
 DR10 and DR11 concern the floorplan and the cell count and are covered by the flow runs.
 
-The case of a full filter, in which a reassignment waits for a free entry, is not reached. A filter entry stays in use only while requests to its page wait in the replay queue, a hold lasts only until every read that was outstanding on the lane at the hold has returned, and only one reassignment runs at a time. The bench has no sequence of port events that keeps more than two entries in use under these rules.
-
-Mutation testing of the RTL and bench of commit 19760a8 (``signoff run --only mutants``) catches 27 of the 30 mutants of the draw (90.0%) and all of the control-logic draw. The ``program`` run catches the host gate 5 enable held at 1, because the clocked slice drops ``host_req_ready[5]`` one cycle early after a table access. Three survive. The first is a known weakness of the bench, and the other two are not yet analysed and still need a test that catches them:
+Mutation testing of the RTL of commit 19760a8 with the bench above (``signoff run --only mutants``) catches all 30 mutants of the draw, with two more proved equivalent and replaced, and all 20 of the control-logic draw. The ``program`` run catches the host gate 5 enable held at 1, because the clocked slice drops ``host_req_ready[5]`` one cycle early after a table access. Three mutants are caught only by the full-filter case of the ``reassign`` run. Two of them act in filter entry 6 alone, which is taken only while entries 0 to 5 hold released pages whose replays still wait in the queue.
 
 =================================================  ==========================================================
-mutant                                             reason it survives
+mutant                                             failure in the full-filter case
 =================================================  ==========================================================
-lane 2 filter entry 6, queued flag                 Entry 6 is used only with entries 0 to 5 busy, which needs
-                                                   six released pages with replays waiting, and that state is
-                                                   not reached (above).
-``u_sequencer.move_page[1]`` held at 1 in the      Not analysed.
-write data of lane 3's filter page store
-lane 0 ``r5_replay`` held at 1 after an R3 take    Not analysed.
-(``barv_lane.v``, ``if (inject)``)
+lane 2 filter entry 6, queued flag stuck at 0      Entry 6 is freed while the write to the seventh page still
+                                                   waits in the queue, so the ninth move finishes instead of
+                                                   waiting (``REASSIGN_STATUS`` reads done).
+``u_sequencer.move_page[1]`` held at 1 in the      Entry 6 holds the seventh page with index bit 1 set, so
+write data of lane 3's filter page store           the write to the seventh page passes the hold and is
+                                                   refused under the old owner (status 6).
+lane 0 ``r5_replay`` held at 1 after an R3 take    Every request at R5 of lane 0 is taken as a replay and
+(``barv_lane.v``, ``if (inject)``)                 none is held, so the first write of the first move is
+                                                   refused under the old owner during the hold (status 6).
 =================================================  ==========================================================
 
 The ``mbist`` run also catches a solid-pattern flag held at 1 in BIST controller 3, a survivor of an earlier draw, which the current draw proves equivalent in its only drawn form.
@@ -196,6 +203,6 @@ figure                         run       meaning
 Running the bench
 -----------------
 
-The bench is built with Verilator (``--binary --timing``) from ``tb/barv_ref_pkg.sv``, ``tb/barv_tb.sv``, the RTL and the macro models in ``tb/models``, and it runs once for each entry of ``bench.plusargs``. A run takes ``+seed=N`` to vary its random stimulus (default 1). The macro models take ``+stuck_macro=TEXT``, a comma-separated list, and hold read bit 5 at 1 in every macro whose instance path contains one of the texts. The twelve runs take about 2 s of processor time together on the RTL.
+The bench is built with Verilator (``--binary --timing``) from ``tb/barv_ref_pkg.sv``, ``tb/barv_tb.sv``, the RTL and the macro models in ``tb/models``, and it runs once for each entry of ``bench.plusargs``. A run takes ``+seed=N`` to vary its random stimulus (default 1). The macro models take ``+stuck_macro=TEXT``, a comma-separated list, and hold read bit 5 at 1 in every macro whose instance path contains one of the texts. The twelve runs take about 3 s of processor time together on the RTL.
 
 ``design.json`` holds the twelve runs that the sign-off command allows a bench, so the second ``stuck_macro`` run stands in ``signoff/barv.toml`` as an extra bench of the same top. The coverage and mutant checks run it, while the bench and gate-level checks and a release do not. ``signoff run signoff/barv.toml --only coverage`` is therefore the narrowest run that includes it.

@@ -31,6 +31,7 @@ module barv_tb;
   localparam int REQUEST_LATENCY_LIMIT = 8;
   localparam int COMPLETION_LATENCY_LIMIT = 6;
   localparam int ZEROING_CYCLES = 256;
+  localparam int FILTER_ENTRIES = 8;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -196,6 +197,7 @@ module barv_tb;
   longint lane_forwards[LANES];
   longint host_completions[HOSTS];
   longint page_write_forwards[DEVICE_PAGES];
+  longint page_read_forwards[DEVICE_PAGES];
   longint output_activity = 0;
   bit mbist_done_seen = 1'b0;
   longint bist_done_cycle = -1;
@@ -232,6 +234,7 @@ module barv_tb;
       endpoint_hold[p] = 1'b0;
       endpoint_error[p] = 1'b0;
       page_write_forwards[p] = 0;
+      page_read_forwards[p] = 0;
     end
   end
 
@@ -465,10 +468,12 @@ module barv_tb;
         if (count_window)
           window_requests++;
         if (r != null) begin
-          if (r.write)
+          if (r.write) begin
             page_write_forwards[r.device_page]++;
-          else
+          end else begin
+            page_read_forwards[r.device_page]++;
             endpoint_schedule(k, lane_req_data[128*k +: 128]);
+          end
           if (measure_latency) begin
             $display("latency: %s reached lane %0d after %0d cycles", r.describe(), k, cycle - r.accept_cycle);
             if (cycle - r.accept_cycle > worst_request_latency)
@@ -1365,6 +1370,8 @@ module barv_tb;
     successive_moves(3, 160);
     move_behind_output();
     reassign_cases();
+    for (int k = 0; k < LANES; k++)
+      full_filter(k);
   endtask
 
   // More moves on one lane than the filter has entries. Each move is released with the lane
@@ -1414,6 +1421,98 @@ module barv_tb;
     end
     lane_ready_percent[lane] = 100;
     drain(1000, "successive moves");
+  endtask
+
+  task automatic wait_read_forwarded(bit [9:0] page, int limit, string what);
+    longint start;
+    start = cycle;
+    while (page_read_forwards[page] == 0) begin
+      check(cycle - start < limit, what);
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Every filter entry of a lane in use. The first move is held while a long queue of writes
+  // builds up behind it, and each later move is released with the lane output stopped, so the
+  // replays of the earlier pages still wait when the next move takes an entry. Each moved page
+  // has index bit 1 clear, and the neighbour of the seventh has it set.
+  task automatic full_filter(int lane);
+    localparam int BACKLOG = 52;
+    bit [9:0] page[FILTER_ENTRIES + 1];
+    int window[FILTER_ENTRIES + 1];
+    int class_index[FILTER_ENTRIES + 1];
+    bit [9:0] neighbour;
+    int neighbour_window;
+    longint answered;
+    longint refused;
+
+    for (int i = 0; i <= FILTER_ENTRIES; i++) begin
+      page[i] = device_page(192 + 4 * i, lane);
+      window[i] = 180 + 9 * lane + i;
+      set_owner(page[i], owner_entry(3'd0, 1'b1, 8'hff));
+      for (int h = 1; h <= 2; h++)
+        set_page(h, window[i], page_entry(page[i], 1'b1, 1'b1, 1'b1));
+    end
+    neighbour = device_page(192 + 4 * (FILTER_ENTRIES - 2) + 2, lane);
+    neighbour_window = 220 + lane;
+    set_owner(neighbour, owner_entry(3'd0, 1'b1, 8'hff));
+    set_page(3, neighbour_window, page_entry(neighbour, 1'b1, 1'b1, 1'b1));
+
+    // first move and its queue
+    endpoint_hold[page[0]] = 1'b1;
+    send(2, read_request(window[0], 0));
+    settle(1, 200, "read keeping the first hold");
+    reassign(page[0], owner_entry(3'd1, 1'b1, 8'hff), 1'b1, 1'b1, class_index[0]);
+    refused = host_completions[1];
+    for (int j = 0; j < BACKLOG; j++)
+      send(1, write_request(window[0], j, 64'(j), 8'hff));
+    endpoint_hold[page[1]] = 1'b1;
+    send(2, read_request(window[1], 0));
+    cycles(BACKLOG + 30);
+
+    for (int i = 1; i <= FILTER_ENTRIES; i++) begin
+      // release with the lane output stopped
+      lane_ready_percent[lane] = 0;
+      cycles(8);
+      check(page_write_forwards[page[i - 1]] == 0 && host_completions[1] == refused,
+            $sformatf("a write to page %h left lane %0d or was refused before its move released it", page[i - 1], lane));
+      endpoint_hold[page[i - 1]] = 1'b0;
+      reassign_wait_done(page[i - 1], class_index[i - 1], 1000);
+      if (i == FILTER_ENTRIES)
+        break;
+
+      // next move, one held write, and the withheld read for the move after it
+      reassign(page[i], owner_entry(3'd1, 1'b1, 8'hff), 1'b1, 1'b1, class_index[i]);
+      refused = host_completions[1];
+      send(1, write_request(window[i], 0, 64'(i), 8'hff));
+      if (i + 1 < FILTER_ENTRIES) begin
+        endpoint_hold[page[i + 1]] = 1'b1;
+        send(2, read_request(window[i + 1], 0));
+      end
+      if (i == FILTER_ENTRIES - 2) begin
+        answered = host_completions[3];
+        send(3, read_request(neighbour_window, 0));
+      end
+      cycles(8);
+      lane_ready_percent[lane] = 100;
+      if (i + 1 < FILTER_ENTRIES)
+        wait_read_forwarded(page[i + 1], 40, $sformatf("read to page %h did not leave lane %0d", page[i + 1], lane));
+      if (i == FILTER_ENTRIES - 2)
+        wait_read_forwarded(neighbour, 40, $sformatf("read to page %h waited while page %h was held", neighbour, page[i]));
+      cycles(3);
+    end
+
+    // one move more than the filter has entries waits
+    reassign(page[FILTER_ENTRIES], owner_entry(3'd1, 1'b1, 8'hff), 1'b1, 1'b0, class_index[FILTER_ENTRIES]);
+    cycles(100);
+    expect_register(REASSIGN_STATUS, 32'h3, 32'h1, "move waiting for a filter entry");
+    check(host_completions[3] == answered + 1, $sformatf("read to page %h was not answered", neighbour));
+    lane_ready_percent[lane] = 100;
+    reassign_wait_done(page[FILTER_ENTRIES], class_index[FILTER_ENTRIES], 2000);
+    drain(2000, "full filter");
+    for (int i = 0; i < FILTER_ENTRIES; i++)
+      check(page_write_forwards[page[i]] == (i == 0 ? BACKLOG : 1),
+            $sformatf("%0d writes to page %h left lane %0d", page_write_forwards[page[i]], page[i], lane));
   endtask
 
   // two writes wait in the output register and the spare entry of a stopped lane

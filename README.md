@@ -26,7 +26,6 @@ RTL freeze: the RTL was frozen at commit d22a8db and changed since only for fail
 Open items, each listed in `signoff/pending` where the sign-off command measures it:
 
 - Throughput. The workload forwards 3,728 requests per 1,000 cycles against the specification's goal of 3,990. A closed-network bound shows that uniform random lanes need about 1,200 buffered requests for 3,990, so the goal is out of reach at this size (plan, "Throughput and the output queues").
-- Bench weaknesses. Three mutants of the draw survive: a fault in filter entry 6, which the ports cannot reach, and two that are not yet analysed (a sequencer page bit in lane 3's filter store, lane 0's replay select after an R3 take), which still need tests. They are listed in the verification document.
 - Size. The design maps to 114,306 cells at the smallest filter depth (commit d22a8db), against the 50,000 first estimated. The planned size is corrected in the plan, and the limits' cell ceiling is 1.5 times the synthesized count.
 - Routing. With the RTL of 19760a8 and the grid of record 063 the first route overflows 66 gcell edges and 80 after repair_design, and the stage was stopped in hold repair without a database (run 076, record 064); the previous RTL and grid's first route overflowed 32 gcell edges (run 070, commit c1f8bde), and 43 and 48 on two placements of commit 8585d0f (runs 064, 067), against 832 for the flow of run 054; the stage of run 070 ends with 41 edges and 25 markers (record 062). The class stays open until a global route ends with none. The flow's detailed route stood at 13,524 violations after five iterations and was stopped (run 043); the same route bounded at iteration 4 is the only routed database of the flow, a trial (run 044).
 - Timing. The tree of run 070 ends at -0.5 ps at SS with hold met at both corners on estimated wires; on its first route setup misses by 252.0 ps at SS and hold by 20.2 ps at SS and 46.6 ps at FF. After the stage's repair it misses by 87.0 ps at SS and 3.7 ps in hold at FF (run 070): the worst path is a scan link from chain 2's lockup latch into `u_cfg.write_data[5]`, timed in the functional mode with `scan_en` held at 0 and covered by no exception, then the lane offers into host 1's completion stage (-69.0 ps), the completion-stage select (-64.4 ps) and a request arbiter's grant return (-45.2 ps). On the extracted trial route of run 044 it missed by 306.9 ps at SS, 26.0 ps at FF and 27.6 ps in hold at FF. The ECO stage has not run on a routed database.
@@ -36,7 +35,7 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from commit 19760a8 (`signoff run --only lock,design,bench,coverage,mutants`, 5 groups pass, about 11 minutes at six jobs); other figures name their run or commit.
+Bench and coverage figures come from the bench of the full-filter case on the RTL of commit 19760a8 (`signoff run --only lock,design,bench,coverage`, 4 groups pass, about 9 minutes at two jobs), and the mutant figure from the same bench and RTL (`signoff run --only lock,design,bench,mutants`, 4 groups pass); other figures name their run or commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -46,7 +45,7 @@ Bench, coverage and mutant figures come from commit 19760a8 (`signoff run --only
 | request latency, worst | at most 8 cycles | 7 with a lane wake, 6 awake | bench `latency`, `timing` |
 | completion latency, worst | at most 6 cycles | 5 | bench `latency`, `timing` |
 | BIST run, all 20 macros | under 20,000 cycles | 7,686 | bench `mbist` |
-| mutants caught | 85% of the draw | 27 of 30 (90.0%), all of the control-logic draw; two of the three survivors are new with this draw and not yet analysed (verification document) | `signoff --only mutants` |
+| mutants caught | 85% of the draw | 30 of 30 (100%), and 20 of 20 of the control-logic draw; the three mutants that survived the bench of commit 19760a8 act when every filter entry of a lane is in use, and the full-filter case of the `reassign` run catches them (verification document) | `signoff --only mutants` |
 | line and branch coverage | 90% | 98.6% of lines, 97.4% of branches | `signoff --only coverage` |
 | cells | at most 100,000 (limits: 1.5 times the synthesized count); about 50,000 first estimated | 114,306 synthesized; 125,847 placed and 140,201 after the tree, run 035; 139,936 in the routed netlist of run 015 | `flow/synth.tcl`, placement, `make check-slvt` |
 | setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS +0.9 ps, TNS 0, run 076 (RTL of 19760a8, grid of 7f28e5a); -14.9 ps, TNS -279.1 ps, run 064 (commit 8585d0f) | `make place` |

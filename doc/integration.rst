@@ -47,7 +47,7 @@ Supplies
 
 The supply pins are the block's M9 straps. In the abstract of run 015 there are 15 straps of each net, 1.6 um wide at a pitch of 20 um, running north to south from y = 2.151 to 183.609 um. The VSS straps start at x = 3.36 um and the VDD straps at x = 6.56 um. The level above must connect every strap. Signals and clocks inside the block stay on M7 and below. The abstract covers M1 to M7 over the whole block and keeps the M8 straps as obstructions.
 
-The specification limits the static drop to 3% per rail, and the drops of the levels add. The physical plan keeps 1.5% per rail for the block (its uniform estimate of 0.9% and 0.6% for uneven load) and leaves 1.5% (10.5 mV at 0.7 V) to the switch's grid from its bumps to the block's M9 straps. Sign-off measures the block's drop with its M9 straps as ideal supplies, at the specification's macro powers and the standard-cell power of the workload, and judges it against the block's share of 1.5% per rail. Sign-off run 016 measured 5.42% on VDD and 15.85% on VSS on the routed database of run 015, which has VDD-to-VSS shorts from its unfinished route and lacked a VSS strap on M8 over the north strip, so the block's share is not yet shown to hold.
+The specification limits the static drop to 3% per rail, and the drops of the levels add. The physical plan keeps 1.5% per rail for the block (its uniform estimate of 0.9% and 0.6% for uneven load) and leaves 1.5% (10.5 mV at 0.7 V) to the switch's grid from its bumps to the block's M9 straps. Sign-off measures the block's drop with its M9 straps as ideal supplies, at the specification's macro powers and the standard-cell power of the workload, and judges it against the block's share of 1.5% per rail. With the current grid, sign-off's ir group reads 1.16% on VDD (8.15 mV, lane 1's tag table) and 1.23% on VSS (8.6 mV, lane 2's tag table) at 171.2 mW of workload power, on the routed trial database of run 079, whose route is unfinished. The figure is to be read again on the signed-off database.
 
 Memory BIST
 -----------

@@ -162,7 +162,7 @@ M5     macro straps        0.12         2.16, 1.08   over the M4 supply pins of 
                                                      at the smaller pitch
 =====  ==================  ===========  ===========  =============================================
 
-M6 and M8 both run east to west and never cross, so the upper mesh is reached from the M5 straps through stacks on M6 and M7. The macros cut the core M5 straps, so the strip above the lane pairs (y = 174 to 183.6 um) and the port band below the page tables reach M8 only through straps of their own. The fourteen M8 pairs are therefore spread from about 2 um inside the south core edge to about 5 um inside the north one, each moved to the nearest place where its straps stand clear of the other rail's M6 straps (10.8 to 16.2 um apart). Two pairs must stand at least two such slots (10.8 um) apart, since pdngen leaves out the VSS strap of a pair one slot above another, and the pdn stage stops with an error otherwise. With a 20 um pitch counted from the south edge the north strip had a VDD strap but no VSS strap, and sign-off run 016 read its peak VSS drop there (111 mV at x = 161.6 um, y = 182 um). Signals keep every M7 track. Each macro has its own M5 straps at 2.16 um across its horizontal M4 supply pins, joined to the core M6. On the trial route of run 044, with the pairs 19.18 um apart, only 5 of the 10 VDD M8 straps and 6 of the 10 VSS straps had via stacks down to M5: a stack lands an M6 pad as tall as the M8 strap, and pdngen leaves out every stack whose pad would cross an M6 strap of the other rail. The north strip's VDD strap was one, and sign-off read 6.97% on VDD there. Placed clear of the other rail's M6 (the VSS strap's lower edge 5.865 um plus a multiple of 5.4 um over the die's edge, 0.85 um from the nearest M6 strap of the other rail on either side), every strap gets its stacks (commit 1a510e2, pdn stage alone). Each newly joined strap takes about 25 M6 tracks along its length at the M5 crossings; that cost and the new drop are not yet measured by sign-off.
+M6 and M8 both run east to west and never cross, so the upper mesh is reached from the M5 straps through stacks on M6 and M7. The macros cut the core M5 straps, so the strip above the lane pairs (y = 174 to 183.6 um) and the port band below the page tables reach M8 only through straps of their own. The fourteen M8 pairs are therefore spread from about 2 um inside the south core edge to about 5 um inside the north one, each moved to the nearest place where its straps stand clear of the other rail's M6 straps (10.8 to 16.2 um apart). Two pairs must stand at least two such slots (10.8 um) apart, since pdngen leaves out the VSS strap of a pair one slot above another, and the pdn stage stops with an error otherwise. With a 20 um pitch counted from the south edge the north strip had a VDD strap but no VSS strap, and sign-off run 016 read its peak VSS drop there (111 mV at x = 161.6 um, y = 182 um). Signals keep every M7 track. Each macro has its own M5 straps at 2.16 um across its horizontal M4 supply pins, joined to the core M6. On the trial route of run 044, with the pairs 19.18 um apart, only 5 of the 10 VDD M8 straps and 6 of the 10 VSS straps had via stacks down to M5: a stack lands an M6 pad as tall as the M8 strap, and pdngen leaves out every stack whose pad would cross an M6 strap of the other rail. The north strip's VDD strap was one, and sign-off read 6.97% on VDD there. Placed clear of the other rail's M6 (the VSS strap's lower edge 5.865 um plus a multiple of 5.4 um over the die's edge, 0.85 um from the nearest M6 strap of the other rail on either side), every strap gets its stacks (commit 1a510e2, pdn stage alone). Each newly joined strap takes about 25 M6 tracks along its length at the M5 crossings.
 
 The drop of the new grid was then measured outside sign-off (record 047), with the flow's own static analysis on the tree database: the typical corner, an activity of 0.1 on every net, the specification's macro powers, and the M9 straps as ideal supplies. The old pairs gave 7.69% on VDD and 11.00% on VSS; the pairs clear of M6 gave 6.31% and 6.27%, with the worst nodes of both rails at the tag tables of lanes 1 and 2 (44 mV) and no cell above 23 mV. A macro's current then left its M5 straps along M6 to the core M5 straps beyond its halo, and those two tables stand 4 um apart with no core strap between them. The macro straps now also stack up to every M8 strap that crosses the macro (the macros obstruct M1 to M4 only), which gave 1.89% on VDD (13.2 mV, cells in the north strip) and 2.82% on VSS (19.7 mV, lane 2's tag table) on the same database. That is under the 3% of sign-off but above the block's share of 1.5% below, whose uniform estimate left out the macros' current; sign-off has not measured it.
 
@@ -170,7 +170,7 @@ A full stack fills the crossing with 24 rows of cuts, so its M6 and M7 pads are 
 
 The tag tables had four VSS stacks because of where the M8 pairs fall. Over the core the tables span y = 82.08 to 110.08 um, pair 5 crosses them with both straps, and pair 4 reached them with its VDD strap alone. A pair with one strap over the tag tables now moves one 5.4 um slot towards them, so pair 4 stands at 84.705 um (its VSS strap's lower edge over the core), 27.0 um above pair 3 and 10.8 um below pair 5, and each tag table has eight stacks on each rail. Their stacks then take four rows of cuts like the core's. On CI run 055's tree database the first route overflows 55 edges against 115, with no edge of zero capacity over the tag tables, and the own analysis reads 2.19% on VDD and 2.22% on VSS (lane 2's tag table, 15.5 mV), against 2.80% on VSS with full stacks and four VSS stacks (record 059). 
 
-The block's share of 1.5% (10.5 mV) needs more than that grid gave. On the tree database of run 073 (162 mW in the flow's own analysis) it read 13.0 mV on VDD at the cells of the north strip, 15.3 mV at lane 3's ownership table and 15.5 mV on VSS at lane 2's tag table, and every SRAM stood near 15 mV (record 063). Three causes were found. Each macro's stacks had two rows of cuts, so its current met a few cuts at every M8 crossing; with four rows the SRAMs read 10.7 mV. The core's rails ran up to 2.7 um from a strap to a via, which the clusters of clock buffers in the north strip and above the tag tables load most. And the tag tables, which sit in the crossbar, were fed by four straps per rail. The grid now has fourteen pairs, core M5 straps at 2.7 um, four rows over the SRAMs, and over the tag tables eight rows and straps at 1.08 um. The core straps stop 1.8 um above and below the macros, since at 2 um pdngen removed every M2-to-M5 via of the first VDD rail above the lane macros (PDN-0195) and that row drew its current along the rail. On the tree database of run 076 the flow's own analysis reads 8.9 mV on VDD (1.27%, lane 1's tag table) and 9.4 mV on VSS (1.34%, lane 2's tag table), against 10.6 mV on VDD in the first row above the lane macros with the 2 um halo. On run 073's tree the first route of this grid, before the halo change, overflows 60 edges against 45 with the old grid, with 1.4% more wire (run 075). Sign-off has not measured either grid, and its figure is taken at the workload's power, which was 172 mW in run 044, so the margin to 1.5% is small.
+The block's share of 1.5% (10.5 mV) needs more than that grid gave. On the tree database of run 073 (162 mW in the flow's own analysis) it read 13.0 mV on VDD at the cells of the north strip, 15.3 mV at lane 3's ownership table and 15.5 mV on VSS at lane 2's tag table, and every SRAM stood near 15 mV (record 063). Three causes were found. Each macro's stacks had two rows of cuts, so its current met a few cuts at every M8 crossing; with four rows the SRAMs read 10.7 mV. The core's rails ran up to 2.7 um from a strap to a via, which the clusters of clock buffers in the north strip and above the tag tables load most. And the tag tables, which sit in the crossbar, were fed by four straps per rail. The grid now has fourteen pairs, core M5 straps at 2.7 um, four rows over the SRAMs, and over the tag tables eight rows and straps at 1.08 um. The core straps stop 1.8 um above and below the macros, since at 2 um pdngen removed every M2-to-M5 via of the first VDD rail above the lane macros (PDN-0195) and that row drew its current along the rail. On the tree database of run 078 the flow's own analysis (162 mW) reads 8.9 mV on VDD (1.27%, lane 1's tag table) and 9.4 mV on VSS (1.34%, lane 2's tag table), against 10.6 mV on VDD in the first row above the lane macros with the 2 um halo (run 077). Sign-off's ir group, at the workload's 171.2 mW on the routed trial database of run 079, reads 8.15 mV on VDD (1.16%) and 8.6 mV on VSS (1.23%) at the same two tag tables (record 065). The grid costs routing: on run 073's tree its first route overflows 60 edges against 45 with the old grid, with 1.4% more wire (run 075).
 
 The static drop is estimated per layer from a uniform load, with the kit's layer resistances. The load taken is 100 mW of cells and macros in the core (2.0 W/mm2, 2.8 A/mm2 at 0.7 V), which is above the macros' 26.8 mW of the specification plus a standard-cell estimate. A strap that carries the current of its own band and is fed at both ends every L drops i L^2 r / 8.
 

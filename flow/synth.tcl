@@ -18,6 +18,13 @@ foreach file [design_files files] {
 }
 hierarchy -check -top $design
 
+# awake copies
+# keep on a reg keeps its wire but not its flop, and opt_merge folds every copy of a host's
+# awake state into one flop that feeds the four request arbiters and the host slice from one
+# place. keep on the flops holds each copy, so that the placer can put it beside its readers.
+yosys proc
+setattr -set keep 1 $design/w:*awake_copy*awake_q {%ci1:+$dff[Q]} "$design/t:\$dff" %i
+
 # hierarchical pass for the per-module counts
 synth -top $design -noabc
 tee -o $build_dir/synth_stat.txt stat -top $design

@@ -50,7 +50,7 @@ The grid change moved the first route's wires enough to change its worst class. 
     Endpoint: u_req_arbiter2.input_record[56]$_DFFE_PP_
                             -106.6   slack (VIOLATED)
 
-In the cfg_clk group the worst path after repair misses by 52.7 ps, from the sequencer's ``move_state`` (core_clk) into ``u_cfg.seq_req_q``, and the sequencer's ``move_state`` and ``ack_reg`` start 56 of its 60 worst paths. The register stage of the closure plan, or a clock for the awake copies from the branch of the slices they feed, would take these paths; neither is made. Hold repair spent about 20 minutes at -1.177 ps on one scan input (``u_host6.lane_queue[3].second_record[78]/SI``) before it passed.
+In the cfg_clk group the worst path after repair misses by 52.7 ps, from the sequencer's ``move_state`` (core_clk) into ``u_cfg.seq_req_q``, and the sequencer's ``move_state`` and ``ack_reg`` start 56 of its 60 worst paths. Synthesis had merged the copies that the RTL places beside each reader (below), so one flop per host fed every arbiter. Hold repair spent about 20 minutes at -1.177 ps on one scan input (``u_host6.lane_queue[3].second_record[78]/SI``) before it passed.
 
 The end of the stage overflows 84 gcell edges, so its database is not taken into detailed routing. It stays in the build folder as ``11_groute.odb``.
 
@@ -94,7 +94,18 @@ The project's own checks on the trial netlist and database (``make -k checks CHE
     CHECK xcheck 0 0 PASS
     CHECK slvt_share 0.20 28.0 PASS
     CHECK utilization 62.47 65.0 PASS
-CHECKS_PLACEHOLDER
+    CHECK port_skew 86.7 47.2 FAIL
+    CHECK idle_ratio 2.39 15.0 PASS
+    CHECK collar_mux_levels 1 1 PASS
+
+The port-register skew misses on this route at 86.7 ps at SS (a test-pin register, lane 1's ownership-table collar flag) and 60.9 ps for the host port registers (``u_host1.skid_request``), against 56.4 ps on the trial route of run 044. This route had no repair on global-route wires and is unfinished, so the figure says little about a finished one, and the ``barv:clocks`` row stands.
+
+Awake copies merged in synthesis
+--------------------------------
+
+The RTL keeps a copy of each gate enable beside every reader: one per host slice and, in each of the four request arbiters, one per host and one for the lane, each a ``(* keep *)`` register. In run 078's placed database only lane 0's copies of the host awake states exist as flops (``lane_awake_copy[0].arbiter_host_awake_q[0]`` to ``[7]``), spread from x = 61.6 to 269.5 um, and the nets of lanes 1 to 3 hang with one pin each (the RSZ-0104 warnings). The copies of one host have the same next value and the same reset, so opt_merge folded them, host slices' copies included, into one flop per host. A ``keep`` on a reg keeps its wire, not its flop. That single flop drives the worst paths above across the die.
+
+The synthesis script now sets ``keep`` on the flops that drive the ``*awake_copy*awake_q`` wires, after ``proc`` and before the hierarchical pass. Synthesis then gives all 48 copy flops (8 host copies and 10 for each lane) against 16, and 114,455 cells against 114,357. Run 080 (``make place`` with ``FLOW_BUILD=build/t080``, eight threads) placed that netlist at -6.0 ps at SS (TNS -26.9 ps) with 126,725 cells and 19,334.2 um2, against +0.9 ps for run 078's netlist; synthesis and placement took 39.6 minutes. On run 080's placement the steps of the test command after synthesis pass: ``make early`` (lock, placement, exceptions, constrained 26 of 26 and sdc 30 of 30 pass, SIGNOFF PARTIAL), ``make check-floorplan`` (58.7% placed) and ``make check-floorplan-fault``. The tree and the global route of this netlist have not run, so whether the awake-copy class goes is not yet known.
 
 Not done
 --------
@@ -102,4 +113,4 @@ Not done
 - Detailed routing of the stage's database: it overflows 84 edges, and the router has not ended on any database of the flow.
 - The ECO, views, GDS and a full sign-off run. The slack, clocks, electrical, routing, drc and lvs groups have not run on a database of the current RTL.
 - Sign-off's figures on run 079's iteration-0 route for slack and electrical, which would describe an unrepaired, unfinished route and were not taken.
-- A change for the awake-copy class (a clock for the awake copies from the branch of the slices they feed, or the register stage of the closure plan). The trial needs the tree stage and a first route, about an hour, and was not started.
+- The tree, global route and later stages of the synthesis that keeps the awake copies.

@@ -17,6 +17,11 @@ foreach corner {ss ff} {
 set_parasitics_model
 set_dont_use $dont_use_cells
 set_dont_use $repair_only_cells
+# The routes of the stage keep to the layers and capacity reductions of the flow, like every
+# other route.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_route_adjustments
+source flow/port_clock.tcl
 # port nets (as in the finish stage; repair may buffer a port again)
 # buffer_ports leaves a port on a new net and gives its old name to the buffer's other side.
 # The netlist writer names a port's net after the port, so two nets then carry the port's
@@ -50,7 +55,8 @@ proc name_port_nets {} {
 set report [open $build_dir/eco.rpt w]
 report_corner_slack $report "before"
 
-# The stage edits only a database that misses timing. A clean one is handed on as it is.
+# The stage edits only a database that misses timing or has a port register off its clock's
+# mean by more than the port-clock pass allows. A clean one is handed on as it is.
 set violations 0
 dict for {corner figures} [corner_slack] {
   lassign $figures wns tns hold
@@ -58,6 +64,10 @@ dict for {corner figures} [corner_slack] {
     incr violations
   }
 }
+lassign [port_clock_arrivals] by_root by_register
+set port_offenders [llength [port_clock_offenders [port_clock_registers] $by_root $by_register $port_clock_limit]]
+puts $report "port registers over $port_clock_limit ps from their clock's mean at SS: $port_offenders"
+incr violations $port_offenders
 if {!$violations} {
   puts $report "no violations, no edits"
   close $report
@@ -72,14 +82,23 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# A net's pins by name, so that a net whose pins changed at the same count is seen too.
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set pins_before [dict create]
 foreach net [$block getNets] {
-  dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 # repair
 remove_fillers
 global_route -start_incremental
+repair_port_clocks $report
 repair_setup $report
 repair_timing -hold -hold_margin 10 -max_utilization 80
 
@@ -101,12 +120,14 @@ foreach inst $unchanged {
 }
 
 # wires of touched nets
-# Any net with a pin on a new, resized or moved cell, or one that gained or lost pins when a
-# buffer went, loses its wire and is routed again.
+# Any net with a pin on a new, resized or moved cell, or whose pins changed, loses its wire and
+# is routed again, and so does every net that the clock balance names.
 set touched [dict create]
+foreach net $port_clock_touched {
+  dict set touched [$net getName] $net
+}
 foreach net [$block getNets] {
-  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] != $pins} {
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
     if {[$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }

@@ -84,7 +84,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 074,2026-12-25,9b28a9a,cts,,,,,,,trial: eleven grids rebuilt on run 073's tree with the flow's own static analysis (TT activity 0.1 162 mW): commit 86c8643's grid 15.3 mV VDD 15.5 mV VSS; 14 pairs with core M5 at 2.7 um and tag-table straps at 1.08 um 9.9 and 9.4 mV; pdngen drops the VSS strap of a pair one slot above another; record 063
 075,2026-12-25,9b28a9a,groute,-403.5,-321341.7,-42.9,60,,,trial: first route of run 073's tree (4 threads) with the grid of record 063: 60 edges against 45 (SS -215.9 ps) with commit 86c8643's grid; record 063
 077,2026-12-26,7f28e5a,cts,,,,,,,trial: run 076's tree with its own grid rebuilt (H20) and with the core straps stopped 1.8 um from the macros (H18): own static drop VDD 10.6 mV (first row above the lane macros whose VDD vias pdngen removed) against 4.5 mV cells and 8.9 mV at lane 1's tag table; VSS 9.4 mV both; taken; record 063
-076,2026-12-26,19760a8,groute,-264.2,-254073.7,-19.0,66,,19394.8,make global-route from synthesis (8 threads) with the RTL of 19760a8 and the grid of 7f28e5a: placement SS +0.9 ps 127039 cells; tree SS -9.3 hold +12.3/+9.5; first route 66 edges SS -264.2 FF +121.0 hold -2.8/-19.0; 80 edges after repair_design; setup repair from -239.3 to -51.4 ps (1440 endpoints); stopped in hold repair at -22.5 ps to end the session, no database written; record 064
+076,2026-12-26,19760a8,groute,-264.2,-254073.7,-19.0,66,,19394.8,"make global-route from synthesis (8 threads) with the RTL of 19760a8 and the grid of 7f28e5a: placement SS +0.9 ps 127039 cells; tree SS -9.3 hold +12.3/+9.5; first route 66 edges SS -264.2 FF +121.0 hold -2.8/-19.0; 80 edges after repair_design; setup repair from -239.3 to -51.4 ps (1440 endpoints); stopped in hold repair at -22.5 ps to end the session, no database written; record 064"
 078,2026-12-26,0ef1281,groute,-106.6,-49457.3,7.3,84,,19394.8,make cts and make global-route (8 threads) with the RTL of 19760a8 and the grid of c3e0ecd: placement +0.9 ps 127039 cells and tree -9.3/hold +12.3/+9.5 as run 076; first route 54 edges SS -347.3 FF +65.0 hold -10.1/-22.1; setup repair -252.7 to -108.2 ps; hold repair -17.5 to +10.0 ps (158 buffers); end of stage 84 edges 50 markers SS -106.6 cfg_clk -52.7 FF +119.0 hold +17.2/+7.3; worst class lane 0's awake copy on the ungated branch; 2 h 46 min; own static drop on its tree 8.92/9.38 mV; record 065
-079,2026-12-26,0ef1281,route,,,,54,95911,,trial: first route of run 078's tree (4 threads) routed in detail to iteration 0 (8 threads; 95911 violations; 1 h 24 min; peak 46.5 GB with a 32 GB swap file), finish and views, then signoff --only power,ir: power 171.2 mW PASS; ir VDD 1.164% (8.15 mV lane 1 tag table) VSS 1.229% (8.6 mV lane 2 tag table) both within 1.5%; the barv:ir pending row failed as having nothing under it and is removed; record 065
+079,2026-12-26,0ef1281,route,,,,54,95911,,"trial: first route of run 078's tree (4 threads) routed in detail to iteration 0 (8 threads; 95911 violations; 1 h 24 min; peak 46.5 GB with a 32 GB swap file), finish and views, then signoff --only power,ir: power 171.2 mW PASS; ir VDD 1.164% (8.15 mV lane 1 tag table) VSS 1.229% (8.6 mV lane 2 tag table) both within 1.5%; the barv:ir pending row failed as having nothing under it and is removed; record 065"
 080,2026-12-26,d74979f+,place,-6.0,-26.9,,,,19334.2,make place FLOW_BUILD=build/t080 (8 threads) with the synthesis script keeping the awake-copy flops (48 against 16; 114455 cells synthesized against 114357): 126725 cells placed; then make early check-floorplan check-floorplan-fault on it; record 065
+082,2026-12-26,3650343,route,,,,,,,"trial: flow/route.tcl (8 threads, bounded at iteration 0) on run 079's first route with jemalloc preloaded, beside run 081's tree stage: 16.0 GB at 10% of iteration 0 against 16.7 GB in run 079 with the C library's allocator; pin access 1 h 16 min of CPU against 1 h 55 min; stopped at 10%; the flow keeps the default allocator; record 066"
+083,2026-12-26,3650343+,groute,-88.6,-41472.0,-24.3,,,,"probe: clock balance of flow/port_clock.tcl on run 078's global-route database (runs/066/port_clock_probe.tcl, 4 threads), judged on global-route wires after an incremental route: port registers more than 30 ps from their clock's mean at SS 195 to 5, worst 79.3 to 36.5 ps; host 1's branch +27.5 ps lost one chain buffer; 61 port registers moved onto 13 new buffers; SS -106.6 to -88.6 ps, hold +17.2 to -2.8 ps SS and +7.3 to -24.3 ps FF, left to the ECO stage's hold repair; record 066"

@@ -1,6 +1,13 @@
 source flow/settings.tcl
 source flow/backend.tcl
-set_thread_count $thread_count
+# The router takes most of the flow's time, and its memory does not follow its thread count
+# (record 043: 15.8 GB at four threads and 16.5 GB at eight at the same point), so it runs on
+# fourteen of the machine's fifteen cores, pinned like every other stage's count.
+set route_thread_count 14
+if {[info exists ::env(BARV_THREADS)]} {
+  set route_thread_count $::env(BARV_THREADS)
+}
+set_thread_count $route_thread_count
 
 read_corners {SS FF}
 read_db [stage_input BARV_GROUTE_ODB $build_dir/11_groute.odb]

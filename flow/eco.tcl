@@ -100,8 +100,7 @@ remove_fillers
 global_route -start_incremental
 repair_port_clocks $report
 repair_setup $report
-# bounded as in the global-route stage, whose hold repair went on inserting buffers that changed
-# no slack once its worst endpoint stopped improving
+# one round over the endpoints short of the margin, as in the global-route stage
 repair_timing -hold -hold_margin 10 -max_utilization 80 -max_passes 200 -verbose
 
 # placement of the new and resized cells

@@ -38,12 +38,16 @@ setup repair, end (repair's own count)         -108.2 ps, 1,603 endpoints  -188.
 
 The awake copies no longer start the worst paths: the first route's worst 60 endpoints start at ``u_host7.lane_queue[0].head_valid`` and end in host 5's lane queue, through a BUFx24 that drives 55 loads (103.5 fF) and an AOI21 whose input wire takes 389 to 422 ps, a net that repair_design buffers. Setup repair ended at -188.3 ps on the registers of the hosts' gate enables, ``u_clock_control.host_gate[N].enable``. On the tree's estimated wires their worst path starts at the sequencer (``u_sequencer.access_state``), crosses nine logic cells and seven buffers to the clock control, and meets by 19.8 ps (``runs/066/gate_enable_path.tcl``). The stage was stopped before it wrote its paths after repair, so the path on global-route wires was not read. It belongs with the sequencer-to-configuration paths that the closure plan's register stage would cut, which is not made.
 
-Hold repair then began at -40.8 ps on 1,368 endpoints. By pass 20 it stood at -22.092 ps on ``u_clock_control.host_request_seen[0]``, whose hold path on the tree's estimated wires runs from the input port ``host_req_valid[0]`` through its port buffer (+15.1 ps there), and from there to pass 900 neither the worst slack nor the total (-57.389 ps) moved while it inserted 607 buffers::
+Hold repair then began at -40.8 ps, with 1,368 endpoints short of its 10 ps margin. By pass 20 it stood at -22.092 ps on ``u_clock_control.host_request_seen[0]``, whose hold path on the tree's estimated wires runs from the input port ``host_req_valid[0]`` through its port buffer (+15.1 ps there), and from pass 260 to pass 900 neither the worst slack nor the total of the negative slacks (-57.389 ps) moved while the count of inserted buffers rose to 607::
 
        20 |       0 |      47 |            0 |    +0.0% | -22.092 | -839.028 | u_clock_control.host_request_seen[0]$_DFF_P_/D
       900 |       0 |     607 |            0 |    +0.2% | -22.092 |  -57.389 | u_clock_control.host_request_seen[0]$_DFF_P_/D
 
-The repair goes on while each pass inserts a buffer, up to its pass bound, and run 078's had stood at -1.177 ps for 470 passes before it cleared. The stage was stopped at 13:46 (3 h 7 min), so it wrote no database; its log and report are kept in the build cache. Both hold repairs after the tree, the one in this stage and the ECO stage's, now stop after 200 passes (commit 9b694e6), and what is left goes to the ECO stage's repair on extracted wires. Run 084 is the same stage again at that commit, on the same tree, started at 13:47.
+The stage was stopped there, at 13:46 (3 h 7 min), on the reading that the repair had stalled, so it wrote no database; its log and report are kept in the build cache. The reading was wrong. In this version of OpenROAD the repair visits the endpoints short of the margin once per round, worst first, counts each visit as a pass, and checks its pass bound only between rounds (its source, ``RepairHold::repairHoldPass``, as read in the public repository). Pass 900 lay in the first round of 1,368 visits, and the later visits served other endpoints of the round; a repair that lifts an endpoint between 0 and 10 ps moves neither total. In run 078 the same picture (-1.177 ps from pass 100 to pass 570) ended with its round of 576 endpoints.
+
+Commit 9b694e6 gives both hold repairs after the tree, this stage's and the ECO stage's, ``-max_passes 200``, which ends each after its first round; what a round leaves goes to the ECO stage's repair on extracted wires. Its comment in ``flow/global_route.tcl`` still says that the repair inserts buffers that change no slack once its worst endpoint stops improving, which the counts do not show; it is left as run 084 ran it, so that run 084's database stays current for make, and is to be corrected with the next change to that script. Run 084 is the stage again at that commit, on the same tree, started at 13:47.
+
+A probe on the first route of run 081's tree (``runs/066/hold_probe.tcl``: the first route, then the bounded hold repair) reproduces the worst endpoint: -31.8 ps before the repair, -22.097 ps from pass 10 on.
 
 Port registers on routed wires
 ------------------------------

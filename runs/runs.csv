@@ -88,7 +88,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 078,2026-12-26,0ef1281,groute,-106.6,-49457.3,7.3,84,,19394.8,make cts and make global-route (8 threads) with the RTL of 19760a8 and the grid of c3e0ecd: placement +0.9 ps 127039 cells and tree -9.3/hold +12.3/+9.5 as run 076; first route 54 edges SS -347.3 FF +65.0 hold -10.1/-22.1; setup repair -252.7 to -108.2 ps; hold repair -17.5 to +10.0 ps (158 buffers); end of stage 84 edges 50 markers SS -106.6 cfg_clk -52.7 FF +119.0 hold +17.2/+7.3; worst class lane 0's awake copy on the ungated branch; 2 h 46 min; own static drop on its tree 8.92/9.38 mV; record 065
 079,2026-12-26,0ef1281,route,,,,54,95911,,"trial: first route of run 078's tree (4 threads) routed in detail to iteration 0 (8 threads; 95911 violations; 1 h 24 min; peak 46.5 GB with a 32 GB swap file), finish and views, then signoff --only power,ir: power 171.2 mW PASS; ir VDD 1.164% (8.15 mV lane 1 tag table) VSS 1.229% (8.6 mV lane 2 tag table) both within 1.5%; the barv:ir pending row failed as having nothing under it and is removed; record 065"
 080,2026-12-26,d74979f+,place,-6.0,-26.9,,,,19334.2,make place FLOW_BUILD=build/t080 (8 threads) with the synthesis script keeping the awake-copy flops (48 against 16; 114455 cells synthesized against 114357): 126725 cells placed; then make early check-floorplan check-floorplan-fault on it; record 065
-081,2026-12-26,3650343,groute,-188.3,,-22.1,49,,,"make cts and make global-route FLOW_BUILD=build/t080 (8 threads) on run 080's placement: tree SS +0.4 ps, hold +21.8 SS / +9.0 FF; first route 46 edges, SS -359.4 FF -78.4, hold -40.8/-32.4; repair_design 1564 buffers, 49 edges; setup repair -304.8 to -188.3 ps (899 endpoints), worst the hosts' gate-enable registers from the sequencer; hold repair stood at -22.092 ps (TNS -57.4) from pass 20 to pass 900 with 607 buffers and was stopped after 3 h 7 min of stage, no database written; WNS, hold and overflow are the repair's own last figures; record 066"
+081,2026-12-26,3650343,groute,-188.3,,-22.1,49,,,"make cts and make global-route FLOW_BUILD=build/t080 (8 threads) on run 080's placement: tree SS +0.4 ps, hold +21.8 SS / +9.0 FF; first route 46 edges, SS -359.4 FF -78.4, hold -40.8/-32.4; repair_design 1564 buffers, 49 edges; setup repair -304.8 to -188.3 ps (899 endpoints), worst the hosts' gate-enable registers from the sequencer; hold repair stood at -22.092 ps (TNS -57.4) from pass 20 to pass 900 with 607 buffers and was stopped after 3 h 7 min of stage as stalled, though pass 900 lay in its first round of 1368 endpoint visits; no database written; WNS, hold and overflow are the repair's own last figures; record 066"
 082,2026-12-26,3650343,route,,,,,,,"trial: flow/route.tcl (8 threads, bounded at iteration 0) on run 079's first route with jemalloc preloaded, beside run 081's tree stage: 16.0 GB at 10% of iteration 0 against 16.7 GB in run 079 with the C library's allocator; pin access 1 h 16 min of CPU against 1 h 55 min; stopped at 10%; the flow keeps the default allocator; record 066"
 083,2026-12-26,3650343+,groute,-88.6,-41472.0,-24.3,,,,"probe: clock balance of flow/port_clock.tcl on run 078's global-route database (runs/066/port_clock_probe.tcl, 4 threads), judged on global-route wires after an incremental route: port registers more than 30 ps from their clock's mean at SS 195 to 5, worst 79.3 to 36.5 ps; host 1's branch +27.5 ps lost one chain buffer; 61 port registers moved onto 13 new buffers; SS -106.6 to -88.6 ps, hold +17.2 to -2.8 ps SS and +7.3 to -24.3 ps FF, left to the ECO stage's hold repair; record 066"
 084,2026-12-26,9b694e6,groute,,,,,,,"make global-route FLOW_BUILD=build/t080 (8 threads) with hold repair bounded at 200 passes, on run 081's tree; started 13:47 and still running when this row was written; record 066"

@@ -47,7 +47,7 @@ The stage was stopped there, at 13:46 (3 h 7 min), on the reading that the repai
 
 Commit 9b694e6 gives both hold repairs after the tree, this stage's and the ECO stage's, ``-max_passes 200``, which ends each after its first round; what a round leaves goes to the ECO stage's repair on extracted wires. Its comment in ``flow/global_route.tcl`` still says that the repair inserts buffers that change no slack once its worst endpoint stops improving, which the counts do not show; it is left as run 084 ran it, so that run 084's database stays current for make, and is to be corrected with the next change to that script. Run 084 is the stage again at that commit, on the same tree, started at 13:47.
 
-A probe on the first route of run 081's tree (``runs/066/hold_probe.tcl``: the first route, then the bounded hold repair) reproduces the worst endpoint: -31.8 ps before the repair, -22.097 ps from pass 10 on.
+A probe on the first route of run 081's tree (``runs/066/hold_probe.tcl``: the first route, then the bounded hold repair) reproduces the worst endpoint: -31.8 ps before the repair, -22.097 ps from pass 10 on. Its repair, bounded at 60 passes, was still running at pass 400 (TNS -52.390 ps from pass 270 on) when the probe's one-hour time-out ended it, which agrees with a bound that is checked only between rounds.
 
 Port registers on routed wires
 ------------------------------

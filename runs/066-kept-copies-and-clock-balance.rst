@@ -49,6 +49,8 @@ Commit 9b694e6 gives both hold repairs after the tree, this stage's and the ECO 
 
 A probe on the first route of run 081's tree (``runs/066/hold_probe.tcl``: the first route, then the bounded hold repair) reproduces the worst endpoint: -31.8 ps before the repair, -22.097 ps from pass 10 on. Its repair, bounded at 60 passes, was still running at pass 400 (TNS -52.390 ps from pass 270 on) when the probe's one-hour time-out ended it, which agrees with a bound that is checked only between rounds.
 
+A second probe (``runs/066/hold_leftover_probe.tcl``) tried the remedy that sign-off's notes give for endpoints that hold repair leaves: a buffer of its own in front of each such data pin (``insert_buffer -load_pins``, BUFx2), on the same first route without a hold repair. The first call stopped the tool with signal 8 inside ``insert_buffer`` (``dpl::Opendp::pointOffMacro``, from ``Resizer::insertBufferPostProcess``); the session had run no legalization before it. Whether a location or a prior ``detailed_placement`` avoids that was not tried, so the ECO stage has no such step, and ``host_request_seen[0]`` stays a known hold risk for it.
+
 Port registers on routed wires
 ------------------------------
 

@@ -45,7 +45,7 @@ mbist_done         1      out        core_clk  BIST run complete
 mbist_fail         1      out        core_clk  some macro failed in the last run
 =================  =====  =========  ========  ==================================================
 
-Every valid/ready interface transfers in a cycle in which both are high. A valid request or completion is held with its data unchanged until it is taken. ``axi_awprot`` and ``axi_arprot`` are ignored. Every ready of the block comes straight from a register.
+Every valid/ready interface transfers in a cycle in which both are high. A valid request or completion is held with its data unchanged until it is taken. ``axi_awprot`` and ``axi_arprot`` are ignored. Every ready of the block comes from registers and changes only at a clock edge. ``lane_cpl_ready`` is the AND of two registers on ``core_clk``, the lane's ready register and the lane's copy of its gate enable.
 
 Requests
 --------
@@ -217,7 +217,7 @@ A table access while BIST runs                Ends with ``SLVERR``, and the tabl
 Reassignment
 ------------
 
-Software writes the device page to ``REASSIGN_PAGE``, the new ownership entry to ``REASSIGN_OWNER`` and 1 to ``REASSIGN_CTRL.start``. The sequencer then takes a filter entry in the page's lane, waits until every read to the page that was issued before the hold has completed and no older request to the page remains at the lane output, writes the new ownership entry, and releases the page. Requests held meanwhile are replayed in order and checked against the new entry. ``REASSIGN_STATUS.busy`` is set from the start until the release, and ``done`` is set at the release. A start while ``busy`` is set is ignored and sets ``REASSIGN_STATUS.error``.
+Software writes the device page to ``REASSIGN_PAGE``, the new ownership entry to ``REASSIGN_OWNER`` and 1 to ``REASSIGN_CTRL.start``. The sequencer then takes a filter entry in the page's lane, waits until every read of the lane that holds a lane tag when the hold is taken, to any page, has completed and no older request to the page remains at the lane output, writes the new ownership entry, and releases the page. Requests held meanwhile are replayed in order and checked against the new entry. ``REASSIGN_STATUS.busy`` is set from the start until the release, and ``done`` is set at the release. A start while ``busy`` is set is ignored and sets ``REASSIGN_STATUS.error``.
 
 Register map
 ------------

@@ -198,7 +198,10 @@ flush $report
 # Port budgets count from the mean arrival, and every register on a port path must lie within
 # 47.2 ps of it. A port register more than 25 ps off the mean after the leaf balance is moved to
 # the leaf net of its own gate's subtree whose registers arrive nearest the mean, and among
-# equals the nearest one. The gate is kept, so gating does not change.
+# equals the nearest one. The gate is kept, so gating does not change. A leaf takes moved
+# registers only up to the largest load that the builder gave any leaf: without that bound one
+# leaf of host 0 took 70 registers and one of host 7 took 40 (run 081), whose slow slew made
+# them late again on routed wires.
 proc tree_head {net} {
   while {1} {
     set driver [driver_of $net]
@@ -226,6 +229,7 @@ foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
   }
 }
 set leaf_means [dict create]
+set leaf_loads [dict create]
 set leaf_heads [dict create]
 set current_arrivals [dict create]
 dict for {name leaf} $leaves {
@@ -240,10 +244,12 @@ dict for {name leaf} $leaves {
   }
   if {[llength $now]} {
     dict set leaf_means [$current getName] [list $current [mean $now] [center [[$driver getInst] getBBox]]]
+    dict set leaf_loads [$current getName] [llength $now]
     dict lappend leaf_heads [[tree_head $current] getName] [$current getName]
     dict lappend current_arrivals $root {*}$now
   }
 }
+set load_limit [tcl::mathfunc::max {*}[dict values $leaf_loads]]
 set moved 0
 set offsets_before {}
 set offsets_after {}
@@ -264,6 +270,9 @@ foreach inst [lsort -unique $port_pins] {
   set best ""
   set best_cost ""
   foreach candidate [dict get $leaf_heads [[tree_head [$clock_pin getNet]] getName]] {
+    if {[dict get $leaf_loads $candidate] >= $load_limit} {
+      continue
+    }
     lassign [dict get $leaf_means $candidate] net arrival location
     set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($dbu)}]
     set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
@@ -274,6 +283,8 @@ foreach inst [lsort -unique $port_pins] {
     }
   }
   if {$best ne "" && abs($best_offset) < abs($offset)} {
+    dict incr leaf_loads [[$clock_pin getNet] getName] -1
+    dict incr leaf_loads [$best getName]
     $clock_pin disconnect
     $clock_pin connect $best
     incr moved
@@ -286,6 +297,8 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 puts $report [format "port registers %d: %d moved, largest offset from the mean %.1f ps before, about %.1f ps after" \
   [llength $offsets_before] $moved [tcl::mathfunc::max 0 {*}$offsets_before] [tcl::mathfunc::max 0 {*}$offsets_after]]
+puts $report [format "leaf loads: at most %d registers before the move, %d after" $load_limit \
+  [tcl::mathfunc::max {*}[dict values $leaf_loads]]]
 flush $report
 
 # flop arrival per subtree

@@ -160,11 +160,10 @@ global_route -end_incremental -congestion_report_file $build_dir/route_congestio
 estimate_parasitics -global_routing
 repair_setup $report
 # Hold repair prints its passes: over 79 minutes it printed nothing and could not be judged (run 036).
-# Its passes are bounded. Once the worst endpoint stops improving, the repair goes on inserting
-# buffers that change no slack: run 078 stood at -1.177 ps from pass 100 to pass 570 before it
-# cleared, and run 081 at -22.092 ps (TNS -57.4 ps, unchanged) from pass 20 to pass 900 with 607
-# buffers inserted, when it was stopped. What is left after 200 passes goes to the ECO stage's
-# hold repair on extracted wires.
+# The repair counts each endpoint it visits as a pass and checks its bound only after a round
+# over every endpoint short of the margin, so 200 passes end it after its first round (run 081
+# had 1,368 endpoints in that round). What is left goes to the ECO stage's hold repair on
+# extracted wires.
 repair_timing -hold -hold_margin 10 -max_utilization 80 -max_passes 200 -verbose
 global_route -start_incremental
 detailed_placement

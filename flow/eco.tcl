@@ -103,6 +103,45 @@ repair_setup $report
 # one round over the endpoints short of the margin, as in the global-route stage
 repair_timing -hold -hold_margin 10 -max_utilization 80 -max_passes 200 -verbose
 
+# hold leftovers
+# The repair left u_clock_control.host_request_seen[0] at -22.1 ps at FF in run 081, on a path
+# from its input port. A buffer of its own beside each data pin that still misses hold, where
+# setup has 30 ps to spare, adds about 13 ps (run 087, on the tree of run 086). Without a
+# location, insert_buffer stopped the tool with signal 8 in a session that had run no
+# legalization (record 066), so each buffer is placed at its register.
+set leftover_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
+set dbu [$block getDbUnitsPerMicron]
+set leftovers 0
+for {set round 1} {$round <= 4} {incr round} {
+  set added 0
+  # Path ends refer to the timing graph, which each buffer changes, so they are read first.
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    lappend ends [list [$path_end pin] [$path_end slack]]
+  }
+  foreach end $ends {
+    lassign $end pin slack
+    set setup ""
+    foreach setup_end [find_timing_paths -path_delay max -to $pin -group_path_count 1] {
+      set setup [$setup_end slack]
+    }
+    if {[$pin is_top_level_port] || $setup eq "" || $setup < 30e-12} {
+      puts $report [format "hold leftover %s: %.1f ps, a port or setup slack too small" [get_full_name $pin] [expr {$slack * 1e12}]]
+      continue
+    }
+    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$register getLocation] x y
+    insert_buffer -buffer_cell $leftover_cell -load_pins [list $pin] -buffer_name hold_leftover_$leftovers \
+      -net_name hold_leftover_net_$leftovers -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr leftovers
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+}
+puts $report "hold leftover buffers: $leftovers"
+
 # placement of the new and resized cells
 # Unchanged cells are locked, so that only new and resized ones move in legalization.
 set unchanged {}

@@ -105,10 +105,10 @@ Resets and wrappers
 
 Each reset synchronizer is two flops on the always-on branch of ``core_clk``. Its active-high output asserts as soon as the pin falls, between clock edges, and is released at the second clock edge after the pin rises. The power-on reset synchronizer sees ``core_rst_n | cfg_rst_n``, so it is asserted only while both port resets are low. The configuration reset is synchronized on ``core_clk`` as well. Because ``cfg_clk`` rises with every second ``core_clk`` edge, its release reaches the configuration block as an ordinary single-cycle path. The clock control registers the configuration reset once more before its start logic.
 
-The core reset does not go to the flops directly. Every host slice, lane slice, request arbiter, the sequencer and each March controller registers it once in a flop of its own (``slice_reset`` or ``unit_reset``, kept through synthesis), and only control state is reset from that flop: valid bits, pointers, counters and state machines. Queue data, pipeline records and read data carry no reset. The lanes register the power-on reset in the same way. The top registers the core reset once more in ``control_reset``, which resets the clock control and the local copies of the gate enables. The synchronizer thus drives about twenty registers instead of every flop of the block.
+The core reset does not go to the flops directly. Every host slice, lane slice, request arbiter, the sequencer and each March controller registers it once in a flop of its own (``slice_reset`` or ``unit_reset``, kept through synthesis), and only control state is reset from that flop: valid bits, pointers, counters and state machines. Queue data, pipeline records and read data carry no reset. The lanes register the power-on reset in the same way. The top registers the core reset once more in ``control_reset``, which resets the clock control and the local copies of the gate enables and is ORed into every host's ``block``. The synchronizer thus drives about twenty registers instead of every flop of the block.
 
 No other logic takes the synchronizer's output, because its assert falls anywhere in the cycle and would change a ready, a valid or a table write enable before the next edge. ``lane_req_valid`` and the lane output's pop are masked by the lane's ``slice_reset``, and ``lane_cpl_ready`` by the lane's own copy of its gate enable, which ``control_reset`` clears. The write enables of the page tables and ownership tables take the reset only from ``slice_reset``, so a table write made in the cycle in which the reset asserts completes and is acknowledged, and the sequencer keeps a record of it for the write response.
 
-A slice's control state is therefore cleared at the second ``core_clk`` edge after the synchronizer asserts. The clock control opens every gate at the second edge as well, so a slice whose gate was closed registers the reset at the third edge and clears its state at the fourth. ``core_rst_n`` must stay low for two cycles so that the synchronizer is still asserted at the third edge. Every slice leaves the reset one edge after the synchronizer is released. ``lane_cpl_ready`` can rise at the second edge after the release, and ``host_req_ready`` at the third when no clearing follows, because ``block`` follows ``control_reset`` through one more register.
+A slice's control state is therefore cleared at the second ``core_clk`` edge after the synchronizer asserts. The clock control opens every gate at the second edge as well, so a slice whose gate was closed registers the reset at the third edge and clears its state at the fourth. ``core_rst_n`` must stay low for two cycles so that the synchronizer is still asserted at the third edge. A host whose gate opens for a request or a table access at the first edge after the synchronizer asserts loads its ready register at the second edge, while the clock control's ``block`` is still low, and registers the reset at that same edge. ``control_reset`` in its ``block`` keeps that ready low, so every ``host_req_ready`` is low from the second edge until the reset ends. Every slice leaves the reset one edge after the synchronizer is released. ``lane_cpl_ready`` can rise at the second edge after the release, and ``host_req_ready`` at the third when no clearing follows, because ``block`` follows ``control_reset`` through one more register.
 
 Each clock gate wraps one ``ICGx2_ASAP7_75t_L``, with the enable on ``ENA`` and ``test_mode`` on ``SE``. The testbench uses a behavioural model of that cell, a latch that is open while the clock is low.

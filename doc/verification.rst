@@ -138,6 +138,15 @@ a second               the tag table of lane 3 stuck (bits 6, 13 and 19), so tha
                        in a row with one read unanswered, and a core reset during BIST.
                        ``core_rst_n`` falling between two edges while reads flow, after
                        which no ready or valid output may move before the next edge.
+                       Hosts with closed gates that offer a read in the cycle before
+                       ``core_rst_n`` falls between two edges in cycle f: host 2 alone,
+                       all eight, and host 5 while a read of host 0 wakes lane 1 at the
+                       same edge. Every ``host_req_ready`` and ``lane_cpl_ready`` must be
+                       low from cycle f+2 to the cycle in which the pin rises, and each
+                       read must be taken after the reset and answered. Before
+                       ``control_reset`` held the hosts' ``block``, host 2's ready rose in
+                       cycle f+2 and its read was taken there and lost, and the run failed
+                       with ``host_req_ready 00000100 lane_cpl_ready 0000 in cycle f+2``.
                        Page-table and ownership-table writes with a core reset starting at
                        every cycle from the write's handshake to its response: ``SLVERR``
                        must leave the entry as it was and ``OKAY`` must mean it was written.

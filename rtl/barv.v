@@ -354,7 +354,11 @@ module barv #(
   end
 
   // host slices
-  wire [7:0] host_hold = {8{host_block}} | host_sleep;
+
+  // host_block follows control_reset one edge later, so a host whose gate opens at the edge that
+  // ends the reset's first cycle would load a high ready at its first gated edge. control_reset
+  // holds every host's ready low from that edge on.
+  wire [7:0] host_hold = {8{host_block}} | host_sleep | {8{control_reset}};
 
   barv_host #(
     .HOST_ID (0)

@@ -2167,6 +2167,65 @@ module barv_tb;
     model.advance_epoch();
   endtask
 
+  // Hosts with closed gates offer a read in cycle f-1 and core_rst_n falls in cycle f, so their
+  // gates open at the edge that ends cycle f. With wake_lane set, a read of host 0 accepted in
+  // cycle f-3 wakes lane 1 at that same edge.
+  task automatic wake_into_core_reset(bit [7:0] hosts, bit wake_lane, real fraction, int low_cycles);
+    longint answered[HOSTS];
+    longint start;
+
+    // every gate closed
+    start = cycle;
+    while (endpoint_backlog() > 0) begin
+      @(negedge core_clk);
+      check(cycle - start < 200, "the endpoint still holds answers before hosts wake into a core reset");
+    end
+    cycles(12);
+    expect_register(CLOCK_STATUS, 32'hfff, 32'h0, "gates closed before hosts wake into a core reset");
+    for (int h = 0; h < HOSTS; h++)
+      answered[h] = host_completions[h];
+
+    if (wake_lane) begin
+      send(0, read_request(17, $urandom_range(511)));
+      start = cycle;
+      do begin
+        @(posedge core_clk);
+        check(cycle - start < 50, "host 0 did not wake for its read");
+      end while (!(host_req_valid[0] && host_req_ready[0]));
+    end
+    @(posedge core_clk);
+    for (int h = 0; h < HOSTS; h++)
+      if (hosts[h])
+        send(h, read_request(16 + h % 4, $urandom_range(511)));
+    @(posedge core_clk);
+    check((host_req_ready & hosts) == 8'b0, $sformatf("host_req_ready %b from a closed gate", host_req_ready));
+    #(fraction * period_ns);
+    core_rst_n = 1'b0;
+
+    // Transfers may complete at the next two edges. The reads wait out the reset.
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    model.drop_open();
+    for (int i = 2; i <= low_cycles; i++) begin
+      if (i == low_cycles) begin
+        core_rst_n = 1'b1;
+        model.advance_epoch();
+      end
+      @(posedge core_clk);
+      check(host_req_ready == 8'b0 && lane_cpl_ready == 4'b0,
+            $sformatf("host_req_ready %b lane_cpl_ready %b in cycle f+%0d of a core reset that hosts %b woke into",
+                      host_req_ready, lane_cpl_ready, i, hosts));
+      @(negedge core_clk);
+    end
+
+    drain(300, "reads offered through a core reset");
+    for (int h = 0; h < HOSTS; h++)
+      check(host_completions[h] == answered[h] + longint'(hosts[h]),
+            $sformatf("host %0d has %0d completions after offering %0d reads through a core reset",
+                      h, host_completions[h] - answered[h], hosts[h]));
+  endtask
+
   // table write with core_rst_n falling a given number of cycles after the write is offered
   task automatic table_write_across_reset(bit [15:0] address, bit [31:0] entry, int offset, int low_cycles,
                                           output bit [1:0] response);
@@ -2290,6 +2349,11 @@ module barv_tb;
     cycles(100);
     generators_off();
     drain(1000, "traffic after core resets between clock edges");
+
+    // closed hosts woken by reads in the cycle before a core reset
+    wake_into_core_reset(8'b0000_0100, 1'b0, 0.3, 7);
+    wake_into_core_reset(8'hff, 1'b0, 0.7, 7);
+    wake_into_core_reset(8'b0010_0000, 1'b1, 0.6, 5);
 
     // an indirect read spanning a core reset
     reads_before = axi_ar_count;

@@ -31,7 +31,7 @@ Each lane request is checked for its lane and its full content (device page, wor
 
 Each host completion must belong to an open request of that host that no reset has dropped. It must carry the requester ID and tag of the request and zero reserved bits. An error completion carries the expected status and zero data. A read completion carries the data and status that the endpoint returned, and completions of one host from one lane arrive in the order in which the block took them from the lane. Every request must end exactly once, with one completion for a read or a refused write, or one lane request for a forwarded write. A completion for a stale tag must be taken and discarded.
 
-A reset is taken to act from the third ``core_clk`` rising edge after the port is asserted, as the two-flop synchronizer allows. From then on every open request counts as dropped, and ``host_req_ready`` and ``lane_cpl_ready`` must be low. The bench also checks that every valid output is held with its data unchanged until it is taken, that the AXI4-Lite readies are low while the cfg domain is in reset, and that no AXI4-Lite response appears without a transfer in progress.
+Cycle f of a reset is the ``core_clk`` cycle in which its pin falls, and the bench moves a reset pin only between rising edges. Requests may still be taken in cycles f and f+1, and every request still open in the middle of cycle f+2 counts as dropped. From cycle f+2 until the pin rises, ``host_req_ready`` and ``lane_cpl_ready`` must be low in a core reset, and ``axi_awready``, ``axi_wready`` and ``axi_arready`` in a cfg reset. The bench also checks that every valid output is held with its data unchanged until it is taken, and that no AXI4-Lite response appears without a transfer in progress.
 
 Runs
 ----
@@ -143,10 +143,7 @@ a second               the tag table of lane 3 stuck (bits 6, 13 and 19), so tha
                        all eight, and host 5 while a read of host 0 wakes lane 1 at the
                        same edge. Every ``host_req_ready`` and ``lane_cpl_ready`` must be
                        low from cycle f+2 to the cycle in which the pin rises, and each
-                       read must be taken after the reset and answered. Before
-                       ``control_reset`` held the hosts' ``block``, host 2's ready rose in
-                       cycle f+2 and its read was taken there and lost, and the run failed
-                       with ``host_req_ready 00000100 lane_cpl_ready 0000 in cycle f+2``.
+                       read must be taken after the reset and answered.
                        Page-table and ownership-table writes with a core reset starting at
                        every cycle from the write's handshake to its response: ``SLVERR``
                        must leave the entry as it was and ``OKAY`` must mean it was written.

@@ -147,6 +147,7 @@ module barv_tb;
   bit monitor_active = 1'b0;
   int core_reset_cycles = 0;
   int cfg_reset_cycles = 0;
+  int cfg_reset_core_cycles = 0;
   longint last_traffic_cycle = 0;
   longint first_accept_cycle = -1;
   longint no_accept_after = -1;
@@ -374,6 +375,7 @@ module barv_tb;
     cycle = cycle + 1;
     model.now = cycle;
     core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
+    cfg_reset_core_cycles = cfg_rst_n ? 0 : cfg_reset_core_cycles + 1;
     if (monitor_active) begin
       watch_resets();
       watch_stability();
@@ -390,8 +392,6 @@ module barv_tb;
 
   always @(posedge cfg_clk) begin
     cfg_reset_cycles = cfg_rst_n ? 0 : cfg_reset_cycles + 1;
-    if (monitor_active && cfg_reset_cycles > 3 && (axi_awready || axi_wready || axi_arready))
-      fail("an AXI4-Lite ready is high while the cfg domain is in reset");
     if (monitor_active && (cfg_reset_cycles == 0 || cfg_reset_cycles > 3)) begin
       if (axi_rvalid && !axi_read_busy)
         fail("AXI4-Lite read response with no read in progress");
@@ -400,11 +400,16 @@ module barv_tb;
     end
   end
 
+  // A reset count is 1 at the edge that ends cycle f, in which the pin fell, so the readies are
+  // checked from cycle f+2. The bench moves a reset pin only between rising edges.
   function automatic void watch_resets();
-    if (core_reset_cycles > 3 && host_req_ready != 8'b0)
-      fail($sformatf("host_req_ready %b while the core is in reset", host_req_ready));
-    if (core_reset_cycles > 3 && lane_cpl_ready != 4'b0)
-      fail($sformatf("lane_cpl_ready %b while the core is in reset", lane_cpl_ready));
+    if (core_reset_cycles > 2 && host_req_ready != 8'b0)
+      fail($sformatf("host_req_ready %b in cycle f+%0d of a core reset", host_req_ready, core_reset_cycles - 1));
+    if (core_reset_cycles > 2 && lane_cpl_ready != 4'b0)
+      fail($sformatf("lane_cpl_ready %b in cycle f+%0d of a core reset", lane_cpl_ready, core_reset_cycles - 1));
+    if (cfg_reset_core_cycles > 2 && {axi_awready, axi_wready, axi_arready} != 3'b0)
+      fail($sformatf("axi_awready %b axi_wready %b axi_arready %b in cycle f+%0d of a cfg reset",
+                     axi_awready, axi_wready, axi_arready, cfg_reset_core_cycles - 1));
   endfunction
 
   // a valid output is held with its data unchanged until it is taken
@@ -756,8 +761,10 @@ module barv_tb;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     endpoint_reset();
+    cycles(2);
+    endpoint_reset();
     model.power_reset();
-    cycles(8);
+    cycles(6);
     monitor_active = 1'b1;
     mbist_done_seen = mbist_done;
     @(posedge cfg_clk);
@@ -768,13 +775,14 @@ module barv_tb;
       wait_tables_clean(2000);
   endtask
 
-  // The reset is taken as acting from the third rising edge, as the synchronizer allows.
+  // Requests may still be taken in cycles f and f+1, so the model drops what is open in the
+  // middle of cycle f+2.
   task automatic core_reset(int low_cycles);
     @(negedge core_clk);
     core_rst_n = 1'b0;
-    cycles(3);
+    cycles(2);
     model.drop_open();
-    cycles(low_cycles - 3);
+    cycles(low_cycles - 2);
     core_rst_n = 1'b1;
     model.advance_epoch();
   endtask
@@ -2235,9 +2243,9 @@ module barv_tb;
         wait (axi_awvalid && axi_wvalid);
         repeat (offset) @(negedge core_clk);
         core_rst_n = 1'b0;
-        cycles(3);
+        cycles(2);
         model.drop_open();
-        cycles(low_cycles - 3);
+        cycles(low_cycles - 2);
         core_rst_n = 1'b1;
         model.advance_epoch();
       end
@@ -2366,10 +2374,11 @@ module barv_tb;
         wait (axi_ar_count > reads_before);
         @(negedge core_clk);
         core_rst_n = 1'b0;
+        cycles(2);
+        model.drop_open();
       end
     join
     cycles(3);
-    model.drop_open();
     axi_write(page_address(2, 18), 32'h0, response);
     check(response == SLVERR, $sformatf("table write during a core reset returned response %0d", response));
     expect_register(STATUS_REGISTER, 32'h2, 32'h2, "STATUS.core_reset");
@@ -2507,11 +2516,11 @@ module barv_tb;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     endpoint_reset();
-    cycles(3);
+    cycles(2);
     endpoint_reset();
     model.power_reset();
     first_accept_cycle = -1;
-    cycles(5);
+    cycles(6);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     release_cycle = cycle;

@@ -4,7 +4,7 @@ Arouca-BARV is the MMIO BAR virtualizer of one shared-endpoint group of a multi-
 
 ![placed layout](runs/layout.png)
 
-The placement of run 078 (commit 0ef1281, RTL of 19760a8, grid of c3e0ecd): lane slices with their replay queues and ownership tables along the north edge, tag tables in the middle band, page-table pairs on the south port band with their keep-outs down to the core edge, each host's front end in the 23 um beside its pair, and the hosts' output queues and completion stages with the lane logic in the middle band.
+The placement of run 085 (flow of commit 36a07b1, RTL of 1bc9599, grid of c3e0ecd): lane slices with their replay queues and ownership tables along the north edge, tag tables in the middle band, page-table pairs on the south port band with their keep-outs down to the core edge, each host's front end in the 23 um beside its pair, and the hosts' output queues and completion stages with the lane logic in the middle band.
 
 ## Status
 
@@ -23,7 +23,7 @@ The current flow is that of commit 9b694e6: the power grid of commit c3e0ecd (re
 
 The hand-off set is complete as a build: `make` writes GDS, abstract LEF, Liberty and SPEF at SS and FF, the netlist, one SDC per mode and the pin order. The pin order is committed as `doc/pin_order.txt`, regenerated for the pins of the current flow from the pin stage of commit 9ae757f (run 046; the later stages do not move pins), and held to each build by sign-off's `rebuilt` check. None of these views comes from a signed-off database yet, and release 1.0 is not declared.
 
-RTL freeze: the RTL was frozen at commit d22a8db and changed since only for failing tests: commit 19760a8 takes every use of the core reset, and of the configuration reset in the clock control, from a clock edge (before, `lane_cpl_ready` and `lane_req_valid` fell within the cycle in which `core_rst_n` fell, and the table write enables took the reset through logic), and answers a table write cut short by a core reset by whether the entry was written. The outline stays as frozen. The netlist of d22a8db gives the outline by the rule of the physical plan, (16,355.9 um2 of cells + 11,374.2 um2 of macros) / 0.53 at 1.6:1: a core of 290.358 x 181.44 um and a die of 294.678 x 185.76 um (54,740 um2, now also a goal of the limits). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+RTL freeze: the RTL was frozen at commit d22a8db and changed since only for failing tests: commit 19760a8 takes every use of the core reset, and of the configuration reset in the clock control, from a clock edge (before, `lane_cpl_ready` and `lane_req_valid` fell within the cycle in which `core_rst_n` fell, and the table write enables took the reset through logic), and answers a table write cut short by a core reset by whether the entry was written. Commit 1bc9599 holds every host's ready low from `control_reset` (before, a host whose gate opened at the edge that ends cycle f, in which `core_rst_n` fell, accepted a request in cycle f+2 and dropped it). The outline stays as frozen. The netlist of d22a8db gives the outline by the rule of the physical plan, (16,355.9 um2 of cells + 11,374.2 um2 of macros) / 0.53 at 1.6:1: a core of 290.358 x 181.44 um and a die of 294.678 x 185.76 um (54,740 um2, now also a goal of the limits). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 Open items, each listed in `signoff/pending` where the sign-off command measures it:
 
@@ -37,17 +37,17 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-Bench and coverage figures come from the bench of the full-filter case on the RTL of commit 19760a8 (`signoff run --only lock,design,bench,coverage`, 4 groups pass, about 9 minutes at two jobs), and the mutant figure from the same bench and RTL (`signoff run --only lock,design,bench,mutants`, 4 groups pass); other figures name their run or commit.
+Bench, coverage and mutant figures come from the bench and RTL of commit 739de56 (`signoff run --only lock,design,bench,coverage,mutants`, 5 groups pass, 1,123 s at four jobs); other figures name their run or commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| bench runs | all pass | 16 of 16 pass, run 015 | `signoff run` |
+| bench runs | all pass | 12 of 12 runs (16 of 16 bench items) pass, commit 739de56 | `signoff run --only bench` |
 | lane requests per 1,000 cycles | at least 3,990 | 3,728 (open) | bench `workload` |
 | host completions per 1,000 cycles | at least 3,990 | 3,726 (open) | bench `workload` |
 | request latency, worst | at most 8 cycles | 7 with a lane wake, 6 awake | bench `latency`, `timing` |
 | completion latency, worst | at most 6 cycles | 5 | bench `latency`, `timing` |
 | BIST run, all 20 macros | under 20,000 cycles | 7,686 | bench `mbist` |
-| mutants caught | 85% of the draw | 30 of 30 (100%), and 20 of 20 of the control-logic draw; the three mutants that survived the bench of commit 19760a8 act when every filter entry of a lane is in use, and the full-filter case of the `reassign` run catches them (verification document) | `signoff --only mutants` |
+| mutants caught | 85% of the draw | 30 of 30 (100%), and 20 of 20 of the control-logic draw; the full-filter case of the `reassign` run catches the three that act only when every filter entry of a lane is in use (verification document) | `signoff --only mutants` |
 | line and branch coverage | 90% | 98.6% of lines, 97.4% of branches | `signoff --only coverage` |
 | cells | at most 100,000 (limits: 1.5 times the synthesized count); about 50,000 first estimated | 114,306 synthesized (commit d22a8db); 127,039 placed, run 078; 142,199 in the netlist of the trial route of run 079; 139,936 in the routed netlist of run 015 | `flow/synth.tcl`, placement, `make check-slvt` |
 | setup at SS after placement, ideal clocks | WNS within about -47 ps | WNS +0.9 ps, TNS 0, run 078 (RTL of 19760a8, grid of c3e0ecd; run 076 the same); -14.9 ps, TNS -279.1 ps, run 064 (commit 8585d0f) | `make place` |
@@ -56,7 +56,7 @@ Bench and coverage figures come from the bench of the full-filter case on the RT
 | SLVT cells | at most 28% | 289 of 142,199 cells (0.20%) in the netlist of the trial route of run 079; 1,142 of 145,295 (0.79%) on the trial route of run 044 | `make check-slvt` |
 | scan chains | 12, within 5% | 12 chains, 0.05% apart, traced on the netlist of the trial route of run 079; shift simulation through every chain passes on the same netlist | `make check-chains`, `make check-scan-shift` |
 | port-register clock skew | at most 5% of the period from the mean | 86.7 ps at SS against 47.2 ps (FAIL) on the trial route of run 079 (no repair on global-route wires, unfinished): a test-pin register (`u_lane1.u_ownership_table.u_collar.fail`), host port registers 60.9 ps; 56.4 ps on the trial route of run 044; 39.3 ps on run 081's tree (placement-estimated wires); the ECO stage's clock balance, tried on run 078's global-route wires (run 083, own reading of the latest SS arrival): 79.3 ps before, 36.5 ps after | `make check-port-skew` |
-| no unknown control output after reset | 0 | 0 (four-state Icarus run on the RTL of commit 19760a8) | `make check-xcheck` |
+| no unknown control output after reset | 0 | 0 (four-state Icarus run on the RTL of commit 1bc9599) | `make check-xcheck` |
 | collar mux levels on functional SRAM paths | at most 1 | 1 on every pin type of the three macro types, trial route of run 079 with SS SPEF | `make check-collar` |
 | pin order | equal to the committed table | equal on the trial route of run 044 (2,890 ports), written by `scripts/pin_order.tcl`; a copy with one pin moved fails | `signoff run --only rebuilt` |
 | protocol models | no error | messages 4,537,399 states, pipeline 565,976 states, no error | `make model` |

@@ -41,7 +41,7 @@ The ``core_clk`` root feeds the 12 root-level gates (one per host slice and one 
 
 The builder leaves 60 to 100 ps between the earliest and the latest register of ``core_clk``. Every leaf net whose registers arrive more than 12 ps ahead of the clock's mean therefore gets a chain of BUFx4 in front of its registers, one buffer for each 18 ps of lead. The port budgets count from the mean arrival, and the port registers must lie within 47.2 ps of it (the larger of 5% of 943.4 ps and 30 ps), so the remaining spread must stay inside that.
 
-A register on a path from or to a data port (host, lane, AXI4-Lite, scan and BIST ports) that still lies more than 25 ps from its clock's mean is then moved to the leaf net of its own gate's subtree whose registers arrive nearest the mean, and among equals to the nearest one. The gate stays the same, so gating does not change.
+A register on a path from or to a data port (host, lane, AXI4-Lite, scan and BIST ports) that still lies more than 25 ps from its clock's mean is then moved to the leaf net of its own gate's subtree whose registers arrive nearest the mean, and among equals to the nearest one. A leaf takes moved registers only up to the largest load that the builder gave any leaf, since a leaf that took 70 registers was late again on routed wires. The gate stays the same, so gating does not change.
 
 The SRAM clock pins are taken off their nets before the tree is built, since the builder would give the macros a tree of their own. Afterwards each pin gets a BUFx4 of its own, fed from the net of its own subtree that makes the pin switch about 50 ps ahead of the subtree's mean register arrival. The choice is measured and corrected twice with estimated wires. The early clock adds that time to the page-table read cycle and removes most hold buffers on the macro inputs. The buffer stands beside the tree buffer that feeds it, so that its long wire to the macro hangs on the buffer itself and the tree net sees one buffer input, and a gate's own output is never a feed. With the buffer beside the pin, the wires to two lane 1 macros about 60 um away hung on the output of the lane's gate, and every lane 1 register arrived about 60 ps after the other branches on the estimate and 125 ps after the hosts on global-route wires (runs 039, 041). Bounding the wire to 30 um instead left macros up to 150 ps behind their target (run 040).
 
@@ -63,7 +63,7 @@ Finish and ECO
 
 Filler cells (FILLER and FILLERxp5) of every flavour that the flow uses fill every row; with the LVT fillers alone the stage stopped at the first SLVT cell of setup repair (DPL-0050, run 044). The stage fails unless the standard cells then cover the row area exactly. Before the database and netlist are written, every port's net takes the port's name again: ``buffer_ports`` leaves the port on a new net and gives the port's name to the net on the buffer's far side, and the netlist writer, which names a port's net after the port, then wrote two nets of one name and drove the buffered inputs from inside, so that no gate-level check could read it (run 044). The ECO stage does the same before it writes ``final``. The netlist leaves out fill and taps.
 
-The ECO stage reads the finished database with its extracted SPEF at both corners and measures setup and hold. A database without violations is written on unchanged as ``final``. Otherwise the fillers are removed, setup and hold are repaired, the unchanged cells are locked while the new and resized ones are legalized, and every net with a pin on a changed cell loses its wire. Incremental global routing, detailed routing, fill and ``global_connect`` follow.
+The ECO stage reads the finished database with its extracted SPEF at both corners and measures setup and hold. A database without violations is written on unchanged as ``final``. Otherwise the fillers are removed, the clock tree is balanced again for the port registers (physical plan, "Clocking and constraints"), and setup and hold are repaired. A hold endpoint that the repair leaves, with at least 30 ps of setup slack, then gets a BUFx2 of its own in front of its data pin, placed at the register. The unchanged cells are locked while the new and resized ones are legalized, and every net with a pin on a changed cell loses its wire. Incremental global routing, detailed routing, fill and ``global_connect`` follow.
 
 Views and stream
 ----------------

@@ -91,4 +91,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 081,2026-12-26,3650343,groute,-188.3,,-22.1,49,,,"make cts and make global-route FLOW_BUILD=build/t080 (8 threads) on run 080's placement: tree SS +0.4 ps, hold +21.8 SS / +9.0 FF; first route 46 edges, SS -359.4 FF -78.4, hold -40.8/-32.4; repair_design 1564 buffers, 49 edges; setup repair -304.8 to -188.3 ps (899 endpoints), worst the hosts' gate-enable registers from the sequencer; hold repair stood at -22.092 ps (TNS -57.4) from pass 20 to pass 900 with 607 buffers and was stopped after 3 h 7 min of stage as stalled, though pass 900 lay in its first round of 1368 endpoint visits; no database written; WNS, hold and overflow are the repair's own last figures; record 066"
 082,2026-12-26,3650343,route,,,,,,,"trial: flow/route.tcl (8 threads, bounded at iteration 0) on run 079's first route with jemalloc preloaded, beside run 081's tree stage: 16.0 GB at 10% of iteration 0 against 16.7 GB in run 079 with the C library's allocator; pin access 1 h 16 min of CPU against 1 h 55 min; stopped at 10%; the flow keeps the default allocator; record 066"
 083,2026-12-26,3650343+,groute,-88.6,-41472.0,-24.3,,,,"probe: clock balance of flow/port_clock.tcl on run 078's global-route database (runs/066/port_clock_probe.tcl, 4 threads), judged on global-route wires after an incremental route: port registers more than 30 ps from their clock's mean at SS 195 to 5, worst 79.3 to 36.5 ps; host 1's branch +27.5 ps lost one chain buffer; 61 port registers moved onto 13 new buffers; SS -106.6 to -88.6 ps, hold +17.2 to -2.8 ps SS and +7.3 to -24.3 ps FF, left to the ECO stage's hold repair; record 066"
-084,2026-12-26,9b694e6,groute,,,,,,,"make global-route FLOW_BUILD=build/t080 (8 threads) with hold repair bounded at 200 passes, on run 081's tree; started 13:47 and still running when this row was written; record 066"
+084,2026-12-26,9b694e6,groute,,,,49,,,"make global-route FLOW_BUILD=build/t080 (8 threads) with hold repair bounded at 200 passes, on run 081's tree; started 13:47; first route and repair_design repeated run 081 exactly (46 and 49 overflowing edges, SS -359.4 ps, 1564 buffers); stopped by the end of the session in the first iteration of setup repair (SS -304.8 ps, 5291 endpoints), no database written; the RTL change of the next run made its tree obsolete; record 067"
+085,2026-12-26,36a07b1,groute,-149.4,-36769.7,-20.0,66,,,"make global-route (8 threads) from synthesis on the RTL of 1bc9599 with the leaf-load bound of the tree stage, 17:08 to 21:35: placement -19.5 ps (126393 cells, 19307.5 um2); tree SS -0.2 ps, hold +10.8 SS / +9.3 FF, 98 port registers moved, largest leaf 20; first route 49 edges, SS -246.7 FF +77.5, hold -21.4/-37.9; repair_design 1404 buffers, 59 edges; setup repair -159.2 to -73.4 ps (60 endpoints); hold repair round of 632 endpoints ended at -18.8 ps; end of stage 66 edges and 30 markers, SS -149.4 ps on lane 3 offers into host 1 completion stage and the sequencer, FF +84.9, hold +7.2 SS / -20.0 FF (hold column: FF); stage 3 h 0 min; record 067"
+086,2026-12-26,eef7765,cts,0.2,0.0,7.3,,,,"trial: flow/cts.tcl with the leaf-load bound on run 080's stitched database (BARV_STITCH_ODB, 4 threads, outside make): 175 port registers moved, largest offset about 24.7 ps after, largest leaf 19 registers (run 081: 70); hold +21.7 SS / +7.3 FF (hold column: FF); record 067"
+087,2026-12-26,36a07b1,cts,,,,,,,"probes on run 086's tree (2 threads): insert_buffer -load_pins in front of u_clock_control.host_request_seen[0]/D after detailed_placement and with -location ran without a crash, hold at FF +16.5 to +29.2 ps; the ECO stage's hold-leftover step at a 12 ps trial threshold added 182 buffers in four rounds after a first version stopped on an assertion (path ends kept across insert_buffer); runs/067; record 067"
+088,2026-12-26,1bc9599,place,-19.5,-707.8,,,,19307.5,"CI: bash .ci/run on a clean clone with an empty HOME, beside run 085: 5 passed, 0 failed in 66 min 46 s (function 649 s, flow 2996 s, early 269 s, check-floorplan 30 s, check-floorplan-fault 57 s); its placement equals run 085's (126393 cells)"

@@ -96,3 +96,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 086,2026-12-26,eef7765,cts,0.2,0.0,7.3,,,,"trial: flow/cts.tcl with the leaf-load bound on run 080's stitched database (BARV_STITCH_ODB, 4 threads, outside make): 175 port registers moved, largest offset about 24.7 ps after, largest leaf 19 registers (run 081: 70); hold +21.7 SS / +7.3 FF (hold column: FF); record 067"
 087,2026-12-26,36a07b1,cts,,,,,,,"probes on run 086's tree (2 threads): insert_buffer -load_pins in front of u_clock_control.host_request_seen[0]/D after detailed_placement and with -location ran without a crash, hold at FF +16.5 to +29.2 ps; the ECO stage's hold-leftover step at a 12 ps trial threshold added 182 buffers in four rounds after a first version stopped on an assertion (path ends kept across insert_buffer); runs/067; record 067"
 088,2026-12-26,1bc9599,place,-19.5,-707.8,,,,19307.5,"CI: bash .ci/run on a clean clone with an empty HOME, beside run 085: 5 passed, 0 failed in 66 min 46 s (function 649 s, flow 2996 s, early 269 s, check-floorplan 30 s, check-floorplan-fault 57 s); its placement equals run 085's (126393 cells)"
+089,2026-12-26,55bc202,groute,-96.4,-14371.9,-20.0,,,,"probe: runs/067/setup_after_stage_probe.tcl on run 085's global-route database (4 threads, outside make): on placement-estimated wires SS -80.1 ps (TNS -1175.7) and the worst global-route path (u_lane3.offer_any[1] to u_host1.stage_first[4]) +41.3 ps; one more setup repair on global-route wires -149.4 to -96.4 ps (854 to 630 endpoints), no legalization or route after it; hold column: FF; record 067"

@@ -73,7 +73,7 @@ end of stage: SS WNS / TNS                                                      
 end of stage: FF setup, hold SS / FF                                            +84.9, +7.2 / -20.0 ps
 ==================================================  ==========================  ==========================
 
-Setup repair ended at -73.4 ps with 60 endpoints, the worst on ``lane_awake_copy[2].arbiter_host_awake_q[0]``. The hold repair, the legalization and the incremental route that follow it then took the stage's end to -149.4 ps. Of the 60 worst endpoints at the end, 54 are reached from ``u_lane3.offer_any[1]`` and lie in host 1's completion stage (``u_host1.stage_first``), 28 from the sequencer's ``unit_reset`` and 27 from its ``move_state[1]``. The worst path crosses the die from lane 3 at the north-east to host 1 at the south-west through fourteen buffers that setup repair placed or resized, among them one wire of 125.5 ps (``rebuffer37332``) and one OR3x1 whose output wire takes 189.0 ps. The legalization after the hold repair moved cells by at most 14 um, and the incremental route rerouted 2,000 nets. The stage's database has no record of the same path before those steps, so how much of the 76 ps each step cost was not measured; run 089 below shows that the loss lies in the wires.
+Setup repair ended at -73.4 ps with 60 endpoints, the worst on ``lane_awake_copy[2].arbiter_host_awake_q[0]``. The hold repair, the legalization and the incremental route that follow it then took the stage's end to -149.4 ps. Of the 60 worst endpoints at the end, 54 are reached from ``u_lane3.offer_any[1]`` and lie in host 1's completion stage (``u_host1.stage_first``), 28 from the sequencer's ``unit_reset`` and 27 from its ``move_state[1]``. The worst path crosses the die from lane 3 at the north-east to host 1 at the south-west through fourteen buffers that setup repair placed or resized, among them one wire of 125.5 ps (``rebuffer37332``) and one OR3x1 whose output wire takes 189.0 ps. The legalization after the hold repair moved cells by at most 14 um, and the incremental route rerouted 2,000 nets. The stage's database has no record of the same path before those steps, so how much of the 76 ps each step cost was not measured. Run 089 below shows that the path misses on its global-route wires and meets on placement-estimated ones.
 
 Run 089 read the stage's database again outside make (``runs/067/setup_after_stage_probe.tcl``, four threads). On placement-estimated wires the same database misses by only 80.1 ps at SS (TNS -1.2 ns), and the worst path from ``u_lane3.offer_any[1]`` into host 1's completion stage meets by 41.3 ps, so the global-route wires cost that path about 190 ps. One more setup repair on global-route wires, without legalization or a new route, took the miss from -149.4 ps (854 endpoints) to -96.4 ps (TNS -14.4 ns, 630 endpoints), still on ``u_host1.stage_first[4]``::
 

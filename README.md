@@ -15,7 +15,7 @@ The current flow is that of commit 36a07b1: the power grid of commit c3e0ecd (re
 - Placement. Each host's front end has a placement region beside its page-table pair, and the page tables' keep-outs reach down to the core edge (physical plan, "Slices and macros", "Host regions"; record 060). Run 085 places 126,393 cells (19,307.5 um2) at -19.5 ps at SS (TNS -707.8 ps), and CI run 088 gave the same placement on a clean clone. Placement figures repeat at a fixed thread count only for the same synthesized netlist, since synthesis names the buffers that `insbuf` puts on aliased nets in a different order on each run. The global placer still reverts at the end of its routability passes (GPL-0089).
 - Clock tree. Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). The tree groups the root-level clock gates within 20 um (record 061). A leaf takes moved port registers only up to the largest load the builder gave any leaf (record 067; run 081 had leaves of 70 and 39 registers without that bound). Run 085's tree ends at -0.2 ps at SS with hold met at both corners (+10.8 ps SS, +9.3 ps FF) on estimated wires. It moved 98 port registers, the largest offset from the mean falling from 31.3 ps to about 24.7 ps, and no leaf drives more than 20 registers.
 - Global routing. Run 085's first route overflows 49 gcell edges (M6 18, M4 13, M5 8) and misses by 246.7 ps at SS, with +77.5 ps at FF and hold at -21.4 ps SS and -37.9 ps FF. repair_design then inserted 1,404 buffers, leaving 59 edges, and setup repair took the miss from -159.2 ps (4,531 endpoints) to -73.4 ps (60 endpoints). The hold repair's round over 632 endpoints, its legalization and the final incremental route then left the stage at 66 overflowing edges (M4 35, M6 14) with 30 markers of one or two tracks each, and at -149.4 ps at SS (TNS -36.8 ns), +84.9 ps at FF and hold +7.2 ps SS and -20.0 ps FF (record 067). The stage took 3 h 0 min. Its database has not gone into detailed routing. Run 078, whose synthesis merged the awake copies, ended its stage with 84 edges at -106.6 ps, and run 081 stopped in its hold repair after setup repair had ended at -188.3 ps (record 066).
-- Timing classes. At the end of run 085's global-route stage 54 of the 60 worst core_clk endpoints lie in host 1's completion stage (`u_host1.stage_first`) and are reached from lane 3's offer flag (`u_lane3.offer_any[1]`), on a path that crosses the die from the north-east to the south-west through fourteen repair buffers; 28 start at the sequencer's `unit_reset` and 27 at its `move_state[1]`. Setup repair had ended at -73.4 ps on the awake copies (`lane_awake_copy[2].arbiter_host_awake_q[0]`), and the steps after it (hold repair, legalization, incremental route) cost 76 ps. On placement-estimated wires the same database misses by 80.1 ps and the lane 3 path meets by 41.3 ps, so the loss lies in the global-route wires; one more setup repair on them reached -96.4 ps (run 089, record 067). The worst hold endpoint at FF is a scan link into `u_host0.check_write` (-20.0 ps). In run 081 setup repair ended at -188.3 ps on the sequencer's paths into the hosts' gate enables, and in run 078 the cfg_clk misses (-52.7 ps) started at the sequencer and ended in `u_cfg`. The register stage that the closure plan allows on the sequencer's paths is not made.
+- Timing classes. At the end of run 085's global-route stage 54 of the 60 worst core_clk endpoints lie in host 1's completion stage (`u_host1.stage_first`) and are reached from lane 3's offer flag (`u_lane3.offer_any[1]`), on a path that crosses the die from the north-east to the south-west through fourteen repair buffers; 28 start at the sequencer's `unit_reset` and 27 at its `move_state[1]`. Setup repair had ended at -73.4 ps on the awake copies (`lane_awake_copy[2].arbiter_host_awake_q[0]`), and the steps after it (hold repair, legalization, incremental route) cost 76 ps. On placement-estimated wires the same database misses by 80.1 ps and the lane 3 path meets by 41.3 ps, so the path misses on its global-route wires, not for its cells; one more setup repair on those wires reached -96.4 ps (run 089, record 067). The worst hold endpoint at FF is a scan link into `u_host0.check_write` (-20.0 ps). In run 081 setup repair ended at -188.3 ps on the sequencer's paths into the hosts' gate enables, and in run 078 the cfg_clk misses (-52.7 ps) started at the sequencer and ended in `u_cfg`. The register stage that the closure plan allows on the sequencer's paths is not made.
 - Detailed routing. The router takes the machine's whole memory: 46.5 GB at the peak of iteration 0 in run 079 and 47.8 GB in run 043, with a swap file added to the machine for the run (not part of the flow). Neither the thread count (record 043) nor the allocator changes that: the C library's arenas limited (record 048) or jemalloc (run 082, 16.0 GB against 16.7 GB at 10% of iteration 0). Since its memory does not follow its thread count, the route stage runs on fourteen threads. On run 042's global route the router stood at 126,674, 45,280, 44,321, 17,976 and 13,524 violations after iterations 0 to 4 (14 to 44 minutes each) and was stopped (run 043), so whether it converges is not known.
 - Port-register skew on routed wires. The tree balances on estimated wires. On run 078's global-route wires the registers behind host 1's gate arrive 27.5 ps after core_clk's mean, lane 1's leaves up to 79.3 ps after it, and 195 port registers lie more than 30 ps from it. The ECO stage now balances the tree again on extracted wires before its timing repair: gate branches first, then the port registers still over 30 ps (physical plan, "Clocking and constraints"). Tried on run 078's global-route database (run 083, outside make), it left 5 port registers over 30 ps, the worst at 36.5 ps, and opened hold misses of up to 24.3 ps at FF for the stage's hold repair. It has not run on a routed database.
 - Trial route of run 044. The router's 13,524 violations lay 85% in the front ends of hosts 5, 7 and 3. On the extracted wires setup missed by 306.9 ps at SS and 26.0 ps at FF, and hold by 20.1 ps at SS and 27.6 ps at FF.

@@ -29,8 +29,14 @@ proc read_corners {corners} {
 # -267.2 ps (runs 091 and 094, record 068). Resistance stays the kit's, read from its file:
 # set_layer_rc given a capacitance alone takes the layer's resistance to zero.
 set fitted_wire_cap {M2 0.1933 M3 0.1586 M4 0.2283 M5 0.1867 M6 0.2183 M7 0.2055}
-# extracted signal wire capacitance over routed length, for the placement estimate
-set fitted_signal_cap 0.1988
+# Placement estimates (placement, tree, and the tree stage's repair) follow Steiner lengths, and
+# the global route is longer. On run 085's global route, nets of 20 um and more carried 1.24
+# times the capacitance that the placement estimate gave them, and clock nets 1.35 times, so
+# placement read -147.4 ps (TNS -7.2 ns) where the route read -267.0 ps (TNS -234.6 ns) (run
+# 098). The placement estimate takes those factors, so that the repairs ahead of the route see
+# the loads that the route will give.
+set fitted_signal_cap [expr {0.1988 * 1.24}]
+set fitted_clock_cap [expr {0.1867 * 1.35}]
 
 proc set_parasitics_model {} {
   source $::rc_file
@@ -49,7 +55,10 @@ proc set_parasitics_model {} {
   set_wire_rc -signal -resistance $resistance -capacitance $::fitted_signal_cap
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
-  set_wire_rc -clock -layer M5
+  if {![regexp -line {^set_layer_rc -layer M5 -resistance (\S+)} $text -> clock_resistance]} {
+    error "set_parasitics_model: no resistance for M5 in $::rc_file"
+  }
+  set_wire_rc -clock -resistance $clock_resistance -capacitance $::fitted_clock_cap
 }
 
 # Repair sees the paths of every mode at once. Case analysis on the test pins is taken off

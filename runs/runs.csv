@@ -103,3 +103,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 093,2026-12-27,36a07b1,signoff,,,,,,,"partial: signoff run -D stem=12_finish --only placement,macros,grid,routing,antenna,drc,lvs -j 4 on run 090's finished database: placement, grid, macros pass; lvs 7 of 8 and routing 5 of 6 (3919 s), each failing only on a pending row with nothing under it; antenna N/A; drc 3 of 4 (4969 s, 114 of 570 windows), V6.S.1-2-3 failing with 6073 markers in the grid's M5-to-M8 arrays, 117952 markers in 17 rules not judged; SIGNOFF FAIL through the two empty pending rows; record 068"
 094,2026-12-27,36a07b1+,route,-267.2,-228301.0,-11.2,,,,"probe: runs/068/rc_calibration_probe.tcl on run 090's finished database (4 threads): global-route wires with the kit's capacitance -149.1 ps, with the fitted capacitance and the kit's resistance -267.2 ps, against -284.1 ps extracted; hold column: SS; record 068"
 095,2026-12-27,118fb33,place,-36.6,-6831.3,,,,19467.1,"make flow-ci FLOW_BUILD=build/t118 (8 threads), synthesis through placement and the floorplan check with the fitted wire capacitance: 127697 cells, 472 SLVT; placement repair started at -108.9 ps (672 endpoints) and ended at -36.6 ps, against -19.5 ps and 126393 cells in run 085 on the kit's capacitance; floorplan check passes; the grid change of d9f6419 came after it; record 068"
+096,2026-12-27,40f682a,place,,,,,,,"make cts (8 threads) started after landing at 04:39: grid and scan swap stages redone with the grid of d9f6419, placement stopped unfinished when the session ended; record 069"
+097,2026-12-27,40f682a,place,,,,,,,"make global-route (8 threads), stopped after 10 minutes in placement so that the placement estimate could take the factors of run 098; record 069"
+098,2026-12-27,40f682a+,groute,-267.0,-234647.5,-10.6,,,,"probe: runs/069/place_vs_groute_probe.tcl on run 085's global-route database (4 threads): placement estimate -147.4 ps (TNS -7197.6 ps), global-route estimate -267.0 ps; route over placement wire capacitance 1.24 on signal nets of 20 um and more, 1.35 on clock nets; hold column: SS, global route; record 069"

@@ -11,7 +11,8 @@ clock tree     flow/cts            ``10_cts.odb``          ``cts.rpt``, ``cts_sk
 global route   flow/global_route   ``11_groute.odb``       ``global_route.rpt``, congestion reports
 routing        flow/route          ``11_route.odb``        ``route.rpt``, DRC report
 finish         flow/finish         ``12_finish.odb``       DEF, netlist
-ECO            flow/eco            ``final.odb``           DEF, netlist, ``eco.rpt``
+ECO            flow/eco            ``13_eco.odb``          ``eco.rpt``
+ECO route      flow/eco_route      ``final.odb``           DEF, netlist
 views          flow/views          --                      SPEF and Liberty per corner
 abstract       flow/abstract       --                      ``final.lef``
 constraints    flow/sdc            --                      ``final.func.sdc``, ``.mbist.sdc``, ``.shift.sdc``
@@ -58,14 +59,18 @@ Signals route on M2 to M7, and clocks on M4 to M7, where the resistance per micr
 
 The routing stage reads ``11_groute.odb`` with its guides. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on fourteen threads to the router's own bound. On run 085's global route it ended with no violation after ten iterations in 3 h 16 min, at a peak of 47.8 GB, the whole memory of the design machine, with a swap file beside it (run 090, record 068); the memory does not follow the thread count (record 043). ``route.rpt`` records the count of entries in the router's report, which holds at most 10,000 entries of each violation type, and the router's own lines in the log give the violation count of each iteration and the wire length per layer.
 
-Every stage from placement on estimates wires with the kit's layer resistance and with a capacitance fitted to the extraction of run 090's routed database, since the kit's figures read the extracted wire capacitance 12 to 40% low on M4, M6 and M7, where the long nets lie, and the global-route stage read -149.1 ps where extraction gave -284.1 ps at SS. With the fitted values the same global route reads -267.2 ps (runs 091 and 094, record 068). The placement estimate takes the extracted signal capacitance per routed micron.
+Every stage from placement on estimates wires with the kit's layer resistance and with a capacitance fitted to the extraction of run 090's routed database, since the kit's figures read the extracted wire capacitance 12 to 40% low on M4, M6 and M7, where the long nets lie, and the global-route stage read -149.1 ps where extraction gave -284.1 ps at SS. With the fitted values the same global route reads -267.2 ps (runs 091 and 094, record 068). The placement estimate, which the placement and tree stages repair on, follows Steiner lengths, while the global route is longer: on run 085's global route, signal nets of 20 um and more carried 1.24 times the capacitance that the placement estimate gave them, and clock nets 1.35 times, so placement read -147.4 ps where the route read -267.0 ps at SS (run 098, record 069). The placement estimate therefore takes the extracted signal capacitance per routed micron times 1.24, and the clock estimate M5's resistance with M5's fitted capacitance times 1.35.
 
 Finish and ECO
 --------------
 
-Filler cells (FILLER and FILLERxp5) of every flavour that the flow uses fill every row; with the LVT fillers alone the stage stopped at the first SLVT cell of setup repair (DPL-0050, run 044). The stage fails unless the standard cells then cover the row area exactly. Before the database and netlist are written, every port's net takes the port's name again: ``buffer_ports`` leaves the port on a new net and gives the port's name to the net on the buffer's far side, and the netlist writer, which names a port's net after the port, then wrote two nets of one name and drove the buffered inputs from inside, so that no gate-level check could read it (run 044). The ECO stage does the same before it writes ``final``. The netlist leaves out fill and taps.
+Filler cells (FILLER and FILLERxp5) of every flavour that the flow uses fill every row; with the LVT fillers alone the stage stopped at the first SLVT cell of setup repair (DPL-0050, run 044). The stage fails unless the standard cells then cover the row area exactly. Before the database and netlist are written, every port's net takes the port's name again: ``buffer_ports`` leaves the port on a new net and gives the port's name to the net on the buffer's far side, and the netlist writer, which names a port's net after the port, then wrote two nets of one name and drove the buffered inputs from inside, so that no gate-level check could read it (run 044). The ECO route stage does the same before it writes ``final``. The netlist leaves out fill and taps.
 
-The ECO stage reads the finished database with its extracted SPEF at both corners and measures setup and hold. A database without violations is written on unchanged as ``final``. Otherwise the fillers are removed, the clock tree is balanced again for the port registers (physical plan, "Clocking and constraints"), and setup and hold are repaired. A hold endpoint that the repair leaves, with at least 30 ps of setup slack, then gets a BUFx2 of its own in front of its data pin, placed at the register. The unchanged cells are locked while the new and resized ones are legalized, and every net with a pin on a changed cell loses its wire. Incremental global routing, detailed routing, fill and ``global_connect`` follow. On run 090's database (run 092) the repair had no wire model for the nets it changed, since the stage reads extracted parasitics and makes no estimate, so it could only size cells; and its detailed route, in the same session as the timer and both corners' parasitics, needed more memory than the machine has and was stopped. Both are open.
+The ECO stage reads the finished database with its extracted SPEF at both corners and measures setup and hold. A database without violations is written on unchanged as ``13_eco.odb``. Otherwise the fillers are removed, the clock tree is balanced again for the port registers (physical plan, "Clocking and constraints"), setup is repaired by cell size and threshold voltage, and hold is repaired. A hold endpoint that the repair leaves, with at least 30 ps of setup slack, then gets a BUFx2 of its own in front of its data pin, placed at the register. The unchanged cells are locked while the new and resized ones are legalized, and every net with a pin on a changed cell loses its wire and is routed again globally.
+
+Setup repair keeps every net, because a net that repair builds or rewires has no extracted parasitics and none can be estimated beside the SPEF. With the SPEF alone every buffering move failed for want of a wire model (EST-0027, run 092), and with a placement estimate read under the SPEF, buffering stopped the tool on the guides of the routed database (RSZ-0074, run 100, record 069). The hold buffers' new nets are timed without wire.
+
+The ECO route stage routes the nets without wires in a session of its own, then fills and connects the supplies, names the port nets and writes ``final``. A database that the ECO stage did not edit has no such nets and is written on as it is. Run in the timer's session with both corners' parasitics, the route held 36.7 GB and about 28 GB of swap and was stopped (run 092).
 
 Views and stream
 ----------------

@@ -28,8 +28,11 @@ $(FLOW_BUILD)/12_finish.odb: $(call flow_hash,flow/finish.tcl $(BACKEND_COMMON) 
 $(FLOW_BUILD)/12_finish.ff.spef: $(call flow_hash,flow/views.tcl $(BACKEND_COMMON) $(FLOW_BUILD)/12_finish.odb)
 	$(call backend_views,$(FLOW_BUILD)/12_finish)
 
-$(FINAL_STEM).odb: $(call flow_hash,flow/eco.tcl flow/port_clock.tcl $(BACKEND_COMMON) $(FLOW_BUILD)/12_finish.odb $(FLOW_BUILD)/12_finish.ff.spef)
+$(FLOW_BUILD)/13_eco.odb: $(call flow_hash,flow/eco.tcl flow/port_clock.tcl $(BACKEND_COMMON) $(FLOW_BUILD)/12_finish.odb $(FLOW_BUILD)/12_finish.ff.spef)
 	$(call flow_openroad,eco)
+
+$(FINAL_STEM).odb: $(call flow_hash,flow/eco_route.tcl $(BACKEND_COMMON) $(FLOW_BUILD)/13_eco.odb)
+	$(call flow_openroad,eco_route)
 
 $(FINAL_STEM).ff.spef: $(call flow_hash,flow/views.tcl $(BACKEND_COMMON) $(FINAL_STEM).odb)
 	$(call backend_views,$(FINAL_STEM))

@@ -22,36 +22,6 @@ set_dont_use $repair_only_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_route_adjustments
 source flow/port_clock.tcl
-# port nets (as in the finish stage; repair may buffer a port again)
-# buffer_ports leaves a port on a new net and gives its old name to the buffer's other side.
-# The netlist writer names a port's net after the port, so two nets then carry the port's
-# name, and the written netlist assigns an input port from inside (Verilator: ASSIGNIN on
-# every buffered input). Each port's net takes the port's name back, and the other net the
-# name that the port's net had.
-proc name_port_nets {} {
-  set block [ord::get_db_block]
-  set renamed 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set name [$bterm getName]
-    if {$net eq "NULL" || [$net getName] eq $name} continue
-    if {[llength [$net getBTerms]] != 1} {
-      error "port nets: [$net getName] carries [llength [$net getBTerms]] ports"
-    }
-    set old [$net getName]
-    set other [$block findNet $name]
-    if {$other ne "NULL"} {
-      $other rename "${old}_port_swap"
-    }
-    $net rename $name
-    if {$other ne "NULL"} {
-      $other rename $old
-    }
-    incr renamed
-  }
-  puts "port nets renamed: $renamed"
-}
-
 set report [open $build_dir/eco.rpt w]
 report_corner_slack $report "before"
 
@@ -71,8 +41,7 @@ incr violations $port_offenders
 if {!$violations} {
   puts $report "no violations, no edits"
   close $report
-  name_port_nets
-  write_handoff $build_dir/final
+  write_db $build_dir/13_eco.odb
   exit
 }
 
@@ -99,7 +68,22 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_port_clocks $report
-repair_setup $report
+
+# setup by sizing
+# A net that repair builds or rewires has no extracted parasitics, and none can be estimated
+# beside the SPEF: with the SPEF alone every buffering move failed (EST-0027, run 092), and
+# with a placement estimate under it, buffering stopped the tool on the guides of the routed
+# database (RSZ-0074, run 100). Sizing keeps every net and its extracted wire, so setup is
+# repaired by cell size and threshold voltage only.
+puts $report "setup repair by sizing on [sta::endpoint_violation_count max] violating endpoints"
+flush $report
+set offered [setup_only_cells]
+unset_dont_use $offered
+repair_timing -setup -max_utilization 80 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap
+set_dont_use $offered
+
+# hold
 # one round over the endpoints short of the margin, as in the global-route stage
 repair_timing -hold -hold_margin 10 -max_utilization 80 -max_passes 200 -verbose
 
@@ -196,22 +180,10 @@ puts $report "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt \
   -congestion_iterations 10 -allow_congestion -resistance_aware -verbose
 
-# route
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1
-# The legalizer fills each gap with fillers of the flavour beside it, so every flavour that
-# the netlist uses has its fillers here: with LVT fillers alone it stopped at the first SLVT
-# cell that setup repair had placed (DPL-0050).
-set fillers {}
-foreach vt $vt_flavors {
-  set tag [string map {VT {}} $vt]
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fillers
-check_placement
-global_connect
-
 estimate_parasitics -global_routing
 report_corner_slack $report "after, global-route parasitics"
 close $report
-name_port_nets
-write_handoff $build_dir/final
+
+# The detailed route runs in a session of its own. In this one, with the timer and both
+# corners' parasitics loaded, it held 36.7 GB and about 28 GB of swap (run 092).
+write_db $build_dir/13_eco.odb

@@ -142,6 +142,11 @@ detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
+# Unchanged nets keep their extracted parasitics and new nets have no wire, so this is the
+# repair's own figure. The views of the final database measure the result. After the
+# incremental route a global-route estimate covers only the rerouted nets, and read +15.6 ps
+# at SS on a database that misses by 306 ps (run 111).
+report_corner_slack $report "after repair, extracted wires of unchanged nets"
 
 # wires of touched nets
 # Any net with a pin on a new, resized or moved cell, or whose pins changed, loses its wire and
@@ -180,8 +185,6 @@ puts $report "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt \
   -congestion_iterations 10 -allow_congestion -resistance_aware -verbose
 
-estimate_parasitics -global_routing
-report_corner_slack $report "after, global-route parasitics"
 close $report
 
 # The detailed route runs in a session of its own. In this one, with the timer and both

@@ -106,3 +106,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 096,2026-12-27,40f682a,place,,,,,,,"make cts (8 threads) started after landing at 04:39: grid and scan swap stages redone with the grid of d9f6419, placement stopped unfinished when the session ended; record 069"
 097,2026-12-27,40f682a,place,,,,,,,"make global-route (8 threads), stopped after 10 minutes in placement so that the placement estimate could take the factors of run 098; record 069"
 098,2026-12-27,40f682a+,groute,-267.0,-234647.5,-10.6,,,,"probe: runs/069/place_vs_groute_probe.tcl on run 085's global-route database (4 threads): placement estimate -147.4 ps (TNS -7197.6 ps), global-route estimate -267.0 ps; route over placement wire capacitance 1.24 on signal nets of 20 um and more, 1.35 on clock nets; hold column: SS, global route; record 069"
+100,2026-12-27,2729d1b+,eco,-284.1,-340954.9,-36.5,,,,"probe outside make on run 090's finished database (4 threads): a placement estimate read ahead of the extracted SPEF gives the same extracted figures (SS -284.1 ps, FF hold -36.5 ps) but repair_timing then stops with EST-0104 when the estimate comes before remove_fillers, and with RSZ-0074 (no tree from the routed database's guides) on its first buffering move when it comes after global_route -start_incremental; hold column: FF; record 069"
+109,2026-12-27,2729d1b+,eco,-306.0,-264714.5,-53.9,,,,"trial of the ECO stage outside make on run 090's finished database (8 threads): clock balance moved 232 port registers onto 61 buffers and left 182; setup repair by sizing alone from -305.7 to -306.0 ps (TNS -345.8 to -264.7 ns, 1208 cells resized); hold repair 961 buffers, -53.9 ps at FF on a scan input; stopped by STA-0341 when its script was edited while it ran; slack figures are the repair's own on extracted wires; hold column: FF; record 069"
+110,2026-12-27,ef08a38,ci,-92.3,-23680.4,,,,19726.8,".ci/run on a clean clone with an empty HOME, 07:04 to 07:59: function, flow (make place), early, check-floorplan and check-floorplan-fault pass (5 passed, 0 failed); placement 129830 cells, 463 SLVT, -92.3 ps at SS with the placement estimate of commit 2729d1b; record 069"
+111,2026-12-27,ef08a38,eco,,,,,,,"trial of the ECO stage and the new ECO route stage outside make on run 090's finished database (8 threads): the ECO stage as run 109, 77 hold-leftover buffers, 4152 nets without wires, 13_eco.odb written (07:03 to 07:39); the ECO route found 4878 nets without wires and held 46.8 GB at 20% of iteration 0 with no violation, starving the global-route stage of run 099, and was stopped at 08:12; record 069"

@@ -55,7 +55,8 @@ proc branch_head {net} {
   return $branch_heads($name)
 }
 
-proc report_branches {channel label} {
+# Latest SS clock arrival of each register by branch, as a dict of branch to arrivals.
+proc branch_arrivals {} {
   sta::worst_slack_cmd max
   set groups {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -81,6 +82,11 @@ proc report_branches {channel label} {
       dict lappend groups $group $latest
     }
   }
+  return $groups
+}
+
+proc report_branches {channel label} {
+  set groups [branch_arrivals]
   foreach group [lsort [dict keys $groups]] {
     set values [dict get $groups $group]
     puts $channel [format "%s clock arrival ss %-20s n %5d min %6.1f mean %6.1f max %6.1f" $label $group \
@@ -88,6 +94,52 @@ proc report_branches {channel label} {
       [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] [tcl::mathfunc::max {*}$values]]
   }
   flush $channel
+}
+
+# Mean SS arrival of the registers on core_clk without a gate, and of those behind a gate.
+proc ungated_and_gated_means {} {
+  set ungated {}
+  set gated {}
+  dict for {group values} [branch_arrivals] {
+    if {$group eq "core_clk"} {
+      lappend ungated {*}$values
+    } elseif {$group ni {cfg_clk none}} {
+      lappend gated {*}$values
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$ungated] / double([llength $ungated])}] \
+    [expr {[tcl::mathop::+ {*}$gated] / double([llength $gated])}]]
+}
+
+# Buffers with a single load above the ungated registers' tree, nearest the tree first.
+proc ungated_chain {} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm core_clk] getNet]
+  set net ""
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [sta::get_name [$pin port]]]
+    if {![[$inst getMaster] isBlock] && [branch_head [$iterm getNet]] eq "core_clk"} {
+      set net [$iterm getNet]
+      break
+    }
+  }
+  set chain {}
+  while {$net ne "" && $net ne $root} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [is_port $driver]} {
+      break
+    }
+    set cell [$driver getInst]
+    set input [[lindex [input_iterms $cell] 0] getNet]
+    if {[llength [$net getITerms]] == 2 && [string match BUF* [[$cell getMaster] getName]]} {
+      lappend chain $cell
+    } elseif {[llength $chain]} {
+      break
+    }
+    set net $input
+  }
+  return $chain
 }
 
 # layers
@@ -142,6 +194,51 @@ proc report_route_paths {file label} {
 }
 file delete -force $build_dir/global_route_paths.rpt
 report_route_paths $build_dir/global_route_paths.rpt "first route"
+
+# ungated branch
+# The tree stage balances the ungated registers (sequencer, clock control, awake copies, BIST
+# controllers) against the gated branches on estimated wires, and they spread over the die. On
+# run 099's first route they arrived 43.6 ps after the gated registers' mean at SS, and with
+# three buffers of their delay chain taken off, 8.5 ps before it, with TNS at SS from -422.2 to
+# -302.8 ns and hold from -62.4 to -17.1 ps (run 112). Buffers come off one at a time, nearest
+# the tree first, while the ungated mean lies more than half a buffer's delay after the gated one.
+set removed 0
+lassign [ungated_and_gated_means] ungated gated
+puts $report [format "ungated branch %.1f ps, gated branches %.1f ps" $ungated $gated]
+foreach cell [ungated_chain] {
+  if {$ungated - $gated < 14.0} {
+    break
+  }
+  global_route -start_incremental
+  set input_net [[lindex [input_iterms $cell] 0] getNet]
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  puts $report "ungated branch: [$cell getName] taken off"
+  odb::dbInst_destroy $cell
+  foreach load $loads {
+    $load disconnect
+    $load connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion -resistance_aware
+  estimate_parasitics -global_routing
+  incr removed
+  lassign [ungated_and_gated_means] ungated gated
+  puts $report [format "ungated branch %.1f ps, gated branches %.1f ps" $ungated $gated]
+  flush $report
+}
+if {$removed} {
+  report_corner_slack $report "ungated balance"
+}
 
 # repair on global-route wires
 # The wires of the route are longer than the placement's estimate, and the repairs of the tree

@@ -69,7 +69,9 @@ end of stage, overflow           66 edges, 30 marks   144 edges, 86 marks
 hold repair in the tree stage    749 buffers          7,640 buffers
 ===============================  ===================  ===================
 
-Run 085's stage figures are on the kit's capacitance, and run 098 read its end-of-stage database with the fitted model; on that common model run 099 ends the stage 44 ps better in WNS and 16 ns worse in TNS. The scaled estimate made the placement and tree figures honest, about 100 ps worse than before, but the global route gained little from it: the repairs ahead of the route did not close the long paths, and the tree's hold repair added ten times as many buffers. The overflow doubled, and a detailed route of 86 markers has not converged before (run 043 stood at 13,524 violations on 412 markers). The database was not routed.
+Run 085's stage figures are on the kit's capacitance, and run 098 read its end-of-stage database with the fitted model; on that common model run 099 ends the stage 44 ps better in WNS and 16 ns worse in TNS. The worst of them, -223.2 ps, has a data path of 988 ps from the launching clock pin, and five of its nets carry 42 to 53 fF each, about 230 um of wire apiece. Its cells, read from the database by location (x, y in um), run from host 1's slot (77, 89) east to lane 3's arbiter (237, 97; the arbiter's 248 cells lie around x 251, y 114), back west to host 0 (24, 58), east again to x 192 and back to host 0's slot (34, 64): two crossings of most of the die's width where the request crossbar's cycle plans for one such span. The gates that join host-side and arbiter-side signals sit midway or at the far end.
+
+The scaled estimate made the placement and tree figures honest, about 100 ps worse than before, but the global route gained little from it: the repairs ahead of the route did not close the long paths, and the tree's hold repair added ten times as many buffers. The overflow doubled, and a detailed route of 86 markers has not converged before (run 043 stood at 13,524 violations on 412 markers). The database was not routed.
 
 Run 112: the ungated branch on global-route wires
 -------------------------------------------------
@@ -107,7 +109,7 @@ What was not done
 -----------------
 
 - No database of the current flow was routed, and the block is not signed off. Run 099's global route is neither within reach of timing (-223.2 ps at SS) nor routable as it stands (86 markers).
-- The long classes are the request crossbar's slot loop (host slot valid, lane arbiter, grant back to the hosts' slots) and the completion crossbar (lane offers into the hosts' completion stages), both across the die, and the sequencer's paths into the configuration block. The flow's repairs do not close them, and no change to their placement or logic was made.
+- The long classes are the request crossbar's slot loop (host slot valid, lane arbiter, grant back to the hosts' slots) and the completion crossbar (lane offers into the hosts' completion stages), both across the die, and the sequencer's paths into the configuration block. The flow's repairs do not close them. Where the placer puts the lane arbiters (lane 3's near its lane, at x 251 um, against hosts 0 and 1 at x 24 to 77 um) and the gates that join host-side and arbiter-side signals was not changed, nor their logic.
 - Why the tree stage's hold repair needs 7,640 buffers on the scaled clock estimate, against 749 before, was not looked into.
 - The ECO route stage has not run to its end; the sizing-only ECO was measured only by its own figure.
 - The short nets' factor of 1.60 was not compared with extraction, and the resistance of the two estimates was not compared (the probe reads zero resistance from estimated networks).

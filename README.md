@@ -18,7 +18,7 @@ The current flow is that of commit f0ca424: commit 118fb33 gives every stage fro
 - Timing classes. At the end of run 099's global-route stage 57 of the 60 worst core_clk endpoints are host 0's output slot for lane 3 (`u_host0.lane_queue[3].head_record` and `second_record`), reached from host 1's slot valid for the same lane (`u_host1.lane_queue[3].head_valid`), likely through lane 3's arbiter; on the cfg_clk side the sequencer's `unit_reset` and `move_state` reach `u_cfg` (run 099, record 069). At the end of run 085's global-route stage 54 of the 60 worst core_clk endpoints lie in host 1's completion stage (`u_host1.stage_first`) and are reached from lane 3's offer flag (`u_lane3.offer_any[1]`), on a path that crosses the die from the north-east to the south-west through fourteen repair buffers; 28 start at the sequencer's `unit_reset` and 27 at its `move_state[1]`. Setup repair had ended at -73.4 ps on the awake copies (`lane_awake_copy[2].arbiter_host_awake_q[0]`), and the steps after it (hold repair, legalization, incremental route) cost 76 ps. On placement-estimated wires the same database misses by 80.1 ps and the lane 3 path meets by 41.3 ps, so the path misses on its global-route wires, not for its cells; one more setup repair on those wires reached -96.4 ps (run 089, record 067). The worst hold endpoint at FF is a scan link into `u_host0.check_write` (-20.0 ps). In run 081 setup repair ended at -188.3 ps on the sequencer's paths into the hosts' gate enables, and in run 078 the cfg_clk misses (-52.7 ps) started at the sequencer and ended in `u_cfg`. The register stage that the closure plan allows on the sequencer's paths is not made.
 - Detailed routing. The router takes the machine's whole memory: 46.5 GB at the peak of iteration 0 in run 079 and 47.8 GB in run 043, with a swap file added to the machine for the run (not part of the flow). Neither the thread count (record 043) nor the allocator changes that: the C library's arenas limited (record 048) or jemalloc (run 082, 16.0 GB against 16.7 GB at 10% of iteration 0). Since its memory does not follow its thread count, the route stage runs on fourteen threads. On run 085's global route (30 overflow markers) it converged: 100,373, 20,639, 17,719, 1,053 and 135 violations after iterations 0 to 4 and none after iteration 9, in 3 h 16 min, peak 47.8 GB with up to 16 GB of swap in use; 1,849,493 um of wire and 2,253,298 vias (run 090, record 068). On run 042's global route (412 markers) it had stood at 13,524 violations after iteration 4 (run 043).
 - Wire model. On run 090's extracted wires setup misses by 284.1 ps at SS (TNS -327.4 ns) and 6.4 ps at FF, with hold at -11.3 ps SS and -36.5 ps FF, where the global-route stage had ended at -149.4 ps on the same netlist. The extracted wire capacitance of the signal nets is 8% above the global-route estimate in total, and per um 12 to 40% above the kit's figure on M4, M6 and M7, which carry the long nets; resistance agrees. With the capacitance fitted to the extraction, the same global route reads -267.2 ps (runs 091 and 094, record 068). Commit 118fb33 puts the fitted values into every stage's wire model from placement on. On run 085's global route the placement estimate then read -147.4 ps where the global-route estimate read -267.0 ps at SS, since the route gives nets of 20 um and more 1.24 times, and clock nets 1.35 times, the placement estimate's capacitance (run 098); commit 2729d1b scales the placement estimate by those factors (record 069).
-- Port-register skew on routed wires. The tree balances on estimated wires. On run 078's global-route wires the registers behind host 1's gate arrive 27.5 ps after core_clk's mean, lane 1's leaves up to 79.3 ps after it, and 195 port registers lie more than 30 ps from it. The ECO stage now balances the tree again on extracted wires before its timing repair: gate branches first, then the port registers still over 30 ps (physical plan, "Clocking and constraints"). Tried on run 078's global-route database (run 083, outside make), it left 5 port registers over 30 ps, the worst at 36.5 ps, and opened hold misses of up to 24.3 ps at FF for the stage's hold repair. On run 090's extracted wires it found host 0's gate branch 43.5 ps late and 511 port registers more than 30 ps from their clock's mean (worst 69.0 ps), moved 248 of them and left 166 by its own estimate; the stage was stopped before its route, so nothing of it was measured after the move (run 092, record 068).
+- Port-register skew on routed wires. The tree balances on estimated wires. On run 078's global-route wires the registers behind host 1's gate arrive 27.5 ps after core_clk's mean, lane 1's leaves up to 79.3 ps after it, and 195 port registers lie more than 30 ps from it. The ECO stage now balances the tree again on extracted wires before its timing repair: gate branches first, then the port registers still over 30 ps (physical plan, "Clocking and constraints"). Tried on run 078's global-route database (run 083, outside make), it left 5 port registers over 30 ps, the worst at 36.5 ps, and opened hold misses of up to 24.3 ps at FF for the stage's hold repair. On run 090's extracted wires it found host 0's gate branch 43.5 ps late and 511 port registers more than 30 ps from their clock's mean (worst 69.0 ps), moved 248 of them and left 166 by its own estimate; the stage was stopped before its route, so nothing of it was measured after the move (run 092, record 068). The trial of run 109 moved 232 and left 182 (record 069).
 - Trial route of run 044. The router's 13,524 violations lay 85% in the front ends of hosts 5, 7 and 3. On the extracted wires setup missed by 306.9 ps at SS and 26.0 ps at FF, and hold by 20.1 ps at SS and 27.6 ps at FF.
 - Power grid. The limit is the block's share of the static drop, 1.5% per rail (10.5 mV). The grid has fourteen M8 pairs, core M5 straps at 2.7 um, four rows of cuts in the stacks over the SRAMs, eight rows and straps at 1.08 um over the tag tables, and core straps stopped 1.8 um from the macros (record 063). Sign-off's ir group reads 1.16% on VDD (8.15 mV, lane 1's tag table) and 1.23% on VSS (8.6 mV, lane 2's tag table) at the workload's 171.2 mW, on the routed trial database of run 079, so the grid meets the block's share there (record 065). The route of run 079 is unfinished, so the figure is read again on the database that is signed off. The flow's own analysis (TT, activity 0.1, 162 mW, record 047's script) reads 8.9 and 9.4 mV on run 078's tree. On the trial route of run 044 (old grid) sign-off had read 6.97% on VDD and 9.74% on VSS. The grid costs routing: on run 073's tree its first route overflows 60 edges against 45 with the old grid (record 063). Since commit d9f6419 the M5-to-M8 stacks take a cut pitch of 78 nm for the deck's V6 spacing and hold half their V6 cuts; the drop figures above predate that and are to be read again (record 068).
 

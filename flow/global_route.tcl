@@ -202,6 +202,8 @@ report_route_paths $build_dir/global_route_paths.rpt "first route"
 # three buffers of their delay chain taken off, 8.5 ps before it, with TNS at SS from -422.2 to
 # -302.8 ns and hold from -62.4 to -17.1 ps (run 112). Buffers come off one at a time, nearest
 # the tree first, while the ungated mean lies more than half a buffer's delay after the gated one.
+# The edits are made with no parasitics source set: made over the estimate, they left nets
+# marked invalid that no estimate clears, and repair_design stopped with EST-0104 (run 113).
 set removed 0
 lassign [ungated_and_gated_means] ungated gated
 puts $report [format "ungated branch %.1f ps, gated branches %.1f ps" $ungated $gated]
@@ -210,6 +212,7 @@ foreach cell [ungated_chain] {
     break
   }
   global_route -start_incremental
+  est::set_parasitics_src none
   set input_net [[lindex [input_iterms $cell] 0] getNet]
   foreach iterm [$cell getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -1,7 +1,7 @@
 069: the placement estimate scaled to the global route, and the ECO stage split from its route
 ==============================================================================================
 
-Run 098 compares the placement estimate with the global-route estimate on run 085's global route, and commit 2729d1b scales the placement estimate by what it found. Run 099 is ``make global-route`` with that change, the fitted wire model of commit 118fb33 and the grid of commit d9f6419 (RTL of commit 1bc9599), at eight threads. Runs 100, 109 and 111 try the ECO stage on run 090's finished database outside make, and commits ef08a38 and 126cbbe change the stage from what they showed. Run 110 is CI on commit ef08a38. Run 096 (``make cts`` started after the last landing) ended with the session in its placement, and run 097 (``make global-route``) was stopped after ten minutes of placement to take the change of run 098.
+Run 098 compares the placement estimate with the global-route estimate on run 085's global route, and commit 2729d1b scales the placement estimate by what it found. Run 099 is ``make global-route`` with that change, the fitted wire model of commit 118fb33 and the grid of commit d9f6419 (RTL of commit 1bc9599), at eight threads. Runs 113 and 114 run the global-route stage with a balance of the ungated clock branch that run 112 tried as a probe. Runs 100, 109 and 111 try the ECO stage on run 090's finished database outside make, and commits ef08a38 and 126cbbe change the stage from what they showed. Run 110 is CI on commit ef08a38. Run 096 (``make cts`` started after the last landing) ended with the session in its placement, and run 097 (``make global-route``) was stopped after ten minutes of placement to take the change of run 098.
 
 Run 098: placement estimate against the global route
 ----------------------------------------------------
@@ -87,7 +87,17 @@ two off                 549.6 ps          -245.2 ps    -332.3 ns   -27.7 ps    -
 three off               532.2 ps          -245.2 ps    -302.8 ns   -17.1 ps    -26.3 ps
 ======================  ================  ===========  ==========  ==========  ==========
 
-The gated registers' mean stays at 540.7 ps. The worst path does not move, since it lies in the hosts' output slots, but TNS and hold gain at every step. Commit f0ca424 puts the balance into the global-route stage after its first route: buffers come off while the ungated mean lies more than 14 ps, half a buffer's delay, after the gated one, which on this tree would stop after two. The chain the stage finds also holds the tree's root buffer above the delay buffers (``clkbuf_regs_0_core_clk``), which comes off first; a test of its procedures on run 099's database found the chain and the means (584.3 and 540.5 ps) but made no edit. Run 113, ``make global-route`` at commit f0ca424 (the global-route stage alone), started at 10:01 and had not ended when this record was written.
+The gated registers' mean stays at 540.7 ps. The worst path does not move, since it lies in the hosts' output slots, but TNS and hold gain at every step. Commit f0ca424 puts the balance into the global-route stage after its first route: buffers come off while the ungated mean lies more than 14 ps, half a buffer's delay, after the gated one, which on this tree would stop after two. The chain the stage finds also holds the tree's root buffer above the delay buffers (``clkbuf_regs_0_core_clk``), which comes off first; a test of its procedures on run 099's database found the chain and the means (584.3 and 540.5 ps) but made no edit. Run 113, ``make global-route`` at commit f0ca424 (the global-route stage alone), started at 10:01. Its first route read as run 099's, and the balance took two buffers off (``global_route.rpt``)::
+
+    ungated branch 584.3 ps, gated branches 540.7 ps
+    ungated branch: clkbuf_regs_0_core_clk taken off
+    ungated branch 568.4 ps, gated branches 540.7 ps
+    ungated branch: delaybuf_8_core_clk taken off
+    ungated branch 546.9 ps, gated branches 540.7 ps
+    ungated balance ss wns_ps -245.2 tns_ps -327171.2 hold_ps -25.0
+    ungated balance ff wns_ps 89.8 tns_ps 0.0 hold_ps -31.5
+
+``repair_design`` then stopped the stage at 10:40 with EST-0104 (inconsistent parasitics state): the edits, made while the global-route estimate was the parasitics source, left their nets marked invalid, and the full estimate after the incremental route does not clear those marks. Commit 112c72f sets the parasitics source to none before each edit, so that no net is marked, and the estimate after the incremental route sets it again. Run 114, ``make global-route`` at that commit, started at 10:46 and had not ended when this record was written.
 
 Runs 100, 109 and 111: the ECO stage on run 090's database
 ----------------------------------------------------------

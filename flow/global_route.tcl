@@ -111,37 +111,6 @@ proc ungated_and_gated_means {} {
     [expr {[tcl::mathop::+ {*}$gated] / double([llength $gated])}]]
 }
 
-# Buffers with a single load above the ungated registers' tree, nearest the tree first.
-proc ungated_chain {} {
-  set block [ord::get_db_block]
-  set root [[$block findBTerm core_clk] getNet]
-  set net ""
-  foreach pin [sta::all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set iterm [$inst findITerm [sta::get_name [$pin port]]]
-    if {![[$inst getMaster] isBlock] && [branch_head [$iterm getNet]] eq "core_clk"} {
-      set net [$iterm getNet]
-      break
-    }
-  }
-  set chain {}
-  while {$net ne "" && $net ne $root} {
-    set driver [driver_of $net]
-    if {$driver eq "" || [is_port $driver]} {
-      break
-    }
-    set cell [$driver getInst]
-    set input [[lindex [input_iterms $cell] 0] getNet]
-    if {[llength [$net getITerms]] == 2 && [string match BUF* [[$cell getMaster] getName]]} {
-      lappend chain $cell
-    } elseif {[llength $chain]} {
-      break
-    }
-    set net $input
-  }
-  return $chain
-}
-
 # layers
 # Signals and clocks stay on M7 and below. Clocks start at M4, whose resistance per micron is
 # that of M5 and half of M2's. With clocks held to M5 to M7, M6 was their only horizontal layer
@@ -198,50 +167,14 @@ report_route_paths $build_dir/global_route_paths.rpt "first route"
 # ungated branch
 # The tree stage balances the ungated registers (sequencer, clock control, awake copies, BIST
 # controllers) against the gated branches on estimated wires, and they spread over the die. On
-# run 099's first route they arrived 43.6 ps after the gated registers' mean at SS, and with
-# three buffers of their delay chain taken off, 8.5 ps before it, with TNS at SS from -422.2 to
-# -302.8 ns and hold from -62.4 to -17.1 ps (run 112). Buffers come off one at a time, nearest
-# the tree first, while the ungated mean lies more than half a buffer's delay after the gated one.
-# The edits are made with no parasitics source set: made over the estimate, they left nets
-# marked invalid that no estimate clears, and repair_design stopped with EST-0104 (run 113).
-set removed 0
+# run 099's first route they arrived 43.6 ps after the gated registers' mean at SS; two buffers
+# of their delay chain taken off took TNS at SS from -422.2 to -327.2 ns and hold from -62.4 to
+# -25.0 ps (runs 112 and 113). Taken off here, over the global-route estimate, the edits left
+# nets marked invalid that no estimate clears, and repair_design stopped with EST-0104 (run
+# 113), so the stage only reports the two means.
 lassign [ungated_and_gated_means] ungated gated
 puts $report [format "ungated branch %.1f ps, gated branches %.1f ps" $ungated $gated]
-foreach cell [ungated_chain] {
-  if {$ungated - $gated < 14.0} {
-    break
-  }
-  global_route -start_incremental
-  est::set_parasitics_src none
-  set input_net [[lindex [input_iterms $cell] 0] getNet]
-  foreach iterm [$cell getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output_net [$iterm getNet]
-    }
-  }
-  set loads {}
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  puts $report "ungated branch: [$cell getName] taken off"
-  odb::dbInst_destroy $cell
-  foreach load $loads {
-    $load disconnect
-    $load connect $input_net
-  }
-  odb::dbNet_destroy $output_net
-  global_route -end_incremental -congestion_iterations 10 -allow_congestion -resistance_aware
-  estimate_parasitics -global_routing
-  incr removed
-  lassign [ungated_and_gated_means] ungated gated
-  puts $report [format "ungated branch %.1f ps, gated branches %.1f ps" $ungated $gated]
-  flush $report
-}
-if {$removed} {
-  report_corner_slack $report "ungated balance"
-}
+flush $report
 
 # repair on global-route wires
 # The wires of the route are longer than the placement's estimate, and the repairs of the tree

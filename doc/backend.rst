@@ -55,7 +55,7 @@ Repair in every stage works on the paths of all three modes at once. The case an
 Routing
 -------
 
-Signals route on M2 to M7, and clocks on M4 to M7, where the resistance per micron is less than half of M2's. Held to M5 to M7, the clocks had M6 alone for their horizontal wires and more than doubled its overflow (run 027). The global-route stage first removes the buffers that the scan reorder cut loose, and takes the tree's non-default rules off every net, because the router otherwise drops them one net at a time and runs all its congestion iterations again after each. Global routing uses the per-layer capacity reductions of the physical plan, the same ones that the placement stage judges congestion with, 10 congestion iterations, and resistance-aware layer assignment, which puts long critical nets on the upper layers (M6 has a quarter of M2's resistance per micron; run 037). After the first route it balances the ungated registers (sequencer, clock control, awake copies and BIST controllers) against the gated branches: buffers of the delay chain above their tree come off one at a time, with an incremental route after each, while the ungated mean lies more than 14 ps, half a buffer's delay, after the gated one. The tree stage balances them on estimated wires, and they spread over the die, so on run 099's first route they arrived 43.6 ps late; two buffers off took TNS at SS from -422.2 to -332.3 ns and hold at SS from -62.4 to -27.7 ps (run 112, record 069). On the global-route parasitics it then repairs slew and load (10% margin), setup, and hold (10 ps margin), each followed by legalization and an incremental route of the moved nets. ``global_route.rpt`` records the slack at both corners before and after the repair and the number of congested places, and detailed routing is started only from a route without any. An incremental route takes the router's defaults unless it is given its own: fifty congestion iterations and an error where overflow is left. Left so, it ran for over an hour and a half after repair_design on run 025 and was stopped. Each incremental route of the stage, and the one of the ECO stage, now gets ten iterations and leave to end with overflow, and finishes in minutes (run 036). The repairs themselves run on one thread and are the stage's cost: on run 035's tree, about 55 minutes for repair_design, 28 for setup repair and over 79 for hold repair, which was stopped unfinished (run 036). On run 041's tree, whose lane branches no longer run late, the whole stage took 1 h 36 min and ended at -95.6 ps at SS and -3.5 ps hold at FF (run 042). On the tree of commit c1f8bde it took 1 h 33 min and ended at -87.0 ps at SS and -3.7 ps hold at FF, with 41 overflowing edges (run 070, record 062). ``global_route.rpt`` also gives the mean, earliest and latest register clock arrival at SS of each tree branch (each root-level gate, and the clock ports for the ungated registers) after the first route and after repair, and hold repair prints its passes.
+Signals route on M2 to M7, and clocks on M4 to M7, where the resistance per micron is less than half of M2's. Held to M5 to M7, the clocks had M6 alone for their horizontal wires and more than doubled its overflow (run 027). The global-route stage first removes the buffers that the scan reorder cut loose, and takes the tree's non-default rules off every net, because the router otherwise drops them one net at a time and runs all its congestion iterations again after each. Global routing uses the per-layer capacity reductions of the physical plan, the same ones that the placement stage judges congestion with, 10 congestion iterations, and resistance-aware layer assignment, which puts long critical nets on the upper layers (M6 has a quarter of M2's resistance per micron; run 037). After the first route it reports the mean SS clock arrival of the ungated registers (sequencer, clock control, awake copies and BIST controllers) and of the gated ones. The tree stage balances them on estimated wires, and the ungated registers spread over the die, so on run 099's first route they arrived 43.6 ps late; two buffers off their delay chain took TNS at SS from -422.2 to -327.2 ns and hold at SS from -62.4 to -25.0 ps (runs 112 and 113, record 069). Made in the stage over the global-route estimate, those edits left nets marked invalid that no estimate clears, and the next repair stopped (EST-0104), so the stage does not make them yet. On the global-route parasitics it then repairs slew and load (10% margin), setup, and hold (10 ps margin), each followed by legalization and an incremental route of the moved nets. ``global_route.rpt`` records the slack at both corners before and after the repair and the number of congested places, and detailed routing is started only from a route without any. An incremental route takes the router's defaults unless it is given its own: fifty congestion iterations and an error where overflow is left. Left so, it ran for over an hour and a half after repair_design on run 025 and was stopped. Each incremental route of the stage, and the one of the ECO stage, now gets ten iterations and leave to end with overflow, and finishes in minutes (run 036). The repairs themselves run on one thread and are the stage's cost: on run 035's tree, about 55 minutes for repair_design, 28 for setup repair and over 79 for hold repair, which was stopped unfinished (run 036). On run 041's tree, whose lane branches no longer run late, the whole stage took 1 h 36 min and ended at -95.6 ps at SS and -3.5 ps hold at FF (run 042). On the tree of commit c1f8bde it took 1 h 33 min and ended at -87.0 ps at SS and -3.7 ps hold at FF, with 41 overflowing edges (run 070, record 062). ``global_route.rpt`` also gives the mean, earliest and latest register clock arrival at SS of each tree branch (each root-level gate, and the clock ports for the ungated registers) after the first route and after repair, and hold repair prints its passes.
 
 The routing stage reads ``11_groute.odb`` with its guides. The kit's LEF gives no antenna rules and no diode cell, so the antenna check finds nothing. It still runs, and a violation stops the stage because there is no diode to repair it with. Detailed routing runs on fourteen threads to the router's own bound. On run 085's global route it ended with no violation after ten iterations in 3 h 16 min, at a peak of 47.8 GB, the whole memory of the design machine, with a swap file beside it (run 090, record 068); the memory does not follow the thread count (record 043). ``route.rpt`` records the count of entries in the router's report, which holds at most 10,000 entries of each violation type, and the router's own lines in the log give the violation count of each iteration and the wire length per layer.
 

@@ -221,7 +221,7 @@ core_rst_n, cfg_rst_n      own       max 943.4     none       bound to the synch
 
 Every input, the clocks included, is driven by BUFx4_ASAP7_75t_L and every minimum delay is 0. The specification gives the test pins no budget, so the switch's test access logic is given half of the core_clk cycle on either side of them in every mode (``mbist_mode`` too in ``shift``, where no case analysis holds it). The sign-off configuration states the same budgets for the test pins and for the shift mode. The resets are asynchronous at the pin and enter two-flop synchronizers. They carry an input delay of 0 against their own clock, a maximum delay of one core_clk period that ignores clock latency, and no hold check. No exception touches an SRAM pin.
 
-The clock tree itself (root at the die centre fed from the east pin, twelve root gates at the heads of their slices, the always-on branch and the early SRAM clock) is built in the clock-tree stage. The tree stage balances it on estimated wires. The global-route stage takes buffers off the always-on branch's delay chain while that branch's registers arrive more than 14 ps after the gated registers' mean on the first route's wires (record 069). The ECO stage balances it again on the routed database's extracted wires, ahead of its timing repair (``flow/port_clock.tcl``): a gate's branch whose registers lie more than 12 ps from their clock's mean on average loses or gains buffers of the delay chain ahead of its gate, and a port register still more than 30 ps from the mean moves behind balance buffers or onto a tap of an upper net of its own gated subtree, so that port registers stay within the specification's 5% of the period (47.2 ps).
+The clock tree itself (root at the die centre fed from the east pin, twelve root gates at the heads of their slices, the always-on branch and the early SRAM clock) is built in the clock-tree stage. The tree stage balances it on estimated wires. On the first global route the always-on branch's registers arrive 43.6 ps after the gated registers' mean (run 099); the global-route stage reports both means, and a balance there is not yet made (record 069). The ECO stage balances it again on the routed database's extracted wires, ahead of its timing repair (``flow/port_clock.tcl``): a gate's branch whose registers lie more than 12 ps from their clock's mean on average loses or gains buffers of the delay chain ahead of its gate, and a port register still more than 30 ps from the mean moves behind balance buffers or onto a tap of an upper net of its own gated subtree, so that port registers stay within the specification's 5% of the period (47.2 ps).
 
 Flow
 ----

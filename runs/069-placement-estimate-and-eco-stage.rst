@@ -1,7 +1,7 @@
 069: the placement estimate scaled to the global route, and the ECO stage split from its route
 ==============================================================================================
 
-Run 098 compares the placement estimate with the global-route estimate on run 085's global route, and commit 2729d1b scales the placement estimate by what it found. Run 099 is ``make global-route`` with that change, the fitted wire model of commit 118fb33 and the grid of commit d9f6419 (RTL of commit 1bc9599), at eight threads. Runs 113 and 114 run the global-route stage with a balance of the ungated clock branch that run 112 tried as a probe. Runs 100, 109 and 111 try the ECO stage on run 090's finished database outside make, and commits ef08a38 and 126cbbe change the stage from what they showed. Run 110 is CI on commit ef08a38. Run 096 (``make cts`` started after the last landing) ended with the session in its placement, and run 097 (``make global-route``) was stopped after ten minutes of placement to take the change of run 098.
+Run 098 compares the placement estimate with the global-route estimate on run 085's global route, and commit 2729d1b scales the placement estimate by what it found. Run 099 is ``make global-route`` with that change, the fitted wire model of commit 118fb33 and the grid of commit d9f6419 (RTL of commit 1bc9599), at eight threads. Runs 113 and 114 ran the global-route stage with a balance of the ungated clock branch that run 112 had tried as a probe; both stopped. Runs 100, 109 and 111 try the ECO stage on run 090's finished database outside make, and commits ef08a38 and 126cbbe change the stage from what they showed. Run 110 is CI on commit ef08a38. Run 096 (``make cts`` started after the last landing) ended with the session in its placement, and run 097 (``make global-route``) was stopped after ten minutes of placement to take the change of run 098.
 
 Run 098: placement estimate against the global route
 ----------------------------------------------------
@@ -97,7 +97,7 @@ The gated registers' mean stays at 540.7 ps. The worst path does not move, since
     ungated balance ss wns_ps -245.2 tns_ps -327171.2 hold_ps -25.0
     ungated balance ff wns_ps 89.8 tns_ps 0.0 hold_ps -31.5
 
-``repair_design`` then stopped the stage at 10:40 with EST-0104 (inconsistent parasitics state): the edits, made while the global-route estimate was the parasitics source, left their nets marked invalid, and the full estimate after the incremental route does not clear those marks. Commit 112c72f sets the parasitics source to none before each edit, so that no net is marked, and the estimate after the incremental route sets it again. Run 114, ``make global-route`` at that commit, started at 10:46 and had not ended when this record was written.
+``repair_design`` then stopped the stage at 10:40 with EST-0104 (inconsistent parasitics state): the edits, made while the global-route estimate was the parasitics source, left their nets marked invalid, and the full estimate after the incremental route does not clear those marks. Commit 112c72f set the parasitics source to none before each edit, so that no net would be marked; run 114, ``make global-route`` at that commit (10:46 to 11:20), stopped at the first edit with EST-0019, since the command takes only placement, global-routing or detailed-routing sources. A balance in the stage needs another way to edit the clock net without leaving invalid marks (for example the resizer's own buffer removal, or the edits in a session that writes the database and a second one that reads it), which was not tried in the time left. The stage now only reports the two means after its first route, and the flow's global-route stage is run 099's again but for that report.
 
 Runs 100, 109 and 111: the ECO stage on run 090's database
 ----------------------------------------------------------

@@ -113,3 +113,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 099,2026-12-27,2729d1b,groute,-223.2,-250329.2,-38.0,144,,19761.4,"make global-route (8 threads) from placement with the placement estimate of commit 2729d1b and the grid of d9f6419 (RTL of 1bc9599), 05:53 to 09:47: placement repair -229.5 to -89.1 ps, after legalization -113.8 ps (TNS -40.6 ns, 130023 cells, 19761.4 um2, the cell-area column); tree mean clock arrival 515.3 ps, SS -405.7 ps after the tree and -115.0 ps after its repair, hold +19.6 SS / +9.0 FF with 7640 hold buffers; first route SS -255.7 ps (TNS -422.2 ns), hold -62.4 SS / -52.9 FF, ungated registers 43.6 ps after the gated mean; repair_design 1065 buffers; setup repair -256.5 to -185.7 ps (3603 endpoints left); hold repair 47 buffers, -37.8 ps; end of stage 144 edges and 86 markers (M4 49, M6 43), SS -223.2 ps (TNS -250.3 ns), FF +73.5, hold -30.4 SS / -38.0 FF (hold column: FF); global-route stage 2 h 18 min; record 069"
 112,2026-12-27,2729d1b+,groute,-245.2,-302826.2,-26.3,,,,"probe: runs/069/ungated_balance_probe.tcl on run 099's tree database (4 threads): first route SS -255.7 ps (TNS -422.2 ns), ungated registers 584.3 ps against the gated mean 540.7 ps; with one, two and three buffers of their delay chain taken off, TNS -381.6, -332.3 and -302.8 ns, WNS -245.2 ps (host slots), hold at SS -49.1, -27.7 and -17.1 ps; hold column: FF; record 069"
 113,2026-12-27,f0ca424,groute,-245.2,-327171.2,-31.5,,,,"make global-route (8 threads), the global-route stage alone on run 099's tree, 10:01 to 10:40: first route as run 099; the ungated balance took clkbuf_regs_0_core_clk and delaybuf_8_core_clk off, ungated mean 584.3 to 546.9 ps against 540.7 ps, SS -245.2 ps (TNS -422.2 to -327.2 ns), hold -25.0 SS / -31.5 FF; then repair_design stopped with EST-0104; slack figures are the balance's; hold column: FF; record 069"
+114,2026-12-27,112c72f,groute,-255.7,-422190.3,-52.9,,,,"make global-route (8 threads), the global-route stage alone on run 099's tree, 10:46 to 11:20: first route as run 099; stopped at the first edit of the ungated balance with EST-0019 (est::set_parasitics_src takes no 'none'); slack figures are the first route's; hold column: FF; record 069"

@@ -10,7 +10,7 @@ The placement of run 099 (flow of commit 2729d1b, RTL of 1bc9599, grid of d9f641
 
 The block is not signed off. The full-size RTL, its testbench, the constraints of the three modes and the whole back end are in place. The flow's detailed route ended for the first time in run 090 (record 068), with no violation, on run 085's global route; on its extracted wires setup misses by 284.1 ps at SS, since the flow's wire model read too little capacitance. Commit 118fb33 fits the wire model to that extraction and commit 2729d1b scales the placement estimate to the global route; run 099 takes that flow through the global-route stage, which ends at -223.2 ps at SS with 144 overflowing gcell edges, neither near enough to start the detailed route (record 069). The one full sign-off run so far (run 016, on the routed database of run 015, `signoff run -D stem=12_finish --record`, 3 h 18 min, figures in `runs/signoff.csv`) gave SIGNOFF FAIL, with drc, lvs, routing, slack, electrical, clocks, ir and goals open and seventeen groups passing. Of those open items, routing and lvs now pass on run 090's route (run 093); the others stand in `signoff/pending`.
 
-The current flow is that of commit 112c72f: commit 118fb33 gives every stage from placement on the wire capacitance fitted to run 090's extraction, commit d9f6419 the grid's M5-to-M8 stacks a cut pitch of 78 nm, commit 2729d1b the placement estimate the global route's capacitance factors, commits ef08a38 and 126cbbe the ECO stage's sizing repair and its route in a stage of its own, and commits f0ca424 and 112c72f a balance of the ungated clock branch after the first global route. Run 099 ran the flow of commit 2729d1b through the global-route stage. Run 113, the global-route stage of commit f0ca424, took two buffers off the ungated branch (TNS at SS from -422.2 to -327.2 ns on the first route, hold at SS from -62.4 to -25.0 ps) and then stopped in repair_design with EST-0104, which commit 112c72f mends; run 114, the stage with the mend, started at 10:46 and had not ended when these figures were written (record 069). Before it, the flow of commit 36a07b1 had the power grid of commit c3e0ecd (record 063), the RTL of commit 1bc9599, a synthesis script that keeps the awake copies apart (record 065), a bound on the load of a leaf that takes moved port registers in the tree stage, hold repair bounded to one round after the tree, and a clock balance and a step for hold leftovers in the ECO stage (records 066 and 067). Run 085 (record 067) took that flow from synthesis through the global-route stage under make, at eight threads, and runs 090 and 092 (record 068) through the detailed route and the finish stage into the ECO stage, which was stopped in its detailed route. Two earlier routed databases are trials that bound the router: run 044 at iteration 4 on an earlier RTL and grid (13,524 violations), and run 079 at iteration 0 on the RTL of 19760a8 and the current grid, on run 078's first route without the stage's repair (95,911 violations), made for sign-off's power and static-drop reading. Figures below name their run.
+The current flow is that of commit 23a68bd: commit 118fb33 gives every stage from placement on the wire capacitance fitted to run 090's extraction, commit d9f6419 the grid's M5-to-M8 stacks a cut pitch of 78 nm, commit 2729d1b the placement estimate the global route's capacitance factors, commits ef08a38 and 126cbbe the ECO stage's sizing repair and its route in a stage of its own, and the global-route stage a report of the ungated clock branch's lateness. Run 099 ran the flow of commit 2729d1b through the global-route stage. Run 113 took two buffers off the ungated branch in that stage (TNS at SS from -422.2 to -327.2 ns on the first route, hold at SS from -62.4 to -25.0 ps) and then stopped in repair_design with EST-0104; run 114's mend stopped with EST-0019, so the stage now only reports the branch means and the balance is open (record 069). Before it, the flow of commit 36a07b1 had the power grid of commit c3e0ecd (record 063), the RTL of commit 1bc9599, a synthesis script that keeps the awake copies apart (record 065), a bound on the load of a leaf that takes moved port registers in the tree stage, hold repair bounded to one round after the tree, and a clock balance and a step for hold leftovers in the ECO stage (records 066 and 067). Run 085 (record 067) took that flow from synthesis through the global-route stage under make, at eight threads, and runs 090 and 092 (record 068) through the detailed route and the finish stage into the ECO stage, which was stopped in its detailed route. Two earlier routed databases are trials that bound the router: run 044 at iteration 4 on an earlier RTL and grid (13,524 violations), and run 079 at iteration 0 on the RTL of 19760a8 and the current grid, on run 078's first route without the stage's repair (95,911 violations), made for sign-off's power and static-drop reading. Figures below name their run.
 
 - Placement. With the placement estimate scaled to the global route, run 099 places 130,023 cells (19,761.4 um2) at -113.8 ps at SS (TNS -40.6 ns), its repair having started at -229.5 ps on 1,313 endpoints; CI run 110 places 129,830 cells at -92.3 ps (record 069). Each host's front end has a placement region beside its page-table pair, and the page tables' keep-outs reach down to the core edge (physical plan, "Slices and macros", "Host regions"; record 060). Run 085 places 126,393 cells (19,307.5 um2) at -19.5 ps at SS (TNS -707.8 ps), and CI run 088 gave the same placement on a clean clone. Placement figures repeat at a fixed thread count only for the same synthesized netlist, since synthesis names the buffers that `insbuf` puts on aliased nets in a different order on each run. The global placer still reverts at the end of its routability passes (GPL-0089).
 - Clock tree. On the scaled clock estimate run 099's tree puts the mean register clock arrival at 515.3 ps at SS (run 085: 445.6 ps), reads -405.7 ps after the tree and -115.0 ps after its repair, with hold at +19.6 ps SS and +9.0 ps FF and 7,640 hold buffers (run 085: 749). Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). The tree groups the root-level clock gates within 20 um (record 061). A leaf takes moved port registers only up to the largest load the builder gave any leaf (record 067; run 081 had leaves of 70 and 39 registers without that bound). Run 085's tree ends at -0.2 ps at SS with hold met at both corners (+10.8 ps SS, +9.3 ps FF) on estimated wires. It moved 98 port registers, the largest offset from the mean falling from 31.3 ps to about 24.7 ps, and no leaf drives more than 20 registers.

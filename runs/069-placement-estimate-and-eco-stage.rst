@@ -124,3 +124,5 @@ What was not done
 - The ECO route stage has not run to its end; the sizing-only ECO was measured only by its own figure.
 - The short nets' factor of 1.60 was not compared with extraction, and the resistance of the two estimates was not compared (the probe reads zero resistance from estimated networks).
 - The drop of the grid with the 78 nm stacks has not been read.
+- The balance of the ungated clock branch in the global-route stage is not made (runs 113 and 114 stopped); the stage reports the branch means only.
+- CI was not run on the commits after ef08a38; they change the global-route stage, the ECO stage's report, documents and run records, none of which CI runs.

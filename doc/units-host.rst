@@ -22,12 +22,12 @@ A request accepted in cycle n is at the head of its output queue in cycle n+3, s
 
 The checks follow the order of the status codes: window (1), invalid (2), parity (3) and permission (4). The parity tree, the other checks and the lane decode work side by side on the read data, and only the valid bits of the output queues and of the error register wait for the refusal. A refused request writes a completion with zero read data into the error register, from which the completion arbiter takes it in the next cycle. A host error completion therefore reaches ``host_cpl_valid`` five cycles after acceptance.
 
-R2 holds its request when the output queue of the request's lane has both entries valid or the error register is occupied. The hold looks at the lane bits of the read data and at registered queue state only, not at the result of the checks or at a pop in the same cycle, because it gates the page-table enable at the end of the SRAM read cycle. While R2 holds, the page table is not enabled, so the macro keeps its read data for the held request.
+R2 holds its request when the output queue of the request's lane has two entries that wait for a grant, or the error register is occupied. The hold looks at the lane bits of the read data and at registered queue state only, not at the result of the checks or at a grant in the same cycle, because it gates the page-table enable at the end of the SRAM read cycle. While R2 holds, the page table is not enabled, so the macro keeps its read data for the held request.
 
 Output queues
 -------------
 
-Each lane has a two-entry queue in every host. The head register drives ``slot_valid`` and ``slot_data`` directly, and the second entry refills it. A pop from the lane arbiter is the only late signal, and it acts on the head register's load enable and on the valid bits. A free entry loads the record at R2 in every cycle, whichever lane the request selects, and only its valid bit decides whether it counts. The page-table read data therefore reaches no data enable of the 928 queue bits.
+Each lane has a two-entry queue in every host. The lane arbiter's grant is registered in the host (``popped``), and the granted head leaves the queue at the next edge. While it waits there, the queue offers the entry behind it: ``slot_valid`` and ``slot_data`` come from the head, or from the second entry when ``popped`` is set, both registers of the slice. The grant thus ends at one flop per lane, where it used to reach the load enables of both entries, 232 flops, after crossing the die twice. A granted head holds no place: the queue counts as full only when both entries wait for a grant, so a host that one lane grants every cycle still writes a request a cycle into that queue. A free entry loads the record at R2 in every cycle, whichever lane the request selects, and only its valid bit decides whether it counts. The page-table read data therefore reaches no data enable of the 928 queue bits.
 
 Completion path
 ---------------

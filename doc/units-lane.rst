@@ -108,7 +108,7 @@ Request arbiter
 
 The arbiter grants one host a cycle among those with ``slot_valid`` and ``host_awake``, while ``admit`` is high and the waiting register is empty. The grant is round-robin from the host after the last one granted, kept as a registered mask, and lane k starts its rotation at host 2k. The granted record goes to the lane input register when that is empty or taken by R4 in the same cycle, and otherwise to the waiting register, which refills the lane input register when R4 takes it.
 
-The grant therefore waits on no decision of the lane. The cycle is the host's output queue register, the wire to the lane slice, a masked lowest-bit search and the grant's return to the host's queue, and the one-hot data mux into the lane input register. Uncontended requests pass the waiting register by, so the latency is unchanged. The waiting register loads the data mux in every cycle in which it is empty, so its load enable is a register.
+The grant therefore waits on no decision of the lane. The cycle is the host's output queue registers, the wire to the lane slice, a masked lowest-bit search and the grant's return to one register per lane in the host, and the one-hot data mux into the lane input register. Uncontended requests pass the waiting register by, so the latency is unchanged. The waiting register loads the data mux in every cycle in which it is empty, so its load enable is a register.
 
 Sequencer
 ---------

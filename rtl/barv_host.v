@@ -233,7 +233,12 @@ module barv_host #(
   assign stall = check_valid && (queue_full[lane] || error_valid);
 
   // output queues, two entries per lane
-  wire [3:0] head_write;
+  // The lane arbiter's grant is registered here (popped) and the granted head leaves the queue
+  // one cycle later. While it waits, the queue offers the entry behind it and counts the head as
+  // free, so the grant ends at one flop per lane and not at the load enables of both entries.
+  wire [3:0]   head_write;
+  wire [3:0]   queued;
+  wire [463:0] offered_record;
 
   genvar k;
   generate
@@ -244,10 +249,11 @@ module barv_host #(
       reg  [115:0] head_record;
       reg          second_valid;
       reg  [115:0] second_record;
+      reg          popped;
 
       // the refusal comes last, so each valid bit is prepared for a write and for none
       wire selected = check_valid && lane == LANE && !stall;
-      wire pop = slot_pop[k];
+      wire pop = popped;
       wire head_kept = (head_valid && !pop) || second_valid;
       wire second_kept = second_valid && !pop;
       wire second_written = second_valid || (head_valid && !pop);
@@ -256,9 +262,11 @@ module barv_host #(
         if (slice_reset) begin
           head_valid <= 1'b0;
           second_valid <= 1'b0;
+          popped <= 1'b0;
         end else begin
           head_valid <= head_kept || (selected && !refused);
           second_valid <= second_kept || (selected && second_written && !refused);
+          popped <= slot_pop[k];
         end
       end
 
@@ -273,10 +281,14 @@ module barv_host #(
         end
       end
 
-      assign queue_full[k] = second_valid;
-      assign head_write[k] = head_record[115];
-      assign slot_valid[k] = head_valid;
-      assign slot_data[116*k +: 116] = head_record;
+      // A granted head still here holds no place: the queue is full only with two entries that
+      // wait for a grant.
+      assign queue_full[k] = second_valid && !popped;
+      assign head_write[k] = offered_record[116*k + 115];
+      assign queued[k] = head_valid;
+      assign slot_valid[k] = popped ? second_valid : head_valid;
+      assign offered_record[116*k +: 116] = popped ? second_record : head_record;
+      assign slot_data[116*k +: 116] = offered_record[116*k +: 116];
     end
   endgenerate
 
@@ -477,7 +489,7 @@ module barv_host #(
     if (slice_reset) begin
       busy_register <= 1'b0;
     end else begin
-      busy_register <= accept || input_valid || skid_valid || check_valid || slot_valid != 4'd0 ||
+      busy_register <= accept || input_valid || skid_valid || check_valid || queued != 4'd0 ||
                        error_valid || output_valid || stage_count != 2'd0 || fifo_count != 3'd0 || reads_outstanding != 10'd0 ||
                        read_pops != 4'd0 || table_state != TABLE_IDLE;
     end

@@ -194,6 +194,116 @@ dict for {root arrivals} $clock_arrivals {
 }
 flush $report
 
+# ungated branch
+# The registers on core_clk without a gate (sequencer, clock control, awake copies, BIST
+# controllers) spread over the die, and the builder balances them against the gated branches
+# through a chain of delay buffers above their subtree. On estimated wires run 099's tree left
+# them 11.4 ps after the gated branches' mean, and on its first global route 43.6 ps after, so
+# the long wires of that subtree gain about 32 ps on the route that the estimate does not see.
+# Taking two or three chain buffers off on the route took TNS at SS from -422.2 to -332.3 or
+# -302.8 ns and hold at SS from -62.4 to -27.7 or -17.1 ps (probe run 112); made there, the edit
+# left invalid parasitics that stopped the next repair (runs 113, 114). So it is made here: chain
+# buffers come off, nearest the subtree first, while the ungated mean lies later than 32 ps
+# ahead of the gated mean by more than half a buffer's step. A buffer taken off is cut loose and
+# removed at the start of the routing stage, like the scan buffers below.
+set ungated_lead 32.0
+proc gated_split {} {
+  set ungated {}
+  set gated {}
+  set ungated_pin ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$inst getMaster] isBlock] \
+        || [string match ICG* [[$inst getMaster] getName]] || [string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set behind_gate 0
+    set root ""
+    while {$net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        break
+      }
+      if {[is_port $driver]} {
+        set root [$driver getName]
+        break
+      }
+      set cell [$driver getInst]
+      if {[string match ICG* [[$cell getMaster] getName]]} {
+        set behind_gate 1
+        break
+      }
+      set net [[lindex [input_iterms $cell] 0] getNet]
+    }
+    if {$behind_gate} {
+      lappend gated [clock_arrival [pin_name $clock_pin]]
+    } elseif {$root eq "core_clk"} {
+      lappend ungated [clock_arrival [pin_name $clock_pin]]
+      set ungated_pin $clock_pin
+    }
+  }
+  return [list [mean $ungated] [llength $ungated] [mean $gated] [llength $gated] $ungated_pin]
+}
+sta::worst_slack_cmd max
+lassign [gated_split] ungated_mean ungated_count gated_mean gated_count ungated_pin
+puts $report [format "ungated branch before: %d registers mean %.1f ps, gated %d registers mean %.1f ps" \
+  $ungated_count $ungated_mean $gated_count $gated_mean]
+# The chain: buffers with one load each, above the first net with several loads on the way up
+# from an ungated register, passing over the leaf balance's own buffers.
+set chain {}
+set net [$ungated_pin getNet]
+while {$net ne "NULL"} {
+  set driver [driver_of $net]
+  if {$driver eq "" || [is_port $driver]} {
+    break
+  }
+  set cell [$driver getInst]
+  set single [expr {[llength [$net getITerms]] == 2}]
+  if {[string match clock_balance_buffer_* [$cell getName]]} {
+  } elseif {$single && [string match BUF* [[$cell getMaster] getName]]} {
+    lappend chain $cell
+  } elseif {[llength $chain]} {
+    break
+  }
+  set net [[lindex [input_iterms $cell] 0] getNet]
+}
+puts $report "ungated branch: delay chain of [llength $chain] buffers: [lmap cell $chain {$cell getName}]"
+set step 18.0
+set taken 0
+foreach cell $chain {
+  if {$ungated_mean - $gated_mean < -$ungated_lead + $step / 2.0} {
+    break
+  }
+  set input [lindex [input_iterms $cell] 0]
+  set input_net [$input getNet]
+  set output [$cell findITerm Y]
+  set output_net [$output getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $input_net
+  }
+  $input disconnect
+  $output disconnect
+  incr taken
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set before $ungated_mean
+  lassign [gated_split] ungated_mean ungated_count gated_mean gated_count ungated_pin
+  set step [expr {max(5.0, $before - $ungated_mean)}]
+  puts $report [format "ungated branch: %s taken off, ungated mean %.1f ps, gated mean %.1f ps" \
+    [$cell getName] $ungated_mean $gated_mean]
+}
+puts $report [format "ungated branch after %d buffers taken off: mean %.1f ps, %.1f ps from the gated mean" \
+  $taken $ungated_mean [expr {$ungated_mean - $gated_mean}]]
+flush $report
+
 # port registers
 # Port budgets count from the mean arrival, and every register on a port path must lie within
 # 47.2 ps of it. A port register more than 25 ps off the mean after the leaf balance is moved to

@@ -114,3 +114,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 112,2026-12-27,2729d1b+,groute,-245.2,-302826.2,-26.3,,,,"probe: runs/069/ungated_balance_probe.tcl on run 099's tree database (4 threads): first route SS -255.7 ps (TNS -422.2 ns), ungated registers 584.3 ps against the gated mean 540.7 ps; with one, two and three buffers of their delay chain taken off, TNS -381.6, -332.3 and -302.8 ns, WNS -245.2 ps (host slots), hold at SS -49.1, -27.7 and -17.1 ps; hold column: FF; record 069"
 113,2026-12-27,f0ca424,groute,-245.2,-327171.2,-31.5,,,,"make global-route (8 threads), the global-route stage alone on run 099's tree, 10:01 to 10:40: first route as run 099; the ungated balance took clkbuf_regs_0_core_clk and delaybuf_8_core_clk off, ungated mean 584.3 to 546.9 ps against 540.7 ps, SS -245.2 ps (TNS -422.2 to -327.2 ns), hold -25.0 SS / -31.5 FF; then repair_design stopped with EST-0104; slack figures are the balance's; hold column: FF; record 069"
 114,2026-12-27,112c72f,groute,-255.7,-422190.3,-52.9,,,,"make global-route (8 threads), the global-route stage alone on run 099's tree, 10:46 to 11:20: first route as run 099; stopped at the first edit of the ungated balance with EST-0019 (est::set_parasitics_src takes no 'none'); slack figures are the first route's; hold column: FF; record 069"
+115,2026-12-27,644f957,function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants (6 jobs) on the RTL that registers the lane arbiter's grant in the hosts: 5 groups pass, bench 16 of 16 (243 s), lines 98.6%, branches 97.4%, mutants 2 of 2 (546 s); 3728 requests and 3726 completions per 1000 cycles, latencies 7/6/5 cycles as before the change; record 070"
+116,2026-12-27,644f957,place,-26.8,-195.0,,,,20701.3,"make place from synthesis (8 threads), 14:20 to 14:44, on an empty build cache: 141045 cells, 521 SLVT; setup repair -161.5 ps (768 endpoints) to -28.5 ps (12); worst from host 0's popped for lane 3 into lane 3's input register; record 070"
+117,2026-12-27,644f957+,cts,,,,,,,"make handoff (8 threads): scan stitching, then the tree stage stopped at the first buffer of the new ungated balance (no clock arrival read without a timing update); record 070"

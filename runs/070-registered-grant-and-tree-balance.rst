@@ -100,3 +100,17 @@ Run 118's detailed route
 ------------------------
 
 ``make handoff`` went on into the route stage at 18:10. With 488 overflow markers the detailed route was not expected to converge in the time left (run 043 stood at 13,524 violations after iteration 4 from 412 markers), so the run was stopped at 20% of iteration 0 (32.7 GB), and no routed database was written.
+
+Runs 119, 120 and 122: where the overflow comes from
+----------------------------------------------------
+
+Run 119 is ``make groute`` on run 116's placement, the global route of the placed design with ideal clocks and no scan links (15 congestion iterations, 18 min 23 s): it overflows one gcell edge (M6), with 2,233,720 um of wire on 143,619 nets. The same cells after scan stitching, the tree and its repairs overflow 646 edges on the global-route stage's first route, with 2,447,802 um on 158,553 nets. So the placement is routable as placed, and what the stages after it add fills the band over the hosts' front ends and the column over lanes 1 and 2's tag tables: about 214,000 um of wire more (9.6%), of which the scan links are 62,236 um (25,355 links, mean 2.45 um, read on run 118's tree), and the rest the clock nets (held to M4 to M7), the hold and balance buffers and the repairs, which were not measured apart.
+
+Run 120 repeats the stage's first route on run 118's tree, outside make (``runs/070/resistance_aware_probe.tcl``, six threads), with and without resistance-aware layer assignment::
+
+    resistance_aware 1: 646 edges, ss wns_ps -236.6 tns_ps -188436.8 hold_ps -16.8 (the stage's own first route)
+    resistance_aware 0: 706 edges, ss wns_ps -401.7 tns_ps -276740.8 hold_ps -30.1
+
+Resistance-aware assignment is not the cause: without it the route overflows more and misses by 165 ps more.
+
+Run 122 is a trial of a lower placement density (0.62 for 0.70) in a separate build, from synthesis: its placement reads -75.1 ps at SS (TNS -3.5 ns) with 141,498 cells, against -26.8 ps at 0.70. Its global route of the placed design was stopped, since run 119 had shown that the placed design is not where the overflow arises; the trial went on through scan stitching and the tree, to read the stage's first route on a spread placement.

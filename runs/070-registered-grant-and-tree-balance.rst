@@ -114,3 +114,8 @@ Run 120 repeats the stage's first route on run 118's tree, outside make (``runs/
 Resistance-aware assignment is not the cause: without it the route overflows more and misses by 165 ps more.
 
 Run 122 is a trial of a lower placement density (0.62 for 0.70) in a separate build, from synthesis: its placement reads -75.1 ps at SS (TNS -3.5 ns) with 141,498 cells, against -26.8 ps at 0.70. Its global route of the placed design was stopped, since run 119 had shown that the placed design is not where the overflow arises; the trial went on through scan stitching and the tree, to read the stage's first route on a spread placement.
+
+Run 121: CI
+-----------
+
+``.ci/run`` on a clean clone of commit d2b67ea with an empty HOME, 18:36 to 19:15, beside runs 120 and 122: the function groups (279 s), ``make place`` (1,806 s), the early sign-off run (173 s), the floorplan check and its fault case pass (5 passed, 0 failed). Its placement has 141,131 cells (536 SLVT) and reads -51.0 ps at SS (TNS -1.1 ns); it differs from run 116's because synthesis names some buffers in a different order on each run.

@@ -120,3 +120,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 118,2026-12-27,1622311,groute,-220.2,-35633.7,-14.7,689,,20701.3,"make handoff (8 threads) from the tree stage on run 116's placement, 15:07 to 18:10, route stage stopped at 20% of iteration 0 (32.7 GB): tree one ungated chain buffer off (ungated 517.6 to 492.4 ps against 522.5 ps), SS -70.1 ps after its repair, hold +13.7 SS / +9.5 FF, 6615 hold buffers; first route 646 edges, SS -236.6 ps (TNS -188.4 ns), ungated 42.5 ps ahead of the gated mean; repair_design 1445 buffers; setup repair -241.0 to -218.7 ps (1190 endpoints left); hold repair 193 buffers; end of stage 689 edges and 488 markers (M5 187, M6 185), SS -220.2 ps (TNS -35.6 ns), FF +98.0, hold +19.6 SS / -14.7 FF (hold column: FF); worst u_host0.busy_register into lane 2's awake copies; global-route stage 2 h 27 min; cell-area column: placement; record 070"
 119,2026-12-27,86157bc,groute,-325.1,-238399.8,,1,,20701.3,"make groute (8 threads) on run 116's placement, ideal clocks, no scan links, 15 congestion iterations, 18 min 23 s: 1 overflowing edge (M6), 2233720 um of wire on 143619 nets; slack figures are ideal-clock figures on global-route wires; record 070"
 120,2026-12-27,86157bc,groute,-401.7,-276740.8,-80.4,706,,,"probe: runs/070/resistance_aware_probe.tcl on run 118's tree (6 threads each, two sessions): the stage's first route with resistance-aware assignment repeats run 118 (646 edges, SS -236.6 ps); without it 706 edges, SS -401.7 ps (TNS -276.7 ns), FF -88.6 ps, hold -30.1 SS / -80.4 FF (columns: without it; hold column: FF); record 070"
+121,2026-12-27,d2b67ea,ci,-51.0,-1138.3,,,,20708.9,".ci/run on a clean clone with an empty HOME, 18:36 to 19:15, beside runs 120 and 122: function, flow (make place), early, check-floorplan and check-floorplan-fault pass (5 passed, 0 failed, 2310 s of steps); placement 141131 cells, 536 SLVT, -51.0 ps at SS; record 070"

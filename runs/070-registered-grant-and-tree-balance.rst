@@ -119,3 +119,12 @@ Run 121: CI
 -----------
 
 ``.ci/run`` on a clean clone of commit d2b67ea with an empty HOME, 18:36 to 19:15, beside runs 120 and 122: the function groups (279 s), ``make place`` (1,806 s), the early sign-off run (173 s), the floorplan check and its fault case pass (5 passed, 0 failed). Its placement has 141,131 cells (536 SLVT) and reads -51.0 ps at SS (TNS -1.1 ns); it differs from run 116's because synthesis names some buffers in a different order on each run.
+
+What was not done
+-----------------
+
+- No database of the current RTL was routed in detail, finished or signed off. Run 118's global route overflows 689 edges and misses by 220.2 ps at SS; its detailed route was stopped in its first iteration.
+- The room that scan stitching, the tree and its repairs need on top of the placement is not made. Run 122 (density 0.62) reads one alternative on the stage's first route; no placement change is committed.
+- The tree stage's ungated lead is a fixed 32 ps taken from run 099, and on run 118's route it overshot by about 42 ps. A balance measured on global-route wires is not made.
+- The tree stage's 6,615 hold buffers were counted by load, not reduced.
+- The probe that found run 117's fault was a copy of the tree stage cut short after its chain search, with a few lines of printing. It is not committed; what it printed is given above.

@@ -115,6 +115,15 @@ Resistance-aware assignment is not the cause: without it the route overflows mor
 
 Run 122 is a trial of a lower placement density (0.62 for 0.70) in a separate build, from synthesis: its placement reads -75.1 ps at SS (TNS -3.5 ns) with 141,498 cells, against -26.8 ps at 0.70. Its global route of the placed design was stopped, since run 119 had shown that the placed design is not where the overflow arises; the trial went on through scan stitching and the tree, to read the stage's first route on a spread placement.
 
+Run 122 went on through scan stitching and the tree (the stage ended at -173.3 ps at SS, TNS -3.9 ns, against -70.1 ps at 0.70, with 6,580 hold buffers), and ``runs/070/resistance_aware_probe.tcl`` read the stage's first route on its tree (six threads, resistance-aware)::
+
+    first route, density 0.62: 377 edges (M5 103, M6 80, M7 74, M3 55, M4 43, M2 22)
+        ss wns_ps -241.3 tns_ps -169136.7 hold_ps -46.9
+        ff wns_ps 49.5 tns_ps 0.0 hold_ps -83.3
+    first route, density 0.70 (run 118): 646 edges, ss -236.6 ps (TNS -188.4 ns), hold -16.8 SS / -46.1 FF
+
+Spreading takes 42% of the first route's overflow away at the same setup miss on the route, at a cost of 48 ps on the placement's own estimate, 103 ps after the tree's repair and 30 to 37 ps of hold. It does not remove the overflow alone, and it was not taken into the flow.
+
 Run 121: CI
 -----------
 
@@ -124,7 +133,7 @@ What was not done
 -----------------
 
 - No database of the current RTL was routed in detail, finished or signed off. Run 118's global route overflows 689 edges and misses by 220.2 ps at SS; its detailed route was stopped in its first iteration.
-- The room that scan stitching, the tree and its repairs need on top of the placement is not made. Run 122 (density 0.62) reads one alternative on the stage's first route; no placement change is committed.
+- The room that scan stitching, the tree and its repairs need on top of the placement is not made. Run 122 (density 0.62) took the first route's overflow from 646 to 377 edges and is not taken into the flow; no placement change is committed.
 - The tree stage's ungated lead is a fixed 32 ps taken from run 099, and on run 118's route it overshot by about 42 ps. A balance measured on global-route wires is not made.
 - The tree stage's 6,615 hold buffers were counted by load, not reduced.
 - The probe that found run 117's fault was a copy of the tree stage cut short after its chain search, with a few lines of printing. It is not committed; what it printed is given above.

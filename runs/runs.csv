@@ -121,3 +121,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 119,2026-12-27,86157bc,groute,-325.1,-238399.8,,1,,20701.3,"make groute (8 threads) on run 116's placement, ideal clocks, no scan links, 15 congestion iterations, 18 min 23 s: 1 overflowing edge (M6), 2233720 um of wire on 143619 nets; slack figures are ideal-clock figures on global-route wires; record 070"
 120,2026-12-27,86157bc,groute,-401.7,-276740.8,-80.4,706,,,"probe: runs/070/resistance_aware_probe.tcl on run 118's tree (6 threads each, two sessions): the stage's first route with resistance-aware assignment repeats run 118 (646 edges, SS -236.6 ps); without it 706 edges, SS -401.7 ps (TNS -276.7 ns), FF -88.6 ps, hold -30.1 SS / -80.4 FF (columns: without it; hold column: FF); record 070"
 121,2026-12-27,d2b67ea,ci,-51.0,-1138.3,,,,20708.9,".ci/run on a clean clone with an empty HOME, 18:36 to 19:15, beside runs 120 and 122: function, flow (make place), early, check-floorplan and check-floorplan-fault pass (5 passed, 0 failed, 2310 s of steps); placement 141131 cells, 536 SLVT, -51.0 ps at SS; record 070"
+122,2026-12-27,b9cafbc+,groute,-241.3,-169136.7,-83.3,377,,20742.3,"trial in a separate build (place_density 0.62 for 0.70, 8 threads): make place from synthesis -75.1 ps at SS (TNS -3.5 ns, 141498 cells); make cts (stitch and tree): one ungated chain buffer off (-19.6 ps from the gated mean), -435.7 ps after the tree, -173.3 ps after its repair, hold +16.0 SS / +9.5 FF, 6580 hold buffers; first route by runs/070/resistance_aware_probe.tcl (6 threads, resistance-aware): 377 overflowing edges against 646 at 0.70, SS -241.3 ps (TNS -169.1 ns), FF +49.5, hold -46.9 SS / -83.3 FF (hold column: FF); record 070"

@@ -14,7 +14,7 @@ The current flow is that of commit 1622311, on the RTL of commit 644f957, in whi
 
 - Placement. On the RTL of commit 644f957 run 116 places 141,045 cells (20,701.3 um2, 521 SLVT) at -26.8 ps at SS (TNS -195.0 ps), its repair having started at -161.5 ps on 768 endpoints; the worst paths run from a host's `popped` through the offered record's select and the crossbar into a lane input register (record 070). With the placement estimate scaled to the global route, run 099 places 130,023 cells (19,761.4 um2) at -113.8 ps at SS (TNS -40.6 ns), its repair having started at -229.5 ps on 1,313 endpoints; CI run 110 places 129,830 cells at -92.3 ps (record 069). Each host's front end has a placement region beside its page-table pair, and the page tables' keep-outs reach down to the core edge (physical plan, "Slices and macros", "Host regions"; record 060). Run 085 places 126,393 cells (19,307.5 um2) at -19.5 ps at SS (TNS -707.8 ps), and CI run 088 gave the same placement on a clean clone. Placement figures repeat at a fixed thread count only for the same synthesized netlist, since synthesis names the buffers that `insbuf` puts on aliased nets in a different order on each run. The global placer still reverts at the end of its routability passes (GPL-0089).
 - Clock tree. Run 118's tree stage took one buffer off the ungated branch's delay chain (ungated mean 517.6 to 492.4 ps against 522.5 ps gated), read -373.2 ps after the tree and -70.1 ps (TNS -2.0 ns) after its repair, with hold at +13.7 ps SS and +9.5 ps FF and 6,615 hold buffers, of which 930 feed the hosts' skid registers (record 070). On the scaled clock estimate run 099's tree puts the mean register clock arrival at 515.3 ps at SS (run 085: 445.6 ps), reads -405.7 ps after the tree and -115.0 ps after its repair, with hold at +19.6 ps SS and +9.0 ps FF and 7,640 hold buffers (run 085: 749). Setup repair may use SLVT cells, which every other repair and the tree leave alone (run 028). The tree groups the root-level clock gates within 20 um (record 061). A leaf takes moved port registers only up to the largest load the builder gave any leaf (record 067; run 081 had leaves of 70 and 39 registers without that bound). Run 085's tree ends at -0.2 ps at SS with hold met at both corners (+10.8 ps SS, +9.3 ps FF) on estimated wires. It moved 98 port registers, the largest offset from the mean falling from 31.3 ps to about 24.7 ps, and no leaf drives more than 20 registers.
-- Global routing. Run 118's first route reads -236.6 ps at SS (TNS -188.4 ns) with 646 overflowing edges; the stage ends after repair_design (1,445 buffers), setup repair (-241.0 to -218.7 ps, 1,190 endpoints left) and hold repair (193 buffers) at -220.2 ps at SS (TNS -35.6 ns), +98.0 ps at FF, hold +19.6 ps SS and -14.7 ps FF, with 689 overflowing edges (M5 187, M6 185) and 488 markers, most of them in the band 30 to 60 um above the south edge over the hosts' front ends and in a column over lanes 1 and 2's tag tables, in 2 h 27 min (record 070). The placed design alone routes with one overflowing edge (run 119); scan stitching, the tree and its repairs add 9.6% of wire, and resistance-aware assignment is not the cause (run 120: 706 edges without it). Run 099's first route reads -255.7 ps at SS (TNS -422.2 ns); its ungated registers arrive 43.6 ps after the gated branches' mean. repair_design inserted 1,065 buffers, setup repair went from -256.5 to -185.7 ps with 3,603 endpoints left, and the stage ended after hold repair and its incremental route at -223.2 ps (TNS -250.3 ns), +73.5 ps at FF, hold -30.4 ps SS and -38.0 ps FF, with 144 overflowing edges (M4 49, M6 43) and 86 markers, in 2 h 18 min (record 069). Run 085's first route overflows 49 gcell edges (M6 18, M4 13, M5 8) and misses by 246.7 ps at SS, with +77.5 ps at FF and hold at -21.4 ps SS and -37.9 ps FF. repair_design then inserted 1,404 buffers, leaving 59 edges, and setup repair took the miss from -159.2 ps (4,531 endpoints) to -73.4 ps (60 endpoints). The hold repair's round over 632 endpoints, its legalization and the final incremental route then left the stage at 66 overflowing edges (M4 35, M6 14) with 30 markers of one or two tracks each, and at -149.4 ps at SS (TNS -36.8 ns), +84.9 ps at FF and hold +7.2 ps SS and -20.0 ps FF (record 067). The stage took 3 h 0 min. Its database was routed in detail by run 090 (record 068). Run 078, whose synthesis merged the awake copies, ended its stage with 84 edges at -106.6 ps, and run 081 stopped in its hold repair after setup repair had ended at -188.3 ps (record 066).
+- Global routing. Run 118's first route reads -236.6 ps at SS (TNS -188.4 ns) with 646 overflowing edges; the stage ends after repair_design (1,445 buffers), setup repair (-241.0 to -218.7 ps, 1,190 endpoints left) and hold repair (193 buffers) at -220.2 ps at SS (TNS -35.6 ns), +98.0 ps at FF, hold +19.6 ps SS and -14.7 ps FF, with 689 overflowing edges (M5 187, M6 185) and 488 markers, most of them in the band 30 to 60 um above the south edge over the hosts' front ends and in a column over lanes 1 and 2's tag tables, in 2 h 27 min (record 070). The placed design alone routes with one overflowing edge (run 119); scan stitching, the tree and its repairs add 9.6% of wire, and resistance-aware assignment is not the cause (run 120: 706 edges without it). A placement density of 0.62 for 0.70 takes the first route after the tree from 646 to 377 edges at the same setup miss there, and costs 103 ps at the tree and 30 to 37 ps of hold (run 122, a trial; not in the flow). Run 099's first route reads -255.7 ps at SS (TNS -422.2 ns); its ungated registers arrive 43.6 ps after the gated branches' mean. repair_design inserted 1,065 buffers, setup repair went from -256.5 to -185.7 ps with 3,603 endpoints left, and the stage ended after hold repair and its incremental route at -223.2 ps (TNS -250.3 ns), +73.5 ps at FF, hold -30.4 ps SS and -38.0 ps FF, with 144 overflowing edges (M4 49, M6 43) and 86 markers, in 2 h 18 min (record 069). Run 085's first route overflows 49 gcell edges (M6 18, M4 13, M5 8) and misses by 246.7 ps at SS, with +77.5 ps at FF and hold at -21.4 ps SS and -37.9 ps FF. repair_design then inserted 1,404 buffers, leaving 59 edges, and setup repair took the miss from -159.2 ps (4,531 endpoints) to -73.4 ps (60 endpoints). The hold repair's round over 632 endpoints, its legalization and the final incremental route then left the stage at 66 overflowing edges (M4 35, M6 14) with 30 markers of one or two tracks each, and at -149.4 ps at SS (TNS -36.8 ns), +84.9 ps at FF and hold +7.2 ps SS and -20.0 ps FF (record 067). The stage took 3 h 0 min. Its database was routed in detail by run 090 (record 068). Run 078, whose synthesis merged the awake copies, ended its stage with 84 edges at -106.6 ps, and run 081 stopped in its hold repair after setup repair had ended at -188.3 ps (record 066).
 - Timing classes. At the end of run 118's global-route stage the worst path (-220.2 ps) runs from host 0's `busy_register` across the die through the clock control into lane 2's copy of the awake bits, with 115 ps of skew between the gated branch that launches it and the ungated branch that captures it; then come the request crossbar's data path (`popped` into lane 3's input register, -108.6 ps) and the completion crossbar (lane 2's `offer_any` into host 2's completion stage, -97.1 ps) (record 070). At the end of run 099's global-route stage 57 of the 60 worst core_clk endpoints are host 0's output slot for lane 3 (`u_host0.lane_queue[3].head_record` and `second_record`), reached from host 1's slot valid for the same lane (`u_host1.lane_queue[3].head_valid`), likely through lane 3's arbiter; on the cfg_clk side the sequencer's `unit_reset` and `move_state` reach `u_cfg` (run 099, record 069). At the end of run 085's global-route stage 54 of the 60 worst core_clk endpoints lie in host 1's completion stage (`u_host1.stage_first`) and are reached from lane 3's offer flag (`u_lane3.offer_any[1]`), on a path that crosses the die from the north-east to the south-west through fourteen repair buffers; 28 start at the sequencer's `unit_reset` and 27 at its `move_state[1]`. Setup repair had ended at -73.4 ps on the awake copies (`lane_awake_copy[2].arbiter_host_awake_q[0]`), and the steps after it (hold repair, legalization, incremental route) cost 76 ps. On placement-estimated wires the same database misses by 80.1 ps and the lane 3 path meets by 41.3 ps, so the path misses on its global-route wires, not for its cells; one more setup repair on those wires reached -96.4 ps (run 089, record 067). The worst hold endpoint at FF is a scan link into `u_host0.check_write` (-20.0 ps). In run 081 setup repair ended at -188.3 ps on the sequencer's paths into the hosts' gate enables, and in run 078 the cfg_clk misses (-52.7 ps) started at the sequencer and ended in `u_cfg`. The register stage that the closure plan allows on the sequencer's paths is not made.
 - Detailed routing. The router takes the machine's whole memory: 46.5 GB at the peak of iteration 0 in run 079 and 47.8 GB in run 043, with a swap file added to the machine for the run (not part of the flow). Neither the thread count (record 043) nor the allocator changes that: the C library's arenas limited (record 048) or jemalloc (run 082, 16.0 GB against 16.7 GB at 10% of iteration 0). Since its memory does not follow its thread count, the route stage runs on fourteen threads. On run 085's global route (30 overflow markers) it converged: 100,373, 20,639, 17,719, 1,053 and 135 violations after iterations 0 to 4 and none after iteration 9, in 3 h 16 min, peak 47.8 GB with up to 16 GB of swap in use; 1,849,493 um of wire and 2,253,298 vias (run 090, record 068). On run 042's global route (412 markers) it had stood at 13,524 violations after iteration 4 (run 043).
 - Wire model. On run 090's extracted wires setup misses by 284.1 ps at SS (TNS -327.4 ns) and 6.4 ps at FF, with hold at -11.3 ps SS and -36.5 ps FF, where the global-route stage had ended at -149.4 ps on the same netlist. The extracted wire capacitance of the signal nets is 8% above the global-route estimate in total, and per um 12 to 40% above the kit's figure on M4, M6 and M7, which carry the long nets; resistance agrees. With the capacitance fitted to the extraction, the same global route reads -267.2 ps (runs 091 and 094, record 068). Commit 118fb33 puts the fitted values into every stage's wire model from placement on. On run 085's global route the placement estimate then read -147.4 ps where the global-route estimate read -267.0 ps at SS, since the route gives nets of 20 um and more 1.24 times, and clock nets 1.35 times, the placement estimate's capacitance (run 098); commit 2729d1b scales the placement estimate by those factors (record 069).

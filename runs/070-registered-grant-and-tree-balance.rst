@@ -15,7 +15,7 @@ Run 115 (``signoff run --only lock,design,bench,coverage,mutants``, six jobs) pa
 Run 116: placement
 ------------------
 
-``make place`` from synthesis, 14:20 to 14:44, eight threads. Synthesis took about a minute and a half. The placement has 141,045 cells (20,701.3 um2, 521 SLVT), against 130,023 in run 099: the 3,712 select cells of the offered records and the repair buffers around them. The repair in timing-driven placement inserted 11,560 buffers (run 099: 10,161). The stage's setup repair started at -161.5 ps on 768 endpoints and ended at -28.5 ps on 12, and after legalization the stage reads -26.8 ps at SS (TNS -195.0 ps), against -113.8 ps (TNS -40.6 ns) in run 099. The worst paths run from host 0's ``popped`` for lane 3 into lane 3's input register: the select of the offered record, the crossbar and the one-hot data mux.
+``make place`` from synthesis, 14:20 to 14:44, eight threads. Synthesis took about a minute and a half. The placement has 141,045 cells (20,701.3 um2, 521 SLVT), against 130,023 in run 099; 3,712 of the difference are the select cells of the offered records, and the rest was not broken down. The repair in timing-driven placement inserted 11,560 buffers (run 099: 10,161). The stage's setup repair started at -161.5 ps on 768 endpoints and ended at -28.5 ps on 12, and after legalization the stage reads -26.8 ps at SS (TNS -195.0 ps), against -113.8 ps (TNS -40.6 ns) in run 099. The worst paths run from host 0's ``popped`` for lane 3 into lane 3's input register: the select of the offered record, the crossbar and the one-hot data mux.
 
 Commit 1622311 and runs 117 and 118: the tree
 ---------------------------------------------
